@@ -1,0 +1,24 @@
+// Behavioural model of the kit's 256x128 SRAM for the project's own simulations
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] mem [256];
+
+  // The kit's own model ORs new data into the old word. We overwrite, as the
+  // macro's Liberty and LEF describe a plain single-port RAM.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+    if (ce_in)
+      rd_out <= mem[addr_in];
+    else
+      rd_out <= 'x;
+  end
+
+endmodule
