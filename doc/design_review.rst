@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the
+floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding
+below comes with the case that fails, and the plan was changed as the table says. No fix eases a requirement. A second
+review later worked six more cases through the plan and the specification, and those are in the second table.
+
+In the last column, a run that has not yet been run is marked as such.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - **Stomp at a cell boundary.** The reader cut a frame whenever its next cell had not landed yet. A 200GbE
+       cut-through source delivers a 256-byte cell every 11.5 cycles, so a cell two to four cycles late stomped frames
+       whose every beat would still have reached the MAC in time.
+     - serious
+     - The reader waits for a beat that is not written and never cuts a frame. Only ``egr_mac_tx`` chooses a stomped
+       ending, when the MAC takes a mid-frame beat and no next beat is queued. Each beat carries its running CRC, so the
+       stomped FCS covers exactly the bytes sent.
+     - Bench case with the next cell late by 1, 4 and 12 cycles, ready high and paced. Only a real gap at the MAC may
+       stomp, and the stomped FCS is checked against the bytes sent. Not run yet.
+   * - **Lone beats across cell and frame boundaries.** With one address for both banks, the odd last beat of a tail
+       cell took a whole access. Back-to-back 3-beat frames needed two writes in three cycles, reads fell to 0.67 beat
+       per cycle (96-byte frames at 87% of line rate), and frames stripped to 65 bytes reached 95.6%.
+     - serious
+     - Each bank has its own address. Beats alternate banks by their position in the link's whole beat stream, with one
+       bit per cell for the bank of beat 0, so a write can pair the last beat of one cell or frame with the first of the
+       next. A beat is written alone only when the link idles.
+     - Line-rate workload with back-to-back 65-byte frames, frames stripped to 65 bytes and bursts of 3-beat frames,
+       ``line_rate_pct`` at least 100. Not run yet.
+   * - **A read moved by a write leaves a hole.** The reader issued a read only when the data register had room, so it
+       never ran ahead. A write that took the read slot left the register empty for a cycle, and a fully stored
+       9000-byte frame was stomped with ready held high.
+     - serious
+     - The SRAM data register and its skid form a two-pair queue, and the reader issues whenever an entry will be free,
+       counting reads in flight.
+     - Bench case reading a 9000-byte frame with ready high while new frames start on the link at every phase. No stomp
+       is allowed. Not run yet.
+   * - **Counter read not atomic.** The top can fetch a high word only with a second 32-bit read. A byte counter at
+       0x1_FFFF_FFC0 that counts a frame between the two reads returns a value 4 GiB too high.
+     - serious
+     - ``egr_port_regs`` captures the high word in the cycle the low word is read. A read of another counter's low word
+       replaces the capture.
+     - Bench case reading a counter across a carry out of the low word, and one read interleaved with another counter's.
+       Not run yet.
+   * - **Beat FIFO of two.** With the registered stall a two-entry FIFO runs empty one cycle after ``mac_tready``
+       returns, and the missing beat stomps the frame. Setting the depth from the cell count alone could pick two.
+     - serious
+     - The stall loop needs three entries, so the usable depth is 3 to 6. Within that range the first synthesis sets it
+       by cell count, and the count is reported.
+     - Bench case toggling ready in every pattern of period up to 8 at the configured depth, with no stomp. Not run yet.
+   * - **Reserved M6 overfilled.** Links to ports 5 to 7 (867 wires) take 91% of the 948 reserved tracks of a 182 um
+       partition, 156 wires over capacity after the global routing derate of 0.25.
+     - serious
+     - Only the links to ports 6 and 7 (578 wires, 61%) use the bands. The links to ports 0 to 5 run in the spine, which
+       grows to about 66 um.
+     - Global route of the top with no overflow, and its congestion map in the run record. Not run yet.
+   * - **One wide M6 band starves its cells.** A single 61 um band leaves only M5 straps to feed the cells under it,
+       about 10 mV (1.4%) of drop at mid-band against the partition's share.
+     - serious
+     - The reserved third is split into bands of at most 30 um, with M6 straps and supply pins between them. At 182 um
+       that takes three bands. The IR split becomes 0.75% for a partition and 2.25% for the top.
+     - IR run of the partition at its share, with the drop map in the run record. Not run yet.
+   * - **Top IR with point sources.** At about 1.5 W/mm2, one source point per bump on a 50 um pitch puts about 2.5% of
+       drop in the top alone, over its 2.25%.
+     - serious
+     - Each bump is modelled with supply points along the M9 straps under its footprint, and the M8 and M9 mesh is sized
+       to the 2.25% share.
+     - IR run of the top at its share, with the partition and top drops added together. Not run yet.
+   * - **Spare coverage at the top.** A group of about 1.7 um2 covers at most about 450 um2 under the 15 um rule. The
+       top's cells are spread over about 50,000 um2, so about 150 groups are needed, 13% of the top's cell area against
+       2%. The kit has no mux cell.
+     - serious
+     - The coverage rule sets the count at each level, about 28 groups per partition and 150 at the top, which is about
+       2.5% of the block's cell area. A mux is an AO22 with an inverter and counts as two gates against each change's
+       limit of 30.
+     - Project script checking that every cell lies within 15 um of a group, with the spare area per level and for the
+       block. Not run yet.
+   * - **Reset synchronizers and scan.** No ASAP7 scan flop has a reset pin, so a reset synchronizer's second stage
+       cannot be a scan flop and still assert asynchronously, against the rule that every flop but a first stage is
+       scannable.
+     - minor
+     - Both stages of every reset synchronizer are non-scan flops, and in ``test_mode`` the synchronizer passes its reset
+       pin straight through.
+     - Chain check script and the scan shift simulation through every chain. Not run yet.
+   * - **Two tags move IPv4 into beat 1.** With a tag inserted into a tagged frame, the TTL is at byte 30 and the
+       checksum at bytes 32 and 33, outside the first beat.
+     - minor
+     - IPv4 is recognized only when the outgoing frame has at most one tag. A frame that leaves with two tags keeps its
+       TTL and checksum.
+     - Bench cases with an insert into a tagged frame and a double-tagged frame kept as it is. Not run yet.
+   * - **Cell count drift.** About 550 macro inputs need hold buffers, and cell area grows from placement to routing,
+       so a partition sized at the first synthesis grows past 25,000 cells and 52%.
+     - minor
+     - Utilization is counted after placement and reported again after routing, and the outline from the first
+       synthesis allows for the hold buffers at the 552 macro inputs. Counts are reported against the estimate.
+     - Run table with cells and utilization at placement and at routing. Not run yet.
+   * - **Latency total.** The stage rows sum to 10 to 12 edges, not the 12 to 13 first stated.
+     - minor
+     - Total corrected. The pair write takes a second edge when the last beat waits for its partner, so the worst case
+       is 13 edges at port 7, still within 14.
+     - Latency run printing ``latency_cycles`` for port 7, at most 14. Not run yet.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - **An underrun drops the next frame.** Frame A's last beat lands late while a good frame B is queued. The reader
+       reads A's last beat and moves on to B. A's last beat is still in rewrite or FCS when the MAC takes the beat
+       before it with the FIFO empty, so A is stomped and the reader, told to drop A's rest, drops B instead.
+     - serious
+     - The reader never drops anything. It reads the stomped frame to its tail and frees its cells as usual, and
+       ``egr_mac_tx`` discards that frame's remaining beats up to and including its last, then carries on with the next
+       frame.
+     - Bench case with A's tail cell late and B queued behind it. Only A is stomped, and B arrives whole with a good
+       FCS. Not run yet.
+   * - **Credits after a reset.** A reset of ``rst_n`` alone while a port holds 20 cells loses those 20 credits, and a
+       few such resets hang the port. If the traffic manager instead reloads 64 and sends in the first cycle after
+       reset, the header beat reaches a partition that is still in reset and is lost.
+     - serious
+     - The traffic manager clears its credits while ``rst_n`` is low. Each partition returns 64 credits on consecutive
+       cycles, starting 4 to 8 cycles after ``rst_n`` rises, and ignores beats until the next ``link_first``. The
+       partition reset passes through as many register stages as its link, so early beats always meet the reset.
+     - Bench cases with ``rst_n`` pulsed alone in mid-traffic, a beat sent in the first cycle after reset, and the
+       credit count checked after each reset. Not run yet.
+   * - **A common stall freezes empty stages.** A long frame's header cell is read, the link pauses and the MAC lowers
+       ready with the FIFO nearly full. The stall holds every stage, the two rewrite and two FCS stages among them
+       empty. When ready returns, the next beat must cross four empty stages and arrives too late, so a frame whose data
+       landed long before is stomped.
+     - serious
+     - Every stage from the reader's data register to the beat FIFO has its own valid bit and holds only when it is
+       valid and stalled, so empty stages fill while the stall is raised.
+     - Bench case replaying that sequence at the configured depth, expecting no stomp. Not run yet.
+   * - **Byte order of the stomp signature.** Revision B sends the FCS XOR 0x5354_4F4D, but nothing said how that
+       value maps to the bytes on the wire. The all-ones mask of revision A is the same in either order, so no revision A
+       test or silicon can show the error.
+     - serious
+     - The specification defines the FCS value as the one sent least significant byte first, so the stomped bytes are
+       the good ones XOR 4D 4F 54 53 in transmission order, and it gives a complete example frame. That reading still
+       has to be confirmed against the customer's NIC definition.
+     - Revision B bench case on the specification's example frame, expecting its stated stomped FCS bytes. Not run yet,
+       and open until the NIC definition is confirmed.
+   * - **The signature ECO needs 32 gates.** Synthesis cancels the all-ones mask against the FCS's own final
+       inversion, so the stomp registers' inputs keep no inverter to remove. Revision B then needs 16 new inverters at
+       each of the two stomp registers, 32 against the limit of 30.
+     - serious
+     - ``egr_stomp_mask`` instantiates 32 inverters between the FCS net and each stomp register, and the flow keeps them
+       and the FCS net through synthesis and layout. Revision B only rewires the 16 inputs where the new mask has a
+       zero, with no spare gate.
+     - Netlist check before RTL freeze that every stomp register input is driven by a kept inverter on the FCS net, and
+       the revision B ECO's gate count. Not run yet.
+   * - **A 48-bit address changed in live traffic.** APB and the configuration bus write 32 bits at a time. Between
+       the two writes of a DA entry in use, several 64-byte frames leave with an address that was never configured, each
+       with a good FCS. The SA has the same fault.
+     - serious
+     - A write to an ``_LO`` register goes to a staging register, and the ``_HI`` write commits all 48 bits in one
+       cycle. The pipe samples the addresses once per frame, so a frame uses the whole old or the whole new value.
+     - Bench case changing a DA entry and the SA while frames pass, checking that every frame carries exactly the old
+       or the new address. Not run yet.
