@@ -5,8 +5,7 @@ The egress pipe receives cells for eight 200GbE ports from the traffic manager, 
 rewrites the header, appends a new FCS and hands the frames to eight MACs. It is built in ASAP7 and runs at 1.125 GHz.
 One port partition, ``egr_port``, is hardened once and placed eight times under the top level, ``egr_top``. The top holds
 the cell-link registers and repeaters, the APB4 register interface, the clock crossing and the counter readout. What is
-seen at the ports and registers is defined in the Egress pipe interface specification. This plan covers how the block
-is built: its units and pipeline, the clocks and resets, the floorplan and the sizes that follow from it.
+seen at the ports and registers is defined in the Egress pipe interface specification.
 
 Levels and names
 ----------------
@@ -53,7 +52,7 @@ Clocks, resets and modes
      - 10 ns
      - top only
 
-The only crossing between the clocks is the APB transfer, which is passed to the ``clk`` side by a request and
+Apart from the resets, the only crossing between the clocks is the APB transfer, which is passed to the ``clk`` side by a request and
 acknowledge handshake with the address and data held stable. Every synchronizer sits behind the wrapper ``egr_sync``.
 
 .. list-table::
@@ -94,9 +93,9 @@ Both stages of every reset synchronizer are non-scan flops. In ``test_mode`` the
 straight to its output, so the tester controls every reset during scan. The register stages after the synchronizer are
 ordinary scan flops.
 
-The minimum reset lengths are stated in the specification: ``rst_n`` for four ``pclk`` cycles (40 ns), so that the APB
-side sees it and ends a transfer in flight, and ``presetn`` for two ``pclk`` cycles (20 ns), which also covers the eight
-``clk`` cycles that the handshake needs.
+The minimum reset lengths are given in the specification, section Clocks and resets. They follow from the slowest
+path that each reset must clear. ``rst_n`` must pass the ``pclk`` synchronizer and end an APB transfer in flight, and
+``presetn`` must pass the ``clk`` synchronizer of the handshake.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -160,9 +159,8 @@ link is idle in the next cycle, so writes use at most one cycle in two.
 ``egr_bufmgr`` takes a free cell from the free list when a cell's first beat arrives and links it behind the frame's
 previous cell. It marks a cell as landed when its last beat is written. A frame enters the descriptor queue as soon as
 its header cell (its first cell) has landed, and it may start at once. The buffer holds 64 cells, and a credit stands
-for one free cell. After its reset ends each partition returns its 64 credits as 64 pulses on consecutive cycles, the
-first 4 to 8 cycles after ``rst_n`` rises at the block edge. After that a cell returns its credit once all its beats
-have been read.
+for one free cell. After its reset ends each partition returns its 64 credits on consecutive cycles, at the time the
+specification gives, and after that a cell returns its credit once all its beats have been read.
 
 Bank and word mapping
 ~~~~~~~~~~~~~~~~~~~~~
@@ -271,7 +269,7 @@ Both stomped endings compute ``FCS ^ STOMP_MASK`` just ahead of a register of th
 revision A mask is all ones. Synthesis would cancel that inversion against the FCS's own final inversion and leave
 nothing to rewire, so the inversion is done by ``egr_stomp_mask``, 32 instantiated ``INVx1_ASAP7_75t_R`` cells
 (``u_inv_<n>``) from the FCS net to the stomp register's D inputs. The flow keeps those instances and the FCS net with
-``dont_touch`` through synthesis and layout, and a netlist check before RTL freeze confirms that each stomp register's
+``dont_touch`` through synthesis and layout, and a netlist check before RTL freeze must show that each stomp register's
 D inputs are driven by them.
 
 ``egr_mac_tx`` reports each frame's ending to ``egr_port_regs`` as a pulse (good with its byte count, underrun or error)
