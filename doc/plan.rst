@@ -418,7 +418,9 @@ The partition routes on M1 to M6 and leaves a third of its M6 tracks free for th
 pitch, so 182 um holds 2,843 tracks and the reserved third is 948 tracks, or 60.7 um. One wide band would leave only M5
 straps to feed the cells under it, so the third is split into bands of at most 30 um (468 tracks), with the partition's
 M6 straps and supply pins between them. Two such bands hold at most 936 tracks, short of 948, so at 182 um the
-reservation takes three bands of about 20.2 um each. The band positions are set in the partition floorplan below.
+reservation takes three bands of about 20.2 um each. The figures in this section are those of the first estimate. The
+partition floorplan below gives the outline that the first synthesis set, with the band positions, and the track
+counts scale with its height.
 
 ..
    include:: plan/partition_floorplan.rst
@@ -473,7 +475,8 @@ the spine over the partition west of their own.
      - 91%
      - 122%, 156 wires over
 
-Two links are therefore the most that the bands carry, and the other six use the spine.
+Two links are therefore the most that the bands carry, and the other six use the spine. A taller partition only adds
+reserved tracks, so this choice holds at the final outline.
 
 ..
    include:: plan/top_floorplan.rst
