@@ -1,0 +1,97 @@
+# egr_top functional mode (ps, fF)
+
+# Clocks
+create_clock -name clk -period 888.8 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Test controls
+# Sign-off holds scan and test mode off. The flow leaves them free, so that
+# shift paths are timed at the core clock and get their hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # scan flops take their functional input
+  set_case_analysis 0 [get_ports scan_en]
+  # reset synchronizers and clock gates work as in the chip
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# Cell links and credits (clk)
+set link_in [get_ports {link*_valid link*_data[*] link*_first link*_last link*_bytes[*] link*_err link*_meta[*]}]
+set_input_delay {*}$core -max 480 $link_in
+set_input_delay {*}$core -min 0 $link_in
+set_output_delay {*}$core -max 445 [get_ports link*_credit]
+set_output_delay {*}$core -min 0 [get_ports link*_credit]
+
+# MAC ports (clk)
+set mac_out [get_ports {mac*_tdata[*] mac*_tkeep[*] mac*_tlast mac*_tvalid}]
+set_output_delay {*}$core -max 355 $mac_out
+set_output_delay {*}$core -min 0 $mac_out
+set_input_delay {*}$core -max 400 [get_ports mac*_tready]
+set_input_delay {*}$core -min 0 [get_ports mac*_tready]
+
+# APB4 (pclk)
+set apb_in [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb -max 4000 $apb_in
+set_input_delay {*}$apb -min 0 $apb_in
+set_output_delay {*}$apb -max 4000 $apb_out
+set_output_delay {*}$apb -min 0 $apb_out
+
+# Scan and test ports
+# These carry no function here. They get the shift budget's 40% of their own
+# clock, so that the flow buffers them and times the chains' ends.
+set core_scan_in [get_ports {scan_en test_mode}]
+set core_scan_out {}
+for {set chain 0} {$chain < 51} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 355.5 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_input_delay {*}$apb -max 4000 [get_ports {scan_in[51]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[51]}]
+set_output_delay {*}$core -max 355.5 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_output_delay {*}$apb -max 4000 [get_ports {scan_out[51]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[51]}]
+
+# Clock crossing
+# clk and pclk are asynchronous, and every path between them passes the request
+# and acknowledge handshake or a synchronizer. The held address and data settle
+# long before the synchronized strobe samples them, so the wires are bounded to
+# one core clock period rather than timed against an arbitrary phase.
+# pclk to clk: request, held address and write data
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# pclk to clk: no hold check between unrelated edges
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# clk to pclk: acknowledge, held read data and the synchronized reset state
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# clk to pclk: no hold check between unrelated edges
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# Asynchronous resets
+# rst_n and presetn assert asynchronously and release through their own
+# synchronizers, so they have no budget. Their wires to the synchronizers
+# are bounded to one core clock period to keep assertion prompt.
+# A zero input delay only gives each reset a clock to start from, so that no
+# endpoint is left unconstrained, and the bound below replaces its budget.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$apb 0 [get_ports presetn]
+set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Release is resampled by the synchronizers, so no hold check applies.
+set_false_path -hold -from [get_ports {rst_n presetn}]
