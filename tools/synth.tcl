@@ -1,5 +1,5 @@
 # Synthesis of one level at the SS corner: gatesyn tools/synth.tcl top=T files=F.f sdc=S out=DIR [blackboxes=..] [params=..]
-set settings [dict create blackboxes {} params {} threads 8 vts {L R} macros {fakeram_256x128}]
+set settings [dict create blackboxes {} params {} threads 8 vts {R L} macros {fakeram_256x128} rebuild parities]
 foreach word $argv {
     set split [string first = $word]
     dict set settings [string range $word 0 $split-1] [string range $word $split+1 end]
@@ -42,6 +42,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# The CRC of the FCS unit is written bit by bit as a loop. Without rebuilding
+# the XOR networks, its 256 steps stay a chain and miss the clock by about 2.3 ns.
+set_design_rules -rebuild [dict get $settings rebuild]
+
 set_thread_count [dict get $settings threads]
 
 # design
