@@ -1,0 +1,57 @@
+# egr_port flow: synthesis, floorplan, placement, checks and equivalence
+
+PORT_DIR := build/egr_port
+PORT_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/egr_port.json"))["files"]))' 2>/dev/null || \
+    ls rtl/*.sv | grep -v -e egr_top.sv -e top_)
+PORT_PARAMS ?=
+PORT_NETLIST := $(PORT_DIR)/synth/egr_port.v
+PORT_STAGE = sh flow/common/stage.sh
+PORT_COMMON := flow/port/settings.tcl flow/common/platform.tcl flow/common/layout.tcl \
+    constraints/egr_port_flow.sdc constraints/egr_port_func.sdc
+
+$(eval $(call synth_rule,egr_port,egr_port,$(PORT_RTL),constraints/egr_port_func.sdc,,$(PORT_PARAMS)))
+
+port-synth: synth-egr_port
+
+port-floorplan: port-synth
+	$(PORT_STAGE) $(PORT_DIR)/2_floorplan.sha256 $(PORT_NETLIST) $(PORT_COMMON) \
+	    flow/port/floorplan.tcl flow/port/macros.tcl flow/port/pdn.tcl flow/port/pins.tcl flow/port/scan_swap.tcl -- \
+	    sh -c 'STAGE_DIR=$(PORT_DIR) NETLIST=$(PORT_NETLIST) $(call pnr,flow/port/floorplan.tcl,$(PORT_DIR)/2_floorplan.log)'
+
+port-place-global: port-floorplan
+	$(PORT_STAGE) $(PORT_DIR)/3_1_place_global.sha256 $(PORT_DIR)/2_floorplan.odb $(PORT_COMMON) \
+	    flow/port/place_global.tcl flow/port/spares.tcl flow/port/scan_stitch.tcl flow/port/pins.tcl -- \
+	    sh -c 'STAGE_DIR=$(PORT_DIR) $(call pnr,flow/port/place_global.tcl,$(PORT_DIR)/3_1_place_global.log)'
+
+port-place: port-place-global
+	$(PORT_STAGE) $(PORT_DIR)/3_2_place_detail.sha256 $(PORT_DIR)/3_1_place_global.odb $(PORT_COMMON) \
+	    flow/port/place_detail.tcl -- \
+	    sh -c 'STAGE_DIR=$(PORT_DIR) $(call pnr,flow/port/place_detail.tcl,$(PORT_DIR)/3_2_place_detail.log)'
+	@cat $(PORT_DIR)/reports/3_2_summary.rpt
+
+# CI: through global placement, then the constraint, supply and macro checks
+port-ci: port-place-global
+	STAGE_DIR=$(PORT_DIR) $(call pnr_ci,flow/port/ci_checks.tcl,$(PORT_DIR)/ci_checks.log,$(PORT_DIR)/ci_checks.json)
+	@grep -h "^ci:" $(PORT_DIR)/ci_checks.log
+
+# equivalence of the globally placed netlist, scan stitched, with the RTL
+port-eqcheck: port-place-global
+	$(call eqcheck,$(PORT_DIR)/eqcheck,egr_port,$(PORT_DIR)/3_1_place_global.v,$(PORT_DIR)/synth/stages,\
+	    $(PORT_DIR)/synth/files.f,scan_out,scan_en=0,clk,)
+
+# floorplan and scan targets, and the SLVT share; PORT_CHECK_STAGE picks the database
+PORT_CHECK_STAGE ?= 3_2_place_detail
+port-check-floorplan:
+	STAGE_DIR=$(PORT_DIR) CHECK_DB=$(PORT_DIR)/$(PORT_CHECK_STAGE).odb \
+	    $(call pnr,scripts/check_floorplan.tcl,$(PORT_DIR)/check_floorplan.log)
+	@grep -h "^check_floorplan" $(PORT_DIR)/check_floorplan.log
+
+port-vt-share:
+	CHECK_DB=$(PORT_DIR)/$(PORT_CHECK_STAGE).odb $(call pnr,scripts/vt_share.tcl,$(PORT_DIR)/vt_share.log)
+	@grep -h "^vt_share" $(PORT_DIR)/vt_share.log
+
+# sign-off's early checks on the placed DEF
+port-early: port-place
+	signoff run signoff/egr_port.toml --early $(PORT_DIR)/3_2_place_detail.def --out $(PORT_DIR)/signoff_early
+
+.PHONY: port-synth port-floorplan port-place-global port-place port-ci port-eqcheck port-check-floorplan port-vt-share port-early

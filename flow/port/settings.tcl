@@ -1,0 +1,73 @@
+# egr_port floorplan and flow settings
+
+set top egr_port
+set threads 8
+
+# outline (um); the derivation is in the plan's partition floorplan
+set core_width 97.2
+set core_height 194.4
+set core_margin 0.54
+
+# macros
+set macro_master fakeram_256x128
+set macro_halo 2.0
+
+# signal layers, and the pins on the north and south edges
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# supply straps; the offsets run from the core's lower left corner to the first
+# strap's centre, and each strap pair is VSS then VDD
+set m5_strap_offset 1.08
+set m5_strap_pitch 2.16
+set m6_strap_offset 1.08
+set m6_strap_pitch 4.32
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+
+# The top routes through three M6 bands across the whole width, where the
+# partition puts no shapes. Together they cover at least a third of the height
+# in whole strap pitches, and their edges lie midway between strap pairs, so
+# that no strap is cut. Strips of straps and supply pins lie between them.
+set die_height [expr {$core_height + 2 * $core_margin}]
+set pair_height [expr {2 * $m6_strap_width + $m6_strap_spacing}]
+set free_middle [expr {$core_margin + $m6_strap_offset - $m6_strap_width / 2 + $pair_height \
+    + ($m6_strap_pitch - $pair_height) / 2}]
+set band_pitches [expr {int(ceil($die_height / 3.0 / $m6_strap_pitch))}]
+set band_sizes [list [expr {$band_pitches / 3}] [expr {$band_pitches - 2 * ($band_pitches / 3)}] [expr {$band_pitches / 3}]]
+set strip_height [expr {($die_height - $band_pitches * $m6_strap_pitch) / 4.0}]
+set m6_bands {}
+set top_of_last 0.0
+foreach size $band_sizes {
+    set wanted [expr {$top_of_last + $strip_height}]
+    set lower [expr {$free_middle + round(($wanted - $free_middle) / $m6_strap_pitch) * $m6_strap_pitch}]
+    set top_of_last [expr {$lower + $size * $m6_strap_pitch}]
+    lappend m6_bands [list $lower $top_of_last]
+}
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# scan
+set scan_chains 6
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_plain_patterns {*meta_stage* *release_stage*}
+
+# spare groups on a grid whose farthest point is at most 15 um from a group
+set spare_pitch 20.0
+set spare_cells {
+    nand0 NAND2x1_ASAP7_75t_R nand1 NAND2x1_ASAP7_75t_R
+    nor0 NOR2x1_ASAP7_75t_R nor1 NOR2x1_ASAP7_75t_R
+    xor0 XOR2x1_ASAP7_75t_R xor1 XOR2x1_ASAP7_75t_R
+    mux0 AO22x1_ASAP7_75t_R mux0_select INVx1_ASAP7_75t_R
+    mux1 AO22x1_ASAP7_75t_R mux1_select INVx1_ASAP7_75t_R
+    inv INVx1_ASAP7_75t_R
+    flop0 SDFHx1_ASAP7_75t_R flop1 SDFHx1_ASAP7_75t_R
+    tie_high TIEHIx1_ASAP7_75t_R tie_low TIELOx1_ASAP7_75t_R
+}
+
+# placement
+set place_density 0.60
