@@ -70,7 +70,14 @@ so the chip need not synchronize them. Both clocks must run while a reset is ass
 
 During ``rst_n`` the traffic manager must clear its credit count for every port. Each port returns its 64 credits after
 the reset ends, and beats sent before that are dropped. The exact rules, and what a reset of one domain alone does to
-APB transfers and MAC frames, are in the specification, section Clocks and resets.
+APB transfers and MAC frames, are in the specification, sections Clocks and resets and Cell link.
+
+The traffic manager and the block must share one reset. The traffic manager must leave reset no later than the block's
+first credit pulse can reach it, 4 cycles after ``rst_n`` rises at the block pin, and it must stay in reset until the
+credit pulses sent before the block entered reset have arrived. Otherwise it counts a stale pulse together with the 64
+new ones and holds more credits than free cells. Driving both from the same ``rst_n``, held for the specification's
+minimum length and released to the traffic manager through at most three ``clk`` stages, so that it is out of reset
+before the earliest pulse, meets both rules.
 
 Partition pins
 --------------

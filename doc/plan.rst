@@ -159,8 +159,11 @@ link is idle in the next cycle, so writes use at most one cycle in two.
 ``egr_bufmgr`` takes a free cell from the free list when a cell's first beat arrives and links it behind the frame's
 previous cell. It marks a cell as landed when its last beat is written. A frame enters the descriptor queue as soon as
 its header cell (its first cell) has landed, and it may start at once. The buffer holds 64 cells, and a credit stands
-for one free cell. After its reset ends each partition returns its 64 credits on consecutive cycles, at the time the
-specification gives, and after that a cell returns its credit once all its beats have been read.
+for one free cell. A cell is freed, and its credit returned, once its last beat has been read and the reader has moved
+off it to the next cell or frame. Freeing it earlier would let a later frame take the cell and clear its link entry
+before the reader had followed it. One read can free two cells (the last beat of one cell and the one-beat tail cell
+after it), so the credit return keeps a count of pulses to send and sends one a cycle. After a reset the same count
+sends the 64 initial credits on consecutive cycles, at the time the specification gives.
 
 Bank and word mapping
 ~~~~~~~~~~~~~~~~~~~~~
@@ -227,9 +230,12 @@ Read side
 
 ``egr_reader`` follows the descriptor queue and the link list and reads the output stream two consecutive beats at a
 time. The output stream holds every frame's beats in link order, so the two beats of a read pair also lie in different
-banks. The reader reads any pair whose beats have been written, and waits for a beat that has not. It never cuts or
-drops a frame. Writes take precedence over reads for the shared access, and because they use at most one cycle in two,
-reads still deliver one beat per cycle.
+banks, and a pair may join a frame's last beat to the next frame's first once that frame is queued. A read carries one
+beat when the next beat is not yet written or its frame is not queued, so the end of a frame never waits for the next
+frame. The reader waits for a beat that has not been written, and it never cuts or drops a frame. It follows a link
+entry in a cycle of its own, which costs a cycle only when the next cell was late. Writes take precedence over reads for
+the shared access, because the write path holds only one beat, and since writes use at most one cycle in two, reads
+still deliver one beat per cycle.
 
 The SRAM data register and its skid form a two-pair queue. The reader issues a read whenever an entry will be free when
 the data returns, counting the reads in flight, so it runs one pair ahead. A read that is moved by one cycle because a
@@ -499,8 +505,7 @@ port is driven by ``BUFx4_ASAP7_75t_R`` and loads 10 fF. The cell links, credits
 edge of the level that meets them, and ``mac_tready`` runs straight from the block port to the partition pin through
 buffers only. The partition's own pin budgets follow from that.
 
-..
-   include:: plan/partition_budgets.rst
+.. include:: plan/partition_budgets.rst
 
 ..
    include:: plan/top_budgets.rst
