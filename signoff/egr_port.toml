@@ -1,0 +1,60 @@
+include = "signoff/egr_port.limits.toml"
+design = "$design"
+
+[vars]
+design = "designs/egr_port.json"
+
+[files]
+synth = "build/egr_port/synth/egr_port.v"
+def = "build/egr_port/6_final.def"
+gds = "build/egr_port/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/egr_port_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/egr_port_shift.sdc"]
+
+# Pin budgets of the plan's partition budgets, against the partition's mean clock arrival
+[[timing.port]]
+name = ["link_credit", "cfg_rdata*", "cfg_ack", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.300]
+load_ff = 10
+
+[[timing.port]]
+name = ["link_*", "cfg_*", "clk", "rst_n", "scan_in*", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["mac_tready"]
+modes = ["func"]
+input_ns = [0.0, 0.455]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["mac_*"]
+modes = ["func"]
+output_ns = [0.0, 0.410]
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.300]
+output_ns = [0.0, 4.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains are stitched after global placement; the RTL ties scan_out low"
