@@ -1,0 +1,233 @@
+// FCS of the egress pipe: running CRC-32 over 256-bit beats, tail bytes and the FCS appended to the frame.
+// The running CRC is a one-cycle loop that takes only full beats, with its data term computed by the rewrite
+// stage. For the last beat we XOR the CRC before it into the beat's first four bytes and move the beat's bytes
+// to its upper end, so one zero-state CRC of 32 bytes gives the frame's CRC in the same stage as the loop
+// (a tail of one to three bytes adds the CRC advanced over those bytes instead). The second stage writes the
+// four FCS bytes after the data, or its stomped value when the frame carries an ingress error, and sends an
+// extra beat when they do not fit. Every beat leaves with the FCS over the bytes up to its end.
+module egr_fcs
+  import egr_crc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_enable,
+
+  // rewritten beats
+  input  logic         rw_valid,
+  input  logic [255:0] rw_data,
+  input  logic [5:0]   rw_count,
+  input  logic         rw_first,
+  input  logic         rw_last,
+  input  logic         rw_err,
+  input  logic [31:0]  rw_dterm,
+  input  logic [7:0]   rw_delta_ttl,
+  input  logic [15:0]  rw_delta_sum,
+  input  logic         rw_delta_tagged,
+  output logic         rw_ready,
+
+  // beats with their FCS to the beat FIFO
+  output logic         fc_valid,
+  output logic [255:0] fc_data,
+  output logic [5:0]   fc_count,
+  output logic         fc_last,
+  output logic         fc_err,
+  output logic [31:0]  fc_fcs,
+  input  logic         fc_stall
+);
+
+  // stage 1 registers
+  logic         f1_valid;
+  logic [255:0] f1_data;
+  logic [5:0]   f1_count;
+  logic         f1_last;
+  logic         f1_err;
+  logic         f1_spill_done;
+  logic [31:0]  f1_fcs;
+  logic [31:0]  f1_stomp;
+  logic [31:0]  crc;
+
+  // stage 2 registers
+  logic         f2_valid;
+
+  // handshake
+  logic f2_ready;
+  logic f1_spill;
+  logic f1_send;
+  logic f1_take;
+  logic f1_load;
+
+  assign f2_ready = !f2_valid || !fc_stall;
+  assign f1_spill = f1_last && f1_count > 6'd28 && !f1_spill_done;
+  assign f1_send  = f1_valid && f2_ready;
+  assign f1_take  = f1_send && !f1_spill;
+  assign rw_ready = !f1_valid || f1_take;
+  assign f1_load  = rw_valid && rw_ready;
+
+  // running CRC over full beats
+  logic [255:0] delta_beat;
+  logic [31:0]  crc_next;
+
+  always_comb begin
+    delta_beat = 256'h0;
+    if (rw_delta_tagged) begin
+      delta_beat[215:208] = rw_delta_ttl;
+      delta_beat[231:224] = rw_delta_sum[15:8];
+      delta_beat[239:232] = rw_delta_sum[7:0];
+    end else begin
+      delta_beat[183:176] = rw_delta_ttl;
+      delta_beat[199:192] = rw_delta_sum[15:8];
+      delta_beat[207:200] = rw_delta_sum[7:0];
+    end
+  end
+
+  assign crc_next = (rw_first ? CRC_START : crc_beat(crc, 256'h0)) ^ rw_dterm ^ crc_beat(32'h0, delta_beat);
+
+  logic crc_load;
+  logic crc_clk;
+
+  assign crc_load = f1_load && !rw_last;
+
+  egr_clock_gate u_crc_gate (
+    .clk         (clk),
+    .enable      (crc_load),
+    .test_enable (test_enable),
+    .gated_clk   (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk) begin
+    crc <= crc_next;
+  end
+
+  // tail beat beside the loop
+  logic         absorb;
+  logic [255:0] lead;
+  logic [4:0]   align_bytes;
+  logic [255:0] aligned;
+  logic [31:0]  tail_crc;
+  logic [31:0]  fcs_net;
+  logic [31:0]  stomped;
+
+  assign absorb      = rw_count >= 6'd4;
+  assign lead        = absorb ? (rw_data ^ {224'h0, crc}) : rw_data;
+  assign align_bytes = 5'(6'd32 - rw_count);
+  assign aligned     = lead << {align_bytes, 3'b000};
+  assign tail_crc    = crc_beat(32'h0, aligned) ^ (absorb ? 32'h0 : crc_zero_bytes(crc, rw_count[1:0]));
+  assign fcs_net     = ~tail_crc;
+
+  egr_stomp_mask u_stomp_mask (
+    .fcs     (fcs_net),
+    .stomped (stomped)
+  );
+
+  logic f1_clk;
+  logic tail_load;
+  logic tail_clk;
+
+  assign tail_load = f1_load && rw_last;
+
+  egr_clock_gate u_f1_gate (
+    .clk         (clk),
+    .enable      (f1_load),
+    .test_enable (test_enable),
+    .gated_clk   (f1_clk)
+  );
+
+  egr_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (test_enable),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge f1_clk) begin
+    f1_data  <= rw_data;
+    f1_count <= rw_count;
+    f1_last  <= rw_last;
+    f1_err   <= rw_err;
+  end
+
+  // stomp register of the ingress-error ending
+  always_ff @(posedge tail_clk) begin
+    f1_fcs   <= fcs_net;
+    f1_stomp <= stomped;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      f1_valid      <= 1'b0;
+      f1_spill_done <= 1'b0;
+    end else begin
+      if (f1_load) begin
+        f1_valid      <= 1'b1;
+        f1_spill_done <= 1'b0;
+      end else if (f1_take) begin
+        f1_valid <= 1'b0;
+      end else if (f1_send) begin
+        f1_spill_done <= 1'b1;
+      end
+    end
+  end
+
+  // stage 2: FCS bytes after the data, spilling into an extra beat
+  logic [31:0]  fcs_value;
+  logic [255:0] out_data;
+  logic [5:0]   out_count;
+  logic         out_last;
+
+  assign fcs_value = f1_err ? f1_stomp : f1_fcs;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      logic [4:0] offset;
+      logic       fcs_byte;
+      offset   = 5'(i) - f1_count[4:0];
+      if (f1_spill_done) begin
+        fcs_byte = i < int'(f1_count) - 28;
+      end else begin
+        fcs_byte = f1_last && i >= int'(f1_count) && i < int'(f1_count) + 4;
+      end
+      out_data[8*i +: 8] = (f1_spill_done ? 8'h00 : f1_data[8*i +: 8])
+                           | (fcs_byte ? fcs_value[8*offset[1:0] +: 8] : 8'h00);
+    end
+  end
+
+  always_comb begin
+    out_count = 6'd32;
+    out_last  = 1'b0;
+    if (f1_spill_done) begin
+      out_count = f1_count - 6'd28;
+      out_last  = 1'b1;
+    end else if (f1_last && !f1_spill) begin
+      out_count = f1_count + 6'd4;
+      out_last  = 1'b1;
+    end
+  end
+
+  logic f2_clk;
+
+  egr_clock_gate u_f2_gate (
+    .clk         (clk),
+    .enable      (f1_send),
+    .test_enable (test_enable),
+    .gated_clk   (f2_clk)
+  );
+
+  always_ff @(posedge f2_clk) begin
+    fc_data  <= out_data;
+    fc_count <= out_count;
+    fc_last  <= out_last;
+    fc_err   <= f1_err && out_last;
+    fc_fcs   <= ~crc;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      f2_valid <= 1'b0;
+    end else if (f2_ready) begin
+      f2_valid <= f1_send;
+    end
+  end
+
+  assign fc_valid = f2_valid;
+
+endmodule
