@@ -20,6 +20,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
   # reset synchronizers and clock gates work as in the chip
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # Both are static while the chip runs, so their own paths are not timed in
+  # the flow, where they would otherwise meet the APB side as false crossings.
+  set_false_path -from [get_ports {scan_en test_mode}]
 }
 
 # Drivers and loads
@@ -53,21 +57,21 @@ set_output_delay {*}$apb -max 4000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
 # Scan and test ports
-# These carry no function here. They get the shift budget's 40% of their own
-# clock, so that the flow buffers them and times the chains' ends.
+# These carry no function in this mode. A zero delay keeps their paths within
+# one cycle of their own clock, so that the flow still buffers them.
 set core_scan_in [get_ports {scan_en test_mode}]
 set core_scan_out {}
 for {set chain 0} {$chain < 51} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max 355.5 $core_scan_in
+set_input_delay {*}$core -max 0 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_input_delay {*}$apb -max 4000 [get_ports {scan_in[51]}]
+set_input_delay {*}$apb -max 0 [get_ports {scan_in[51]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[51]}]
-set_output_delay {*}$core -max 355.5 $core_scan_out
+set_output_delay {*}$core -max 0 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_output_delay {*}$apb -max 4000 [get_ports {scan_out[51]}]
+set_output_delay {*}$apb -max 0 [get_ports {scan_out[51]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[51]}]
 
 # Clock crossing
@@ -92,6 +96,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # endpoint is left unconstrained, and the bound below replaces its budget.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb 0 [get_ports presetn]
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# The bound covers the paths into registers. In test mode a reset bypasses its
+# synchronizer and can reach an output directly, and that path keeps the budgets.
+set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [concat [all_registers -data_pins] [all_registers -async_pins]]
 # Release is resampled by the synchronizers, so no hold check applies.
-set_false_path -hold -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}] -to [concat [all_registers -data_pins] [all_registers -async_pins]]

@@ -20,6 +20,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 1 [get_ports scan_en]
   # reset synchronizers are bypassed and clock gates are open
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  # Both are static while the chip runs, so their own paths are not timed in
+  # the flow, where they would otherwise meet the APB side as false crossings.
+  set_false_path -from [get_ports {scan_en test_mode}]
 }
 
 # Drivers and loads
@@ -74,6 +78,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # endpoint is left unconstrained, and the bound below replaces its budget.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb 0 [get_ports presetn]
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# The bound covers the paths into registers. In test mode a reset bypasses its
+# synchronizer and can reach an output directly, and that path keeps the budgets.
+set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [concat [all_registers -data_pins] [all_registers -async_pins]]
 # Both are static during shift, so no hold check applies.
-set_false_path -hold -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}] -to [concat [all_registers -data_pins] [all_registers -async_pins]]

@@ -1,0 +1,228 @@
+# Stand-in abstract and timing views of egr_port, for work on the top before the partition's own views exist
+#
+# tclsh flow/top/port_standin.tcl RTL OUT_DIR
+# The outline, pin sides, supply straps and open M6 bands follow the plan's
+# floorplan. Timing arcs spend the partition's whole share of each budget
+# (doc/plan/top_budgets.rst), so the top is timed against the worst partition
+# that still meets its own budget.
+
+lassign $argv rtl out_dir
+file mkdir $out_dir
+
+# Ports from the RTL
+set parameters {}
+set ports {}
+set source [open $rtl]
+foreach line [split [read $source] \n] {
+  if {[regexp {parameter\s+int\s+(\w+)\s*=\s*(\d+)} $line -> name value]} {
+    dict set parameters $name $value
+  }
+  if {[regexp {^\s*(input|output)\s+logic\s*(?:\[([^\]]+)\])?\s*(\w+)} $line -> direction range name]} {
+    set msb 0
+    set lsb 0
+    set bus 0
+    if {$range ne ""} {
+      lassign [split [string map $parameters $range] :] msb lsb
+      set msb [expr $msb]
+      set lsb [expr $lsb]
+      set bus 1
+    }
+    lappend ports [list $name $direction $bus $msb $lsb]
+  }
+}
+close $source
+
+# Outline: 1696 sites by 675 rows of the kit
+set width 91.584
+set height 182.250
+# Two reserved M6 bands of 30.336 um (474 tracks each)
+set bands {{40.000 70.336} {110.000 140.336}}
+set pin_depth 0.480
+
+proc bits {port} {
+  lassign $port name direction bus msb lsb
+  if {!$bus} { return [list $name] }
+  set names {}
+  for {set i $msb} {$i >= $lsb} {incr i -1} { lappend names "$name\[$i\]" }
+  return $names
+}
+
+# Pin sides: mac_* south, all others but power north
+set north {}
+set south {}
+foreach port $ports {
+  if {[string match mac_* [lindex $port 0]]} {
+    lappend south {*}[bits $port]
+  } else {
+    lappend north {*}[bits $port]
+  }
+}
+
+# Pins spread evenly on M5 tracks, clk at the middle of the north edge
+proc spread {names x_low x_high} {
+  set pitch 0.048
+  set tracks [expr {int(($x_high - $x_low) / $pitch)}]
+  set step [expr {$tracks / [llength $names]}]
+  set places {}
+  set i 0
+  foreach name $names {
+    dict set places $name [expr {$x_low + ($i * $step + $step / 2) * $pitch}]
+    incr i
+  }
+  return $places
+}
+set north [lsearch -all -inline -not -exact $north clk]
+set half [expr {[llength $north] / 2}]
+set north_places [dict merge \
+  [spread [lrange $north 0 [expr {$half - 1}]] 1.0 [expr {$width / 2 - 0.5}]] \
+  [dict create clk [expr {round($width / 2 / 0.048) * 0.048}]] \
+  [spread [lrange $north $half end] [expr {$width / 2 + 0.5}] [expr {$width - 1.0}]]]
+set south_places [spread $south 1.0 [expr {$width - 1.0}]]
+
+# LEF
+set lef [open $out_dir/egr_port.lef w]
+puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
+puts $lef "MACRO egr_port\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  FOREIGN egr_port 0 0 ;"
+puts $lef "  SIZE $width BY $height ;\n  SYMMETRY X Y ;"
+proc pin_shape {lef x y_low y_high} {
+  puts $lef "    PORT\n      LAYER M5 ;\n        RECT [format %.3f [expr {$x - 0.012}]] [format %.3f $y_low] [format %.3f [expr {$x + 0.012}]] [format %.3f $y_high] ;\n    END"
+}
+foreach port $ports {
+  lassign $port name direction
+  foreach bit [bits $port] {
+    puts $lef "  PIN $bit\n    DIRECTION [string toupper $direction] ;\n    USE [expr {$bit eq {clk} ? {CLOCK} : {SIGNAL}}] ;"
+    if {[dict exists $north_places $bit]} {
+      pin_shape $lef [dict get $north_places $bit] [expr {$height - $pin_depth}] $height
+    } else {
+      pin_shape $lef [dict get $south_places $bit] 0 $pin_depth
+    }
+    puts $lef "  END $bit"
+  }
+}
+
+# Supply straps on M6 between and around the bands, 0.544 um wide, VDD and VSS
+# alternating every 5.4 um
+set straps {VDD {} VSS {}}
+set y 2.0
+set net VDD
+while {$y < $height - 2.0} {
+  set inside 0
+  foreach band $bands {
+    lassign $band low high
+    if {$y + 0.544 > $low - 0.2 && $y < $high + 0.2} { set inside 1 }
+  }
+  if {!$inside} {
+    dict lappend straps $net $y
+    set net [expr {$net eq {VDD} ? {VSS} : {VDD}}]
+  }
+  set y [expr {$y + 2.7}]
+}
+foreach net {VDD VSS} {
+  puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE [expr {$net eq {VDD} ? {POWER} : {GROUND}}] ;"
+  foreach y [dict get $straps $net] {
+    puts $lef "    PORT\n      LAYER M6 ;\n        RECT 0.000 [format %.3f $y] $width [format %.3f [expr {$y + 0.544}]] ;\n    END"
+  }
+  puts $lef "  END $net"
+}
+
+# Obstructions: M1 to M5 inside the pin strips, M6 outside the bands
+puts $lef "  OBS"
+foreach layer {M1 M2 M3 M4} {
+  puts $lef "    LAYER $layer ;\n      RECT 0.000 0.000 $width $height ;"
+}
+puts $lef "    LAYER M5 ;\n      RECT 0.000 0.700 $width [format %.3f [expr {$height - 0.700}]] ;"
+set low 0.0
+puts $lef "    LAYER M6 ;"
+foreach band $bands {
+  lassign $band band_low band_high
+  puts $lef "      RECT 0.000 [format %.3f $low] $width [format %.3f $band_low] ;"
+  set low $band_high
+}
+puts $lef "      RECT 0.000 [format %.3f $low] $width $height ;"
+puts $lef "  END\nEND egr_port\n\nEND LIBRARY"
+close $lef
+
+# Timing views
+# Budgets at the partition's pins in ps, as arrival after (inputs) or time
+# needed before (outputs) the partition's mean clock arrival.
+set period 888.8
+set uncertainty 27
+set latency 250
+set budgets {
+  link_*      {in 600}
+  cfg_*       {in 600}
+  rst_n       {in 450}
+  mac_tready  {in 460}
+  scan_*      {in 600}
+  test_mode   {in 600}
+  link_credit {out 700}
+  cfg_rdata   {out 560}
+  cfg_ack     {out 560}
+  mac_*       {out 415}
+  scan_out    {out 600}
+}
+proc budget {name} {
+  foreach {pattern value} $::budgets {
+    if {[string match $pattern $name]} { return [lindex $value 1] }
+  }
+  error "no budget for $name"
+}
+
+proc write_view {file corner scale} {
+  global ports period uncertainty latency width height
+  set lib [open $file w]
+  puts $lib "library(egr_port_$corner) \{"
+  puts $lib "  delay_model : table_lookup;\n  time_unit : \"1ps\";\n  voltage_unit : \"1V\";\n  current_unit : \"1mA\";"
+  puts $lib "  capacitive_load_unit (1,ff);\n  pulling_resistance_unit : \"1kohm\";\n  leakage_power_unit : \"1nW\";"
+  puts $lib "  nom_process : 1;\n  nom_temperature : [expr {$corner eq {slow} ? 100 : 0}];\n  nom_voltage : [expr {$corner eq {slow} ? 0.63 : 0.77}];"
+  puts $lib "  default_max_transition : 320;\n  default_fanout_load : 1;\n  default_inout_pin_cap : 0;\n  default_input_pin_cap : 0;\n  default_output_pin_cap : 0;"
+  foreach item {slew_lower_threshold_pct_rise slew_lower_threshold_pct_fall} { puts $lib "  $item : 10;" }
+  foreach item {slew_upper_threshold_pct_rise slew_upper_threshold_pct_fall} { puts $lib "  $item : 90;" }
+  foreach item {input_threshold_pct_rise input_threshold_pct_fall output_threshold_pct_rise output_threshold_pct_fall} { puts $lib "  $item : 50;" }
+  puts $lib "  lu_table_template(load) {\n    variable_1 : total_output_net_capacitance;\n    index_1 (\"1, 50\");\n  }"
+  foreach port $ports {
+    lassign $port name direction bus msb lsb
+    if {$bus} {
+      puts $lib "  type(${name}_type) {\n    base_type : array;\n    data_type : bit;\n    bit_width : [expr {$msb - $lsb + 1}];\n    bit_from : $msb;\n    bit_to : $lsb;\n    downto : true;\n  }"
+    }
+  }
+  puts $lib "  cell(egr_port) \{\n    area : [format %.3f [expr {$width * $height}]];\n    is_macro_cell : true;\n    interface_timing : true;"
+  foreach port $ports {
+    lassign $port name direction bus
+    set group [expr {$bus ? "bus($name)" : "pin($name)"}]
+    puts $lib "    $group \{"
+    if {$bus} { puts $lib "      bus_type : ${name}_type;" }
+    puts $lib "      direction : $direction;"
+    if {$name eq "clk"} {
+      puts $lib "      clock : true;\n      capacitance : 2.0;\n    \}"
+      continue
+    }
+    if {$direction eq "input"} {
+      puts $lib "      capacitance : 1.0;"
+      set setup [expr {($period - [budget $name] - $uncertainty - $latency) * $scale}]
+      set hold [expr {($latency - 40) * $scale}]
+      foreach {type value} [list setup_rising $setup hold_rising $hold] {
+        puts $lib "      timing() \{\n        related_pin : \"clk\";\n        timing_type : $type;"
+        puts $lib "        rise_constraint(scalar) { values(\"[format %.1f $value]\"); }\n        fall_constraint(scalar) { values(\"[format %.1f $value]\"); }\n      \}"
+      }
+    } else {
+      puts $lib "      max_capacitance : 50;"
+      set late [expr {($latency + $period - [budget $name] - $uncertainty) * $scale}]
+      set early [expr {($latency + 60) * $scale}]
+      foreach {type value} [list rising_edge $late min_delay_rising_edge $early] {
+        puts $lib "      timing() \{\n        related_pin : \"clk\";\n        timing_type : rising_edge;"
+        if {$type eq "min_delay_rising_edge"} { puts $lib "        min_delay_flag : true;" }
+        set slope [expr {1.6 * $scale}]
+        set table "index_1(\"1, 50\"); values(\"[format %.1f $value], [format %.1f [expr {$value + 49 * $slope}]]\");"
+        puts $lib "        cell_rise(load) { $table }\n        cell_fall(load) { $table }"
+        set slew "index_1(\"1, 50\"); values(\"[format %.1f [expr {12 * $scale}]], [format %.1f [expr {12 * $scale + 49 * 2.4 * $scale}]]\");"
+        puts $lib "        rise_transition(load) { $slew }\n        fall_transition(load) { $slew }\n      \}"
+      }
+    }
+    puts $lib "    \}"
+  }
+  puts $lib "  \}\n\}"
+  close $lib
+}
+write_view $out_dir/egr_port_slow.lib slow 1.0
+write_view $out_dir/egr_port_fast.lib fast 0.6

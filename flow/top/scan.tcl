@@ -1,0 +1,175 @@
+# Scan swap and stitch of the top's own flip-flops
+
+# Clock port that a pin's clock comes from, through buffers, inverters and clock gates
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# DFFHQN to SDFH, leaving the first stage of each data synchronizer as it is
+proc swap_scan_flops {} {
+  set block [ord::get_db_block]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set swapped 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_([LR])$} $name -> drive vt]} continue
+    if {[string match *meta_stage* [$inst getName]]} {
+      lappend kept [$inst getName]
+      continue
+    }
+    # The cell keeps its name, place and fence: a new instance takes its nets.
+    set name [$inst getName]
+    set scan [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt] ${name}_swap]
+    foreach pin {CLK D QN} { [$scan findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+    [$scan findITerm SE] connect $scan_enable
+    set group [$inst getGroup]
+    odb::dbInst_destroy $inst
+    $scan rename $name
+    if {$group ne "NULL"} { $group addInst $scan }
+    incr swapped
+  }
+  puts "scan swap: $swapped flops, [llength $kept] synchronizer first stages kept"
+}
+
+# Chains by location: clk flops on chains 48 to 50, pclk flops on chain 51.
+# Flops are taken in three areas so that no scan wire crosses a partition: the
+# west column bottom to top, the spine west to east in columns 20 um wide
+# (up one, down the next), then the channels and the strip east to west.
+proc chain_order {flops} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set spine_y 0
+  set column_x 1e12
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set spine_y [expr {max($spine_y, [$box yMax])}]
+    set column_x [expr {min($column_x, [$box xMin])}]
+  }
+  set areas {column {} spine {} low {}}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set area [expr {$x < $column_x ? "column" : ($y >= $spine_y ? "spine" : "low")}]
+    set bin [expr {$area eq "column" ? 0 : $x / (20 * $dbu)}]
+    dict lappend areas $area [list $bin $y [$inst getName] $inst]
+  }
+  set ordered {}
+  foreach area {column spine low} {
+    set items [dict get $areas $area]
+    set bins [lsort -integer -unique [lmap item $items { lindex $item 0 }]]
+    if {$area eq "low"} { set bins [lreverse $bins] }
+    set up 1
+    foreach bin $bins {
+      set members [lsort -integer -index 1 [lsort -index 2 [lsearch -all -inline -integer -index 0 $items $bin]]]
+      if {!$up} { set members [lreverse $members] }
+      set up [expr {!$up}]
+      lappend ordered {*}[lmap item $members { lindex $item 3 }]
+    }
+  }
+  return $ordered
+}
+
+proc stitch_chain {flops in_port out_port} {
+  set block [ord::get_db_block]
+  # A spare flop keeps its size, so it must not drive the long wire to the
+  # scan output: the last ordinary flop takes the end of the chain.
+  for {set i [expr {[llength $flops] - 1}]} {$i >= 0} {incr i -1} {
+    if {![string match spare* [[lindex $flops $i] getName]]} break
+  }
+  if {$i >= 0 && $i < [llength $flops] - 1} {
+    set flops [concat [lreplace $flops $i $i] [list [lindex $flops $i]]]
+  }
+  set previous [[$block findBTerm $in_port] getNet]
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block [$inst getName]_scan]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+  set out [$block findBTerm $out_port]
+  set old [$out getNet]
+  $out disconnect
+  $out connect $previous
+  if {$old ne "NULL" && [llength [$old getITerms]] + [llength [$old getBTerms]] == 1} {
+    foreach iterm [$old getITerms] {
+      set driver [$iterm getInst]
+      if {[string match TIE* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
+    }
+  }
+}
+
+proc stitch_scan_chains {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set domains {clk {} pclk {}}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set source [clock_source [$inst findITerm CLK]]
+    if {$source ni {clk pclk}} { error "scan flop [$inst getName] has no clock from clk or pclk" }
+    dict lappend domains $source $inst
+  }
+  set ordered {}
+  foreach domain {clk pclk} { dict set ordered $domain [chain_order [dict get $domains $domain]] }
+  set clk_flops [dict get $ordered clk]
+  set length [expr {int(ceil([llength $clk_flops] / 3.0))}]
+  for {set chain 0} {$chain < 3} {incr chain} {
+    set part [lrange $clk_flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    stitch_chain $part "scan_in\[[expr {48 + $chain}]\]" "scan_out\[[expr {48 + $chain}]\]"
+    puts "scan chain [expr {48 + $chain}]: [llength $part] flops on clk"
+  }
+  stitch_chain [dict get $ordered pclk] "scan_in\[51\]" "scan_out\[51\]"
+  puts "scan chain 51: [llength [dict get $ordered pclk]] flops on pclk"
+}
+
+# A flop added after stitching goes into the chain behind the nearest scan flop
+# of its clock that does not end a chain.
+proc splice_into_chain {flop} {
+  set block [ord::get_db_block]
+  set source [clock_source [$flop findITerm CLK]]
+  lassign [$flop getLocation] x y
+  set best ""
+  set best_distance 1e18
+  foreach inst [$block getInsts] {
+    if {$inst eq $flop || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm QN] getNet]
+    if {$out eq "NULL" || [llength [$out getBTerms]] || [[$inst findITerm SI] getNet] eq "NULL"} continue
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$distance < $best_distance && [clock_source [$inst findITerm CLK]] eq $source} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set previous [[$best findITerm QN] getNet]
+  set out [[$flop findITerm QN] getNet]
+  if {$out eq "NULL"} {
+    set out [odb::dbNet_create $block [$flop getName]_scan]
+    [$flop findITerm QN] connect $out
+  }
+  foreach iterm [$previous getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [[$iterm getInst] findITerm SE] ne "NULL"} {
+      set next [$iterm getInst]
+      set held [$next isDoNotTouch]
+      $next setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $out
+      $next setDoNotTouch $held
+    }
+  }
+  [$flop findITerm SI] connect $previous
+}

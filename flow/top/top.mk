@@ -1,0 +1,80 @@
+# Top-level flow of egr_top: synthesis, floorplan, placement and the early sign-off check
+#
+# Each stage writes its database and DEF under $(TOP_BUILD). A stage runs again
+# only when the content of one of its inputs changes: every stage depends on a
+# checksum file that is rewritten only when the sums differ.
+
+TOP_ROOT ?= .
+include $(TOP_ROOT)/tools/top_tools.mk
+
+TOP_BUILD ?= build/egr_top
+TOP_FLOW = $(TOP_ROOT)/flow/top
+TOP_THREADS ?= 4
+TOP_RTL ?= $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))
+TOP_SDC = $(TOP_ROOT)/constraints/egr_top_func.sdc
+TOP_SHIFT_SDC = $(TOP_ROOT)/constraints/egr_top_shift.sdc
+
+# Partition views: the partition's own hand-off once it exists, else a stand-in
+TOP_PORT_HANDOFF ?= build/egr_port/views
+TOP_STANDIN = $(TOP_BUILD)/standin
+TOP_PORT_VIEWS ?= $(if $(wildcard $(TOP_PORT_HANDOFF)/egr_port.lef),$(TOP_PORT_HANDOFF),$(TOP_STANDIN))
+TOP_PORT_FILES = $(TOP_PORT_VIEWS)/egr_port.lef $(TOP_PORT_VIEWS)/egr_port_slow.lib $(TOP_PORT_VIEWS)/egr_port_fast.lib
+
+export TOP_BUILD TOP_FLOW TOP_THREADS TOP_SDC TOP_PORT_VIEWS
+export TOP_NETLIST = $(TOP_BUILD)/synth.v
+
+define top_sum
+	@mkdir -p $(@D)
+	@sha1sum $(filter-out FORCE,$^) > $@.new; echo '$(1)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: top-synth top-floorplan top-place top-early top-picture top-clean FORCE
+FORCE:
+
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-place: $(TOP_BUILD)/placed.odb
+top-early: $(TOP_BUILD)/early.verdict
+top-picture: runs/top_placed.png
+
+# Stand-in partition views
+$(TOP_STANDIN)/egr_port.lef $(TOP_STANDIN)/egr_port_slow.lib $(TOP_STANDIN)/egr_port_fast.lib: \
+    $(TOP_FLOW)/port_standin.tcl $(TOP_ROOT)/rtl/egr_port.sv
+	tclsh $(TOP_FLOW)/port_standin.tcl $(TOP_ROOT)/rtl/egr_port.sv $(TOP_STANDIN)
+
+# Synthesis
+$(TOP_BUILD)/synth.sum: $(TOP_RTL) $(TOP_SDC) $(TOP_PORT_VIEWS)/egr_port_slow.lib $(TOP_ROOT)/tools/top_synth.tcl FORCE
+	$(call top_sum,$(TOP_RTL))
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum
+	$(TOP_SYNTH_CMD) $@ $(TOP_SDC) $(TOP_PORT_VIEWS)/egr_port_slow.lib $(TOP_RTL) > $(TOP_BUILD)/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/synth.log; exit 1)
+	@grep -E "FLOW-040|^cells|^area" $(TOP_BUILD)/synth.log
+
+# Floorplan, power grid, spare groups and scan swap
+TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_PORT_FILES) \
+  $(addprefix $(TOP_FLOW)/,setup.tcl floorplan.tcl fences.tcl power.tcl spares.tcl scan.tcl)
+$(TOP_BUILD)/floorplan.sum: $(TOP_FLOORPLAN_INPUTS) FORCE
+	$(call top_sum,$(TOP_PORT_VIEWS))
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sum
+	$(TOP_PNR_CMD) $(TOP_FLOW)/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1 || (tail -30 $(TOP_BUILD)/floorplan.log; exit 1)
+
+# Global placement, scan stitch, repair and detailed placement
+TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.odb $(TOP_SDC) $(TOP_PORT_FILES) \
+  $(addprefix $(TOP_FLOW)/,setup.tcl fences.tcl spares.tcl scan.tcl place.tcl)
+$(TOP_BUILD)/place.sum: $(TOP_PLACE_INPUTS) FORCE
+	$(call top_sum,$(TOP_THREADS))
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.sum
+	$(TOP_PNR_CMD) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/place.log 2>&1 || (tail -30 $(TOP_BUILD)/place.log; exit 1)
+	@grep -E "^top:" $(TOP_BUILD)/place.log
+
+# Early sign-off check of the placed DEF
+$(TOP_BUILD)/early.verdict: $(TOP_BUILD)/placed.odb signoff/egr_top.toml $(TOP_SDC) $(TOP_SHIFT_SDC)
+	signoff run signoff/egr_top.toml --early $(TOP_BUILD)/placed.def --out $(TOP_BUILD)/early > $(TOP_BUILD)/early.log 2>&1; \
+	  status=$$?; grep -E "SIGNOFF" $(TOP_BUILD)/early.log | tail -1 | tee $@; exit $$status
+
+# Picture of the placed top
+runs/top_placed.png: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/picture.tcl
+	TOP_PICTURE=$@ $(TOP_PICTURE_CMD) $(TOP_FLOW)/picture.tcl
+
+top-clean:
+	rm -rf $(TOP_BUILD)
