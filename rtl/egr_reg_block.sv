@@ -106,8 +106,9 @@ module egr_reg_block #(
     .gated_clk   (answer_clk)
   );
 
+  // The answer is selected by busy, so cfg_ack only reaches the clock gate.
   always_ff @(posedge answer_clk) begin
-    if (port_done)
+    if (busy)
       rdata <= cfg_rdata[port_q];
     else if (!write && hit_id)
       rdata <= BLOCK_ID;
