@@ -79,14 +79,8 @@ module egr_reader (
   logic       q_cell_end;
   logic       q_uses_nxt;
   logic       q_skips;
-  logic [5:0] nxt_lookup;
-  logic       nxt_linked;
-
-  // The cell after nxt is in the link list unless nxt is still the newest cell, in which case
-  // it is the cell allocated in this cycle. We never look up the successor of a freed cell,
-  // because a freed cell can be allocated again and relinked.
-  assign nxt_lookup = next_table[nxt*6 +: 6];
-  assign nxt_linked = nxt != last_alloc;
+  logic [5:0] nxt2;
+  logic       nxt2_ok;
 
   assign p_cell     = exhausted ? nxt : cur;
   assign p_beat     = exhausted ? 3'd0 : beat;
@@ -94,7 +88,7 @@ module egr_reader (
   assign p_cell_end = p_last | (p_beat == 3'd7);
   assign q_uses_nxt = exhausted | p_cell_end;
   assign q_skips    = exhausted & p_cell_end;
-  assign q_cell     = q_skips ? nxt_lookup : q_uses_nxt ? nxt : cur;
+  assign q_cell     = q_skips ? nxt2 : q_uses_nxt ? nxt : cur;
   assign q_beat     = p_cell_end ? 3'd0 : p_beat + 3'd1;
   assign q_last     = p_last ? tail1_valid & (tail1_position == position1)
                              : tail0_valid & (tail0_position == position1);
@@ -123,6 +117,7 @@ module egr_reader (
                    & (~at_first | frame_go)
                    & (~p_last | frame_go)
                    & (~q_uses_nxt | nxt_valid)
+                   & (~q_skips | nxt2_ok)
                    & ~(at_first & p_last)
                    & ~(p_last & q_last);
 
@@ -168,9 +163,6 @@ module egr_reader (
   logic       end_last;
   logic       move_on;
   logic       skip_on;
-  logic       relink;
-  logic [5:0] cur_lookup;
-  logic       cur_linked;
 
   assign end_cell     = issue_pair ? q_cell : p_cell;
   assign end_beat     = issue_pair ? q_beat : p_beat;
@@ -179,56 +171,88 @@ module egr_reader (
   assign skip_on      = issue_pair & q_skips;
   assign move_on      = issue & (issue_pair ? q_uses_nxt : exhausted) & ~skip_on;
 
-  // After a pair that skips over a one-beat tail cell, nxt is looked up again from cur. That
-  // cell holds the next frame's first beat, so it is not freed before the lookup is done.
-  assign cur_lookup = next_table[cur*6 +: 6];
-  assign cur_linked = cur != last_alloc;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cur       <= 6'd0;
-      nxt       <= 6'd0;
-      nxt_valid <= 1'b0;
-      relink    <= 1'b0;
       beat      <= 3'd0;
       exhausted <= 1'b1;
       at_first  <= 1'b1;
       position  <= 9'd0;
       position1 <= 9'd1;
+    end else if (issue) begin
+      cur       <= end_cell;
+      beat      <= end_beat + 3'd1;
+      exhausted <= end_cell_end;
+      at_first  <= end_last;
+      position  <= issue_pair ? position + 9'd2 : position + 9'd1;
+      position1 <= issue_pair ? position1 + 9'd2 : position1 + 9'd1;
+    end
+  end
+
+  // Cells after cur
+  // nxt and nxt2 are the next two cells in link order. The successor of a cell is in the link
+  // list once a later cell has been allocated, else it is the cell allocated in this cycle. A
+  // move shifts the chain and looks up the cell after nxt2 from registers only. We never look
+  // up the successor of a cell the reader has passed, because a freed cell can be allocated
+  // again and relinked.
+  logic       nxt_linked;
+  logic       nxt2_linked;
+  logic [5:0] nxt_lookup;
+  logic [5:0] nxt2_lookup;
+
+  assign nxt_linked  = nxt != last_alloc;
+  assign nxt2_linked = nxt2 != last_alloc;
+  assign nxt_lookup  = next_table[nxt*6 +: 6];
+  assign nxt2_lookup = next_table[nxt2*6 +: 6];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      nxt_valid <= 1'b0;
+      nxt2_ok   <= 1'b0;
+    end else if (move_on) begin
+      nxt_valid <= nxt2_ok | nxt_linked | alloc;
+      nxt2_ok   <= nxt2_ok & (nxt2_linked | alloc);
+    end else if (skip_on) begin
+      nxt_valid <= nxt2_linked | alloc;
+      nxt2_ok   <= 1'b0;
     end else begin
-      if (issue) begin
-        cur       <= end_cell;
-        beat      <= end_beat + 3'd1;
-        exhausted <= end_cell_end;
-        at_first  <= end_last;
-        position  <= position + (issue_pair ? 9'd2 : 9'd1);
-        position1 <= position1 + (issue_pair ? 9'd2 : 9'd1);
-      end
-      if (move_on) begin
-        nxt       <= nxt_linked ? nxt_lookup : alloc_cell;
-        nxt_valid <= nxt_linked | alloc;
-      end else if (skip_on) begin
-        nxt_valid <= 1'b0;
-      end else if (~nxt_valid) begin
-        nxt       <= (relink & cur_linked) ? cur_lookup : alloc_cell;
-        nxt_valid <= (relink & cur_linked) | alloc;
-      end
-      relink <= skip_on | (relink & ~nxt_valid & ~cur_linked & ~alloc);
+      nxt_valid <= nxt_valid | alloc;
+      nxt2_ok   <= nxt2_ok | (nxt_valid & (nxt_linked | alloc));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move_on) begin
+      nxt  <= nxt2_ok ? nxt2 : nxt_linked ? nxt_lookup : alloc_cell;
+      nxt2 <= nxt2_linked ? nxt2_lookup : alloc_cell;
+    end else if (skip_on) begin
+      nxt  <= nxt2_linked ? nxt2_lookup : alloc_cell;
+    end else begin
+      if (~nxt_valid)
+        nxt <= alloc_cell;
+      if (~nxt2_ok)
+        nxt2 <= nxt_linked ? nxt_lookup : alloc_cell;
     end
   end
 
   // Written beats not yet read
-  logic [9:0] avail_in;
-  logic [9:0] read_beats;
+  // Both the writes and the reads of a cycle arrive late, so every sum is prepared.
+  logic [9:0] avail_sum [5];
+  logic [9:0] avail_written [3];
 
-  assign avail_in   = avail + {8'd0, written_beats};
-  assign read_beats = {8'd0, issue_pair, issue & ~issue_pair};
+  for (genvar d = 0; d < 5; d++) begin : g_avail
+    assign avail_sum[d] = avail + 10'(d) - 10'd2;
+  end
+
+  for (genvar w = 0; w < 3; w++) begin : g_written
+    assign avail_written[w] = issue_pair ? avail_sum[w] : issue ? avail_sum[w + 1] : avail_sum[w + 2];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       avail <= 10'd0;
     else
-      avail <= avail_in - read_beats;
+      avail <= avail_written[written_beats];
   end
 
   // Read in flight
@@ -270,7 +294,6 @@ module egr_reader (
     logic [255:0] data1;
     logic [255:0] data0;
     logic         pair;
-    logic         bank;
     logic         a_first;
     logic         a_last;
     logic [4:0]   a_bytes;
@@ -282,80 +305,91 @@ module egr_reader (
     logic [22:0]  meta;
   } entry_t;
 
-  entry_t      entry [2];
   entry_t      head;
-  logic        write_ptr;
-  logic        read_ptr;
+  entry_t      skid;
+  entry_t      arriving;
+  logic        head_valid;
+  logic        skid_valid;
+  logic        head_load;
+  logic        skid_load;
+  logic        head_select;
   logic        offset;
-  logic [22:0] flight_meta;
   logic        head_done;
   logic        transfer;
+  logic        head_clk;
+  logic        skid_clk;
 
-  assign flight_meta = meta_table[flight_meta_cell*23 +: 23];
+  assign arriving.data0   = rd_data0;
+  assign arriving.data1   = rd_data1;
+  assign arriving.pair    = flight_pair;
+  assign arriving.a_first = flight_a_first;
+  assign arriving.a_last  = flight_a_last;
+  assign arriving.a_bytes = flight_a_bytes;
+  assign arriving.a_err   = flight_a_err;
+  assign arriving.b_first = flight_b_first;
+  assign arriving.b_last  = flight_b_last;
+  assign arriving.b_bytes = flight_b_bytes;
+  assign arriving.b_err   = flight_b_err;
+  assign arriving.meta    = meta_table[flight_meta_cell*23 +: 23];
 
-  for (genvar i = 0; i < 2; i++) begin : g_entry
-    logic   entry_clk;
-    entry_t entry_q;
+  assign head_done   = ~head.pair | offset;
+  assign transfer    = rd_valid & rd_ready;
+  assign pop         = transfer & head_done;
+  assign queue_count = {1'b0, head_valid} + {1'b0, skid_valid};
+  assign head_load   = (~head_valid | pop) & (skid_valid | in_flight);
+  assign skid_load   = in_flight & ((head_valid & ~pop) | skid_valid);
 
-    egr_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (in_flight & (write_ptr == 1'(i))),
-      .test_enable (test_enable),
-      .gated_clk   (entry_clk)
-    );
+  egr_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      entry_q.data0   <= rd_data0;
-      entry_q.data1   <= rd_data1;
-      entry_q.pair    <= flight_pair;
-      entry_q.bank    <= flight_bank;
-      entry_q.a_first <= flight_a_first;
-      entry_q.a_last  <= flight_a_last;
-      entry_q.a_bytes <= flight_a_bytes;
-      entry_q.a_err   <= flight_a_err;
-      entry_q.b_first <= flight_b_first;
-      entry_q.b_last  <= flight_b_last;
-      entry_q.b_bytes <= flight_b_bytes;
-      entry_q.b_err   <= flight_b_err;
-      entry_q.meta    <= flight_meta;
-    end
+  egr_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
 
-    assign entry[i] = entry_q;
+  always_ff @(posedge head_clk)
+    head <= skid_valid ? skid : arriving;
+
+  logic skid_bank;
+
+  always_ff @(posedge skid_clk) begin
+    skid      <= arriving;
+    skid_bank <= flight_bank;
   end
-
-  assign head = entry[read_ptr];
-
-  assign head_done = ~head.pair | offset;
-  assign transfer  = rd_valid & rd_ready;
-  assign pop       = transfer & head_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count <= 2'd0;
-      write_ptr   <= 1'b0;
-      read_ptr    <= 1'b0;
+      head_valid  <= 1'b0;
+      skid_valid  <= 1'b0;
       offset      <= 1'b0;
+      head_select <= 1'b0;
     end else begin
-      queue_count <= queue_count + {1'b0, in_flight} - {1'b0, pop};
-      if (in_flight)
-        write_ptr <= ~write_ptr;
-      if (pop)
-        read_ptr <= ~read_ptr;
-      if (transfer)
-        offset <= ~head_done;
+      if (~head_valid | pop)
+        head_valid <= skid_valid | in_flight;
+      skid_valid <= skid_load | (skid_valid & head_valid & ~pop);
+      if (head_load) begin
+        offset      <= 1'b0;
+        head_select <= skid_valid ? skid_bank : flight_bank;
+      end else if (transfer) begin
+        offset      <= 1'b1;
+        head_select <= ~head_select;
+      end
     end
   end
 
   // Reader stream
-  logic head_bank;
-
-  assign head_bank = head.bank ^ offset;
-  assign rd_valid  = queue_count != 2'd0;
-  assign rd_data   = head_bank ? head.data1 : head.data0;
-  assign rd_first  = rd_valid & (offset ? head.b_first : head.a_first);
-  assign rd_last   = rd_valid & (offset ? head.b_last : head.a_last);
-  assign rd_bytes  = offset ? head.b_bytes : head.a_bytes;
-  assign rd_err    = offset ? head.b_err : head.a_err;
-  assign rd_meta   = head.meta;
+  assign rd_valid = head_valid;
+  assign rd_data  = head_select ? head.data1 : head.data0;
+  assign rd_first = rd_valid & (offset ? head.b_first : head.a_first);
+  assign rd_last  = rd_valid & (offset ? head.b_last : head.a_last);
+  assign rd_bytes = offset ? head.b_bytes : head.a_bytes;
+  assign rd_err   = offset ? head.b_err : head.a_err;
+  assign rd_meta  = head.meta;
 
 endmodule
