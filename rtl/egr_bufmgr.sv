@@ -179,13 +179,24 @@ module egr_bufmgr (
 
   // Descriptor queue
   // Frames land and start in link order, so the queue is a count of landed frames not started.
+  // Landings and starts both arrive late, so every sum is prepared.
   logic [6:0] frames;
+  logic [6:0] frames_sum [4];
+  logic [6:0] frames_landed [3];
+
+  for (genvar d = 0; d < 4; d++) begin : g_frames
+    assign frames_sum[d] = frames + 7'(d) - 7'd1;
+  end
+
+  for (genvar l = 0; l < 3; l++) begin : g_landed
+    assign frames_landed[l] = frame_start ? frames_sum[l] : frames_sum[l + 1];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       frames <= 7'd0;
     else
-      frames <= frames + {5'd0, header_landed} - {6'd0, frame_start};
+      frames <= frames_landed[header_landed];
   end
 
   assign frame_ready = frames != 7'd0;

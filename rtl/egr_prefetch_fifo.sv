@@ -41,6 +41,13 @@ module egr_prefetch_fifo #(
   assign to_head     = push & store_empty & ~kept_full;
   assign store_head  = store[read_ptr];
 
+  // The pop comes late in the cycle, so both counts are prepared.
+  logic [PW:0] count_hold;
+  logic [PW:0] count_pop;
+
+  assign count_hold = count + {{PW{1'b0}}, push & (~store_empty | (head0_valid & head1_valid))};
+  assign count_pop  = count + {{PW{1'b0}}, push & ~store_empty} - {{PW{1'b0}}, ~store_empty};
+
   // Store
   for (genvar i = 0; i < DEPTH; i++) begin : g_store
     logic entry_clk;
@@ -70,7 +77,7 @@ module egr_prefetch_fifo #(
         write_ptr <= write_ptr + 1'b1;
       if (refill)
         read_ptr <= read_ptr + 1'b1;
-      count <= count + {{PW{1'b0}}, to_store} - {{PW{1'b0}}, refill};
+      count <= pop ? count_pop : count_hold;
     end
   end
 
