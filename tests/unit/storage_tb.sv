@@ -226,6 +226,10 @@ module storage_tb;
   beat_t expected [$];
   int    header_end [$];
 
+  // Every process reads the count of edges before the current one.
+  always @(posedge clk)
+    cyc <= cyc + 1;
+
   // Traffic manager
   int          tm_credits = 0;
   bit          tm_active = 1'b0;
@@ -277,7 +281,6 @@ module storage_tb;
     bit    send;
     bit    cell_start;
 
-    cyc++;
     if (link_credit)
       tm_credits++;
     if (tm_credits > 64) begin
