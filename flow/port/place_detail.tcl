@@ -31,3 +31,8 @@ report_worst_slack -max > $report_dir/3_2_summary.rpt
 report_tns >> $report_dir/3_2_summary.rpt
 report_worst_slack -min >> $report_dir/3_2_summary.rpt
 report_design_area >> $report_dir/3_2_summary.rpt
+
+# Routability: a trial global route on the placed cells, reported and not kept
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -allow_congestion -verbose

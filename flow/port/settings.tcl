@@ -4,8 +4,8 @@ set top egr_port
 set threads 8
 
 # outline (um); the derivation is in the plan's partition floorplan
-set core_width 97.2
-set core_height 194.4
+set core_width 105.84
+set core_height 211.68
 set core_margin 0.54
 
 # macros
@@ -36,7 +36,9 @@ set pair_height [expr {2 * $m6_strap_width + $m6_strap_spacing}]
 set free_middle [expr {$core_margin + $m6_strap_offset - $m6_strap_width / 2 + $pair_height \
     + ($m6_strap_pitch - $pair_height) / 2}]
 set band_pitches [expr {int(ceil($die_height / 3.0 / $m6_strap_pitch))}]
-set band_sizes [list [expr {$band_pitches / 3}] [expr {$band_pitches - 2 * ($band_pitches / 3)}] [expr {$band_pitches / 3}]]
+set base [expr {$band_pitches / 3}]
+set band_sizes [lindex [list [list $base $base $base] [list $base [expr {$base + 1}] $base] \
+    [list [expr {$base + 1}] $base [expr {$base + 1}]]] [expr {$band_pitches % 3}]]
 set strip_height [expr {($die_height - $band_pitches * $m6_strap_pitch) / 4.0}]
 set m6_bands {}
 set top_of_last 0.0
