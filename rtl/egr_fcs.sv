@@ -16,6 +16,8 @@ module egr_fcs
   input  logic         rw_valid,
   input  logic [255:0] rw_data,
   input  logic [5:0]   rw_count,
+  input  logic [4:0]   rw_align,
+  input  logic         rw_absorb,
   input  logic         rw_first,
   input  logic         rw_last,
   input  logic         rw_err,
@@ -80,7 +82,7 @@ module egr_fcs
     end
   end
 
-  assign crc_next = (rw_first ? CRC_START : crc_beat(crc, 256'h0)) ^ rw_dterm ^ crc_beat(32'h0, delta_beat);
+  assign crc_next = (rw_first ? CRC_START : crc_advance(crc, ADVANCE_32)) ^ rw_dterm ^ crc_data(delta_beat);
 
   logic crc_load;
   logic crc_clk;
@@ -99,19 +101,24 @@ module egr_fcs
   end
 
   // tail beat beside the loop
-  logic         absorb;
   logic [255:0] lead;
-  logic [4:0]   align_bytes;
   logic [255:0] aligned;
+  logic [31:0]  short_term;
   logic [31:0]  tail_crc;
   logic [31:0]  fcs_net;
   logic [31:0]  stomped;
 
-  assign absorb      = rw_count >= 6'd4;
-  assign lead        = absorb ? (rw_data ^ {224'h0, crc}) : rw_data;
-  assign align_bytes = 5'(6'd32 - rw_count);
-  assign aligned     = lead << {align_bytes, 3'b000};
-  assign tail_crc    = crc_beat(32'h0, aligned) ^ (absorb ? 32'h0 : crc_zero_bytes(crc, rw_count[1:0]));
+  assign lead    = rw_absorb ? (rw_data ^ {224'h0, crc}) : rw_data;
+  assign aligned = lead << {rw_align, 3'b000};
+  always_comb begin
+    case (rw_count[1:0])
+      2'd1:    short_term = crc_advance(crc, ADVANCE_1);
+      2'd2:    short_term = crc_advance(crc, ADVANCE_2);
+      default: short_term = crc_advance(crc, ADVANCE_3);
+    endcase
+  end
+
+  assign tail_crc = crc_data(aligned) ^ (rw_absorb ? 32'h0 : short_term);
   assign fcs_net     = ~tail_crc;
 
   egr_stomp_mask u_stomp_mask (
@@ -186,8 +193,13 @@ module egr_fcs
       end else begin
         fcs_byte = f1_last && i >= int'(f1_count) && i < int'(f1_count) + 4;
       end
-      out_data[8*i +: 8] = (f1_spill_done ? 8'h00 : f1_data[8*i +: 8])
-                           | (fcs_byte ? fcs_value[8*offset[1:0] +: 8] : 8'h00);
+      if (fcs_byte) begin
+        out_data[8*i +: 8] = fcs_value[8*offset[1:0] +: 8];
+      end else if (!f1_spill_done && i < int'(f1_count)) begin
+        out_data[8*i +: 8] = f1_data[8*i +: 8];
+      end else begin
+        out_data[8*i +: 8] = 8'h00;
+      end
     end
   end
 
