@@ -32,6 +32,8 @@ module egr_rewrite
   output logic              rw_valid,
   output logic [255:0]      rw_data,
   output logic [5:0]        rw_count,
+  output logic [4:0]        rw_align,
+  output logic              rw_absorb,
   output logic              rw_first,
   output logic              rw_last,
   output logic              rw_err,
@@ -80,6 +82,9 @@ module egr_rewrite
   // stage 2 registers
   logic         r2_valid;
 
+  // out of reset, so that no beat is taken while the pipe is held
+  logic         running;
+
   // handshake
   logic r2_ready;
   logic r1_go;
@@ -97,7 +102,7 @@ module egr_rewrite
   assign lookahead  = frame_strip && !r1_last;
   assign emit_flush = flush_pending && r2_ready;
   assign emit_beat  = r1_valid && r1_go && (!lookahead || rd_valid);
-  assign rd_ready   = !r1_valid || r1_go;
+  assign rd_ready   = running && (!r1_valid || r1_go);
   assign rd_take    = rd_valid && rd_ready;
   assign r2_load    = emit_beat || emit_flush;
 
@@ -150,7 +155,9 @@ module egr_rewrite
     if (!rst_n) begin
       r1_valid    <= 1'b0;
       after_first <= 1'b0;
+      running     <= 1'b0;
     end else begin
+      running <= 1'b1;
       if (rd_take) begin
         r1_valid    <= !fold;
         after_first <= rd_first;
@@ -177,12 +184,12 @@ module egr_rewrite
       logic [7:0] tag_byte;
       logic [7:0] byte_value;
 
-      use_same   = !emit_flush && (frame_keep || ((frame_insert || frame_strip) && r1_first && i < 12));
-      use_back4  = !emit_flush && frame_insert && (r1_first ? i >= 16 : i >= 4);
-      use_ahead4 = !emit_flush && frame_strip && (r1_first ? i >= 12 : 1'b1) && i < 28;
-      use_next   = !emit_flush && frame_strip && i >= 28;
-      use_tag    = !emit_flush && frame_insert && r1_first && i >= 12 && i < 16;
-      use_pend   = (emit_flush || (frame_insert && !r1_first)) && i < 4;
+      use_same   = frame_keep || ((frame_insert || frame_strip) && r1_first && i < 12);
+      use_back4  = frame_insert && (r1_first ? i >= 16 : i >= 4);
+      use_ahead4 = frame_strip && (r1_first ? i >= 12 : 1'b1) && i < 28;
+      use_next   = frame_strip && !r1_last && i >= 28;
+      use_tag    = frame_insert && r1_first && i >= 12 && i < 16;
+      use_pend   = frame_insert && !r1_first && i < 4;
 
       case (i)
         12:      tag_byte = 8'h81;
@@ -219,7 +226,6 @@ module egr_rewrite
   logic       out_last;
   logic       out_err;
   logic [5:0] out_count;
-  logic [5:0] out_data_count;
   logic       start_flush;
   logic [5:0] rd_count;
 
@@ -227,22 +233,19 @@ module egr_rewrite
 
   // A stripped frame of 60 to 63 bytes ends in its second beat, which is padded to 28 bytes.
   always_comb begin
-    out_first      = r1_first && !emit_flush;
+    out_first      = r1_first && !flush_pending;
     out_last       = 1'b0;
     out_err        = r1_err;
     out_count      = 6'd32;
-    out_data_count = 6'd32;
     start_flush    = 1'b0;
-    if (emit_flush) begin
+    if (flush_pending) begin
       out_last       = 1'b1;
       out_err        = flush_err;
       out_count      = flush_count;
-      out_data_count = flush_count;
     end else if (frame_insert) begin
       if (r1_last && r1_bytes <= 6'd28) begin
         out_last       = 1'b1;
         out_count      = r1_bytes + 6'd4;
-        out_data_count = r1_bytes + 6'd4;
       end else if (r1_last) begin
         start_flush = 1'b1;
       end
@@ -251,16 +254,13 @@ module egr_rewrite
         out_last       = 1'b1;
         out_err        = rd_err;
         out_count      = rd_count + 6'd28;
-        out_data_count = rd_count + 6'd28;
       end else if (r1_last) begin
         out_last       = 1'b1;
-        out_data_count = r1_bytes - 6'd4;
         out_count      = r1_second ? 6'd28 : r1_bytes - 6'd4;
       end
     end else if (r1_last) begin
       out_last       = 1'b1;
       out_count      = r1_bytes;
-      out_data_count = r1_bytes;
     end
   end
 
@@ -291,29 +291,19 @@ module egr_rewrite
   assign sum_untagged = {window[199:192], window[207:200]};
   assign sum_tagged   = {window[231:224], window[239:232]};
 
-  assign decrement_untagged = emit_beat && out_first && frame_ttl && ipv4_untagged && ttl_untagged != 8'h00;
-  assign decrement_tagged   = emit_beat && out_first && frame_ttl && ipv4_tagged && ttl_tagged != 8'h00;
+  assign decrement_untagged = out_first && frame_ttl && ipv4_untagged && ttl_untagged != 8'h00;
+  assign decrement_tagged   = out_first && frame_ttl && ipv4_tagged && ttl_tagged != 8'h00;
 
   assign new_sum_untagged = checksum_update(sum_untagged);
   assign new_sum_tagged   = checksum_update(sum_tagged);
 
   // stage 2: final bytes and the data term of the running CRC
-  logic [255:0] byte_mask;
-  logic [255:0] masked;
   logic [255:0] edited;
   logic [7:0]   delta_ttl;
   logic [15:0]  delta_sum;
 
   always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      byte_mask[8*i +: 8] = {8{!out_last || i < int'(out_data_count)}};
-    end
-  end
-
-  assign masked = window & byte_mask;
-
-  always_comb begin
-    edited    = masked;
+    edited    = window;
     delta_ttl = 8'h00;
     delta_sum = 16'h0000;
     if (decrement_untagged) begin
@@ -343,13 +333,30 @@ module egr_rewrite
     .gated_clk   (r2_clk)
   );
 
+  // The flush beat joins at the register, so its select stays off the window and the CRC tree.
+  logic [255:0] flush_beat;
+
+  assign flush_beat = {224'h0, pend_data};
+
+  // Bytes past a frame's end are left as they came, since the FCS unit neither adds them into the CRC nor
+  // sends them. Only the pads of a short stripped frame lie inside the count, so we zero those.
+  logic [255:0] pad_mask;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      pad_mask[8*i +: 8] = {8{!(frame_strip && r1_last && i + 4 >= int'(r1_bytes))}};
+    end
+  end
+
   always_ff @(posedge r2_clk) begin
-    rw_data         <= edited;
+    rw_data         <= flush_pending ? flush_beat : (edited & pad_mask);
     rw_count        <= out_count;
+    rw_align        <= 5'(6'd32 - out_count);
+    rw_absorb       <= out_count >= 6'd4;
     rw_first        <= out_first;
     rw_last         <= out_last;
     rw_err          <= out_err;
-    rw_dterm        <= crc_beat(32'h0, masked);
+    rw_dterm        <= flush_pending ? crc_data(flush_beat) : crc_data(window);
     rw_delta_ttl    <= delta_ttl;
     rw_delta_sum    <= delta_sum;
     rw_delta_tagged <= decrement_tagged;
