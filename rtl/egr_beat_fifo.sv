@@ -40,11 +40,17 @@ module egr_beat_fifo #(
   logic [3:0]        count;
   logic              stall;
 
-  logic push;
-  logic empty;
+  logic       push;
+  logic       empty;
+  logic [3:0] count_held;
+  logic [3:0] count_popped;
 
   assign push  = in_valid && !stall;
   assign empty = count == 4'd0;
+
+  // mac_tready reaches the count only as the select between two sums
+  assign count_held   = count + {3'b000, push};
+  assign count_popped = count_held - 4'd1;
 
   function automatic pointer_t pointer_next(input pointer_t pointer);
     return (int'(pointer) == DEPTH - 1) ? pointer_t'(0) : pointer + pointer_t'(1);
@@ -71,9 +77,19 @@ module egr_beat_fifo #(
   end
 
   // head, bypassed when empty
+  logic [WIDTH-1:0] stored_head;
   logic [WIDTH-1:0] head_entry;
 
-  assign head_entry = empty ? {in_data, in_count, in_last, in_err, in_fcs} : entry[read_pointer];
+  always_comb begin
+    stored_head = entry[0];
+    for (int e = 1; e < DEPTH; e++) begin
+      if (int'(read_pointer) == e) begin
+        stored_head = entry[e];
+      end
+    end
+  end
+
+  assign head_entry = empty ? {in_data, in_count, in_last, in_err, in_fcs} : stored_head;
   assign head_valid = !empty || push;
   assign {head_data, head_count, head_last, head_err, head_fcs} = head_entry;
 
@@ -94,8 +110,8 @@ module egr_beat_fifo #(
       if (head_pop) begin
         read_pointer <= pointer_next(read_pointer);
       end
-      count <= count + {3'b000, push} - {3'b000, head_pop};
-      stall <= int'(count) + int'(push) >= DEPTH;
+      count <= head_pop ? count_popped : count_held;
+      stall <= int'(count_held) >= DEPTH;
     end
   end
 

@@ -96,9 +96,15 @@ module egr_mac_tx (
     .gated_clk   (stomp_clk)
   );
 
+  // The beat's flags load with its data and have no reset: the bank loads on every cycle while the port is
+  // idle, in reset too, so they are defined one cycle into reset.
   always_ff @(posedge data_clk) begin
-    out_data  <= next_data;
-    out_count <= starve ? 6'd4 : head_count;
+    out_data     <= next_data;
+    out_keep     <= next_keep;
+    out_count    <= starve ? 6'd4 : head_count;
+    out_last     <= starve || (take_head && head_last);
+    out_err      <= !starve && take_head && head_err;
+    out_underrun <= starve;
   end
 
   // stomp register of the underrun ending
@@ -108,19 +114,11 @@ module egr_mac_tx (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid    <= 1'b0;
-      out_last     <= 1'b0;
-      out_err      <= 1'b0;
-      out_underrun <= 1'b0;
-      out_keep     <= 32'h0;
-      discard      <= 1'b0;
+      out_valid <= 1'b0;
+      discard   <= 1'b0;
     end else begin
       if (advance) begin
-        out_valid    <= starve || take_head;
-        out_last     <= starve || (take_head && head_last);
-        out_err      <= !starve && take_head && head_err;
-        out_underrun <= starve;
-        out_keep     <= next_keep;
+        out_valid <= starve || take_head;
       end
       if (advance && starve) begin
         discard <= 1'b1;
