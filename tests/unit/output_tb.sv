@@ -1,5 +1,7 @@
 // Unit testbench of the output side: rewrite, FCS, beat FIFO and MAC transmitter against a byte-level model
-module output_tb;
+module output_tb #(
+  parameter int FIFO_DEPTH = 4
+);
 
   // frame under test and what the model expects of it
   class frame_c;
@@ -54,6 +56,8 @@ module output_tb;
   logic              rw_valid;
   logic [255:0]      rw_data;
   logic [5:0]        rw_count;
+  logic [4:0]        rw_align;
+  logic              rw_absorb;
   logic              rw_first;
   logic              rw_last;
   logic              rw_err;
@@ -96,6 +100,8 @@ module output_tb;
     .rw_valid        (rw_valid),
     .rw_data         (rw_data),
     .rw_count        (rw_count),
+    .rw_align        (rw_align),
+    .rw_absorb       (rw_absorb),
     .rw_first        (rw_first),
     .rw_last         (rw_last),
     .rw_err          (rw_err),
@@ -113,6 +119,8 @@ module output_tb;
     .rw_valid        (rw_valid),
     .rw_data         (rw_data),
     .rw_count        (rw_count),
+    .rw_align        (rw_align),
+    .rw_absorb       (rw_absorb),
     .rw_first        (rw_first),
     .rw_last         (rw_last),
     .rw_err          (rw_err),
@@ -130,7 +138,9 @@ module output_tb;
     .fc_stall        (fc_stall)
   );
 
-  egr_beat_fifo u_fifo (
+  egr_beat_fifo #(
+    .DEPTH (FIFO_DEPTH)
+  ) u_fifo (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (1'b0),
@@ -383,6 +393,7 @@ module output_tb;
   // stimulus: one beat after the other, with gaps
   int frame_index = 0;
   int beat_index = 0;
+  bit reset_seen = 1'b0;
   int idle_left = 0;
   bit link_hold = 1'b0;
 
@@ -405,6 +416,14 @@ module output_tb;
   endtask
 
   always @(negedge clk) begin
+    if (!rst_n && reset_seen) begin
+      rd_valid = 1'b0;
+      if (beat_index != 0) begin
+        frame_index++;
+        beat_index = 0;
+      end
+      idle_left = 1;
+    end
     if (rst_n && frame_index < frames.size() && !link_hold) begin
       if (!rd_valid) begin
         if (idle_left > 0) begin
@@ -455,6 +474,17 @@ module output_tb;
       1: mac_tready <= $urandom_range(0, 99) < 70;
       2: mac_tready <= ready_pattern[ready_step % ready_period];
       5: ;
+      4: begin
+        // every pattern of period 2 to 8, each for 120 cycles
+        if (ready_step % 120 == 0) begin
+          ready_pattern++;
+          if (ready_pattern == (1 << ready_period) - 1) begin
+            ready_period  = (ready_period == 8) ? 2 : ready_period + 1;
+            ready_pattern = 1;
+          end
+        end
+        mac_tready <= ready_pattern[ready_step % ready_period];
+      end
       3: begin
         // long stretches either way
         if ($urandom_range(0, 19) == 0) begin
@@ -564,6 +594,17 @@ module output_tb;
   endtask
 
   always @(posedge clk) begin
+    if (!rst_n && reset_seen) begin
+      // every frame not yet ended on the port is lost
+      got.delete();
+      beat_cycle.delete();
+      got_beats = 0;
+      in_frame  = 1'b0;
+      holding   = 1'b0;
+      done_frames = frame_index;
+      expected_event.delete();
+      expected_bytes.delete();
+    end
     if (rst_n) begin
       // the beat holds until it is taken
       if (holding && (mac_tdata !== held_data || mac_tkeep !== held_keep || mac_tlast !== held_last
@@ -612,6 +653,9 @@ module output_tb;
 
   // frame events
   always @(posedge clk) begin
+    if (!rst_n && reset_seen && reset_cycles > 1 && (mac_tvalid !== 1'b0 || rd_ready !== 1'b0)) begin
+      fail("tvalid or rd_ready high in reset");
+    end
     if (rst_n && (ev_good || ev_underrun || ev_error)) begin
       string kind;
       kind = ev_good ? "good" : ev_underrun ? "underrun" : "error";
@@ -629,6 +673,25 @@ module output_tb;
         end
         void'(expected_event.pop_front());
         void'(expected_bytes.pop_front());
+      end
+    end
+  end
+
+  // reset in mid-traffic
+  int reset_at = -1;
+  int reset_cycles = 0;
+
+  always @(negedge clk) begin
+    if (reset_at > 0 && cycle == reset_at) begin
+      reset_seen = 1'b1;
+      rst_n = 1'b0;
+    end
+    if (!rst_n && reset_seen) begin
+      reset_cycles++;
+      if (reset_cycles == 3) begin
+        rst_n = 1'b1;
+        reset_at = (reset_at < 20000) ? reset_at + 1500 + $urandom_range(0, 200) : -1;
+        reset_cycles = 0;
       end
     end
   end
@@ -674,6 +737,13 @@ module output_tb;
         cfg_addr_en       = $urandom_range(0, 3) != 0;
         cfg_ttl_en        = $urandom_range(0, 3) != 0;
       end
+      "reset": begin
+        gap_percent       = 5;
+        frame_gap_percent = 20;
+        ready_mode        = 1;
+        underrun_allowed  = 1'b1;
+        reset_at          = 1000;
+      end
       "steady": begin
         frame_gap_percent = 40;
         ready_mode        = 3;
@@ -683,6 +753,16 @@ module output_tb;
         ready_mode        = 2;
         ready_period      = 2 + (seed % 7);
         ready_pattern     = 1 + $urandom_range(0, (1 << ready_period) - 2);
+      end
+      "allpatterns": begin
+        frame_gap_percent = 5;
+        ready_mode        = 4;
+        ready_period      = 2;
+        frame_total       = 0;
+        for (int i = 0; i < 3000; i++) begin
+          frames.push_back(make_frame($urandom_range(60, 200), $urandom_range(0, 3), $urandom_range(0, 1),
+                                      1'b0, 1'b1, $urandom_range(0, 3)));
+        end
       end
       "linerate": begin
         frame_total = 0;
