@@ -108,8 +108,18 @@ module egr_bufmgr (
 
   // The head is reloaded every cycle. A cell pushed in this cycle is not yet in the store the
   // mux reads, so the head counts only cells that were in the list at the start of the cycle.
-  always_ff @(posedge clk)
-    list_head <= list_pop ? list[list_read1] : list[list_read];
+  logic [5:0] list_at_read;
+  logic [5:0] list_at_read1;
+
+  assign list_at_read  = list[list_read];
+  assign list_at_read1 = list[list_read1];
+
+  always_ff @(posedge clk) begin
+    if (list_pop)
+      list_head <= list_at_read1;
+    else
+      list_head <= list_at_read;
+  end
 
   // Link list
   logic [5:0] next_cell [64];
@@ -179,24 +189,27 @@ module egr_bufmgr (
 
   // Descriptor queue
   // Frames land and start in link order, so the queue is a count of landed frames not started.
-  // Landings and starts both arrive late, so every sum is prepared.
+  // Landings and starts both arrive late, the starts later, so every sum is prepared and the
+  // start selects last.
   logic [6:0] frames;
   logic [6:0] frames_sum [4];
-  logic [6:0] frames_landed [3];
+  logic [6:0] frames_landed;
+  logic [6:0] frames_started;
 
   for (genvar d = 0; d < 4; d++) begin : g_frames
     assign frames_sum[d] = frames + 7'(d) - 7'd1;
   end
 
-  for (genvar l = 0; l < 3; l++) begin : g_landed
-    assign frames_landed[l] = frame_start ? frames_sum[l] : frames_sum[l + 1];
-  end
+  assign frames_landed  = header_landed[1] ? frames_sum[3] : header_landed[0] ? frames_sum[2] : frames_sum[1];
+  assign frames_started = header_landed[1] ? frames_sum[2] : header_landed[0] ? frames_sum[1] : frames_sum[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       frames <= 7'd0;
+    else if (frame_start)
+      frames <= frames_started;
     else
-      frames <= frames_landed[header_landed];
+      frames <= frames_landed;
   end
 
   assign frame_ready = frames != 7'd0;

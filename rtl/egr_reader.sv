@@ -236,23 +236,28 @@ module egr_reader (
   end
 
   // Written beats not yet read
-  // Both the writes and the reads of a cycle arrive late, so every sum is prepared.
+  // Both the writes and the reads of a cycle arrive late, the reads later, so every sum is
+  // prepared and the read count selects last.
   logic [9:0] avail_sum [5];
-  logic [9:0] avail_written [3];
+  logic [9:0] avail_read [3];
 
   for (genvar d = 0; d < 5; d++) begin : g_avail
     assign avail_sum[d] = avail + 10'(d) - 10'd2;
   end
 
-  for (genvar w = 0; w < 3; w++) begin : g_written
-    assign avail_written[w] = issue_pair ? avail_sum[w] : issue ? avail_sum[w + 1] : avail_sum[w + 2];
+  for (genvar r = 0; r < 3; r++) begin : g_read
+    assign avail_read[r] = written_beats[1] ? avail_sum[4 - r] : written_beats[0] ? avail_sum[3 - r] : avail_sum[2 - r];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       avail <= 10'd0;
+    else if (issue_pair)
+      avail <= avail_read[2];
+    else if (issue)
+      avail <= avail_read[1];
     else
-      avail <= avail_written[written_beats];
+      avail <= avail_read[0];
   end
 
   // Read in flight
