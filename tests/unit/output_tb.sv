@@ -605,6 +605,9 @@ module output_tb #(
       expected_event.delete();
       expected_bytes.delete();
     end
+    if (rst_n && $isunknown({mac_tvalid, mac_tlast, mac_tkeep, rd_ready, ev_good, ev_underrun, ev_error})) begin
+      fail("control output unknown after reset");
+    end
     if (rst_n) begin
       // the beat holds until it is taken
       if (holding && (mac_tdata !== held_data || mac_tkeep !== held_keep || mac_tlast !== held_last
