@@ -99,8 +99,8 @@ module egr_link_rx (
   assign header_end = header & (r_last | (beat_index == 3'd7));
   assign r_addr     = {beat_cell, beat_index[2:1]};
 
-  // A cell start without a free cell breaks the credit protocol. We then drop up to the next
-  // link_first, as after a reset.
+  // A cell start without a free cell breaks the credit protocol. We drop that beat alone and go
+  // on with the frame, because dropping the rest would leave stored beats with no frame end.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_frame  <= 1'b0;
@@ -114,8 +114,6 @@ module egr_link_rx (
       beat_next <= beat_index + 3'd1;
       cell_q    <= beat_cell;
       position  <= position + 9'd1;
-    end else if (want) begin
-      in_frame  <= 1'b0;
     end
   end
 
