@@ -252,6 +252,7 @@ module storage_tb;
       1: return $urandom_range(96, 60);
       2: return $urandom_range(288, 257);
       3: return (r < 50) ? $urandom_range(96, 60) : $urandom_range(288, 257);
+      4: return (r < 50) ? $urandom_range(32, 1) : $urandom_range(64, 33);
       default: begin
         if (r < 45)
           return $urandom_range(128, 60);
@@ -674,6 +675,18 @@ module storage_tb;
           errors++;
         end
         drain(40000);
+
+        // Frames of one beat break the link protocol, and must still not cost framing
+        fixed_len = 0;
+        size_mode = 4;
+        for (int n = 0; n < 4; n++) begin
+          gap_pct    = 20 * n;
+          ready_pct  = 100 - 20 * n;
+          ready_hold = n == 3;
+          source_on  = 1'b1;
+          repeat (1500) @(posedge clk);
+          drain(40000);
+        end
       end
 
       default: begin
