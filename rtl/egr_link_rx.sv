@@ -96,6 +96,10 @@ module egr_link_rx (
   assign beat_index = r_first ? 3'd0 : beat_next;
   assign beat_cell  = cell_start ? free_cell : cell_q;
   assign header     = r_first | (in_header & ~cell_start);
+
+  // Frame start condition
+  // The write of this beat queues the frame. The start threshold of revision B changes only
+  // this term, to the end of the second cell or of a header cell that is the tail.
   assign header_end = header & (r_last | (beat_index == 3'd7));
   assign r_addr     = {beat_cell, beat_index[2:1]};
 

@@ -95,6 +95,7 @@ module egr_reader (
   assign q_cell_end = q_last | (q_beat == 3'd7);
 
   // Frame start decision
+  // A queued frame starts at once. Its start condition is set where the frame is queued.
   logic frame_go;
 
   assign frame_go = frame_ready;
