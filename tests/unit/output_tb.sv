@@ -396,6 +396,7 @@ module output_tb #(
   bit reset_seen = 1'b0;
   int idle_left = 0;
   bit link_hold = 1'b0;
+  bit late_last = 1'b0;
 
   task automatic drive_beat();
     frame_c f;
@@ -456,7 +457,10 @@ module output_tb #(
       rd_valid = 1'b0;
       rd_data  = {8{$urandom()}};
       idle_left = 1;
-      if ($urandom_range(0, 99) < gap) begin
+      if (late_last && frame_index % 2 == 0 && frame_index < frames.size()
+          && beat_index == (frames[frame_index].data.size() + 31) / 32 - 1) begin
+        idle_left = 2 + $urandom_range(0, 12);
+      end else if ($urandom_range(0, 99) < gap) begin
         idle_left = 1 + (($urandom_range(0, 3) == 0) ? $urandom_range(0, 40) : $urandom_range(0, 3));
       end else if (frame_index < frames.size() && !link_hold) begin
         drive_beat();
@@ -576,7 +580,7 @@ module output_tb #(
         if (slack > worst_underrun_slack) begin
           worst_underrun_slack = slack;
         end
-        if (!underrun_allowed) begin
+        if (!underrun_allowed || (late_last && done_frames % 2 == 1)) begin
           fail($sformatf("frame %0d stomped by an underrun after beat %0d", done_frames, j));
         end else if (slack >= 6) begin
           fail($sformatf("frame %0d stomped after beat %0d although its next beat's data came %0d cycles before",
@@ -739,6 +743,16 @@ module output_tb #(
         underrun_allowed  = 1'b1;
         cfg_addr_en       = $urandom_range(0, 3) != 0;
         cfg_ttl_en        = $urandom_range(0, 3) != 0;
+      end
+      "latelast": begin
+        // every even frame's last beat comes late, the odd frame behind it on time
+        late_last        = 1'b1;
+        underrun_allowed = 1'b1;
+        frame_total      = 0;
+        for (int i = 0; i < 300; i++) begin
+          frames.push_back(make_frame($urandom_range(60, 400), $urandom_range(0, 3), $urandom_range(0, 1),
+                                      1'b0, 1'b1, 9));
+        end
       end
       "reset": begin
         gap_percent       = 5;
