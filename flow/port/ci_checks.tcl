@@ -41,6 +41,7 @@ foreach inst [$block getInsts] {
     lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 if {[llength $boxes] != 4} { lappend failures "[llength $boxes] macros, not 4" }
+foreach failure $failures { puts "ci: $failure" }
 
 # Legalizing here, in memory only, lets the placement and grid checks see every
 # cell on a row.
@@ -53,8 +54,5 @@ check_power_grid -net VSS
 estimate_parasitics -placement
 check_setup -verbose
 
-if {[llength $failures]} {
-    foreach failure $failures { puts "ci: $failure" }
-    error "ci: [llength $failures] check(s) failed"
-}
+if {[llength $failures]} { error "ci: [llength $failures] check(s) failed" }
 puts "ci: supplies and macros pass"

@@ -41,12 +41,12 @@ port-eqcheck: port-place-global
 
 # floorplan and scan targets, and the SLVT share; PORT_CHECK_STAGE picks the database
 PORT_CHECK_STAGE ?= 3_2_place_detail
-port-check-floorplan:
+port-check-floorplan: port-place
 	STAGE_DIR=$(PORT_DIR) CHECK_DB=$(PORT_DIR)/$(PORT_CHECK_STAGE).odb \
 	    $(call pnr,scripts/check_floorplan.tcl,$(PORT_DIR)/check_floorplan.log)
 	@grep -h "^check_floorplan" $(PORT_DIR)/check_floorplan.log
 
-port-vt-share:
+port-vt-share: port-place
 	CHECK_DB=$(PORT_DIR)/$(PORT_CHECK_STAGE).odb $(call pnr,scripts/vt_share.tcl,$(PORT_DIR)/vt_share.log)
 	@grep -h "^vt_share" $(PORT_DIR)/vt_share.log
 
