@@ -420,6 +420,8 @@ module storage_tb;
 
   // Invariants
   int allocs = 0;
+  int reused = 0;
+  int snooped = 0;
   int pushes = 0;
   int check_from = 0;
 
@@ -427,6 +429,10 @@ module storage_tb;
     if (rst_n) begin
       if (alloc)
         allocs++;
+      if (alloc && u_reader.exhausted && free_cell == u_reader.cur)
+        reused++;
+      if (alloc && u_reader.exhausted && !u_reader.nxt_valid)
+        snooped++;
       pushes += int'(free0_valid) + int'(free1_valid);
     end
   end
@@ -643,15 +649,28 @@ module storage_tb;
         drain(40000);
         cell_delay = 0;
 
-        // Buffer filled with ready low, then two-cell frames back to back
-        fixed_len  = 300;
-        ready_hold = 1'b1;
-        source_on  = 1'b1;
-        wait (tm_credits == 0 && cyc > 200);
-        repeat (100) @(posedge clk);
-        ready_hold = 1'b0;
-        repeat (2000) @(posedge clk);
-        drain(40000);
+        // Buffer filled with ready low, then two-cell frames whose second cell is late, read with
+        // ready high and then with ready mostly low. A cell freed while the reader still stands
+        // after it is allocated again and relinked before the reader moves on.
+        for (int n = 0; n < 4; n++) begin
+          fixed_len  = 300 + 200 * (n % 2);
+          cell_delay = 4 + 8 * (n % 2);
+          ready_hold = 1'b1;
+          source_on  = 1'b1;
+          wait (tm_credits == 0 && cyc > 200);
+          repeat (100) @(posedge clk);
+          ready_hold = 1'b0;
+          ready_pct  = (n < 2) ? 100 : 15;
+          repeat (3000) @(posedge clk);
+          drain(40000);
+        end
+        cell_delay = 0;
+        $display("CASES freed cells allocated again while the reader stands after them %0d, successors taken at allocation %0d",
+                 reused, snooped);
+        if (reused == 0 || snooped == 0) begin
+          $display("ERROR: the reuse case was not reached");
+          errors++;
+        end
 
         // Odd frames, then 8n + 1 beats, then one odd frame and an idle link
         fixed_len = 65;
