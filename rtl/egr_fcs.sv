@@ -1,10 +1,10 @@
 // FCS of the egress pipe: running CRC-32 over 256-bit beats, tail bytes and the FCS appended to the frame.
 // The running CRC is a one-cycle loop that takes only full beats, with its data term computed by the rewrite
 // stage. For the last beat we XOR the CRC before it into the beat's first four bytes and move the beat's bytes
-// to its upper end, so one zero-state CRC of 32 bytes gives the frame's CRC in the same stage as the loop
-// (a tail of one to three bytes adds the CRC advanced over those bytes instead). The second stage writes the
-// four FCS bytes after the data, or its stomped value when the frame carries an ingress error, and sends an
-// extra beat when they do not fit. Every beat leaves with the FCS over the bytes up to its end.
+// to its upper end, so one zero-state CRC of 32 bytes gives the frame's CRC (a tail of one to three bytes adds
+// the CRC advanced over those bytes instead). The two halves of that tree are summed in the second stage,
+// which registers the FCS and its stomped value and places the four FCS bytes after the data, in an extra
+// beat when they do not fit. Every beat leaves with the FCS over the bytes up to its end.
 module egr_fcs
   import egr_crc_pkg::*;
 (
@@ -44,12 +44,21 @@ module egr_fcs
   logic         f1_last;
   logic         f1_err;
   logic         f1_spill_done;
-  logic [31:0]  f1_fcs;
-  logic [31:0]  f1_stomp;
+  logic [31:0]  f1_tail_low;
+  logic [31:0]  f1_tail_high;
   logic [31:0]  crc;
 
   // stage 2 registers
   logic         f2_valid;
+  logic [255:0] f2_data;
+  logic [5:0]   f2_count;
+  logic [5:0]   f2_fcs_first;
+  logic [1:0]   f2_rotate;
+  logic         f2_last;
+  logic         f2_err;
+  logic [31:0]  f2_fcs;
+  logic [31:0]  f2_stomp;
+  logic         f2_use_stomp;
 
   // handshake
   logic f2_ready;
@@ -100,16 +109,16 @@ module egr_fcs
     crc <= crc_next;
   end
 
-  // tail beat beside the loop
+  // tail beat beside the loop, as two halves of the CRC tree
   logic [255:0] lead;
   logic [255:0] aligned;
   logic [31:0]  short_term;
-  logic [31:0]  tail_crc;
-  logic [31:0]  fcs_net;
-  logic [31:0]  stomped;
+  logic [31:0]  tail_low;
+  logic [31:0]  tail_high;
 
   assign lead    = rw_absorb ? (rw_data ^ {224'h0, crc}) : rw_data;
   assign aligned = lead << {rw_align, 3'b000};
+
   always_comb begin
     case (rw_count[1:0])
       2'd1:    short_term = crc_advance(crc, ADVANCE_1);
@@ -118,13 +127,8 @@ module egr_fcs
     endcase
   end
 
-  assign tail_crc = crc_data(aligned) ^ (rw_absorb ? 32'h0 : short_term);
-  assign fcs_net     = ~tail_crc;
-
-  egr_stomp_mask u_stomp_mask (
-    .fcs     (fcs_net),
-    .stomped (stomped)
-  );
+  assign tail_low  = crc_data({128'h0, aligned[127:0]}) ^ (rw_absorb ? 32'h0 : short_term);
+  assign tail_high = crc_data({aligned[255:128], 128'h0});
 
   logic f1_clk;
   logic tail_load;
@@ -153,10 +157,9 @@ module egr_fcs
     f1_err   <= rw_err;
   end
 
-  // stomp register of the ingress-error ending
   always_ff @(posedge tail_clk) begin
-    f1_fcs   <= fcs_net;
-    f1_stomp <= stomped;
+    f1_tail_low  <= tail_low;
+    f1_tail_high <= tail_high;
   end
 
   always_ff @(posedge clk) begin
@@ -175,40 +178,53 @@ module egr_fcs
     end
   end
 
-  // stage 2: FCS bytes after the data, spilling into an extra beat
-  logic [31:0]  fcs_value;
+  // stage 2: the FCS and the stomp register of the ingress-error ending
+  logic [31:0] fcs_net;
+  logic [31:0] stomped;
+  logic        fcs_load;
+  logic        fcs_clk;
+
+  assign fcs_net  = ~(f1_tail_low ^ f1_tail_high);
+  assign fcs_load = f1_send && f1_last && !f1_spill_done;
+
+  egr_stomp_mask u_stomp_mask (
+    .fcs     (fcs_net),
+    .stomped (stomped)
+  );
+
+  egr_clock_gate u_fcs_gate (
+    .clk         (clk),
+    .enable      (fcs_load),
+    .test_enable (test_enable),
+    .gated_clk   (fcs_clk)
+  );
+
+  always_ff @(posedge fcs_clk) begin
+    f2_fcs        <= fcs_net;
+    f2_stomp      <= stomped;
+    f2_use_stomp  <= f1_err;
+  end
+
+  // stage 2: data and the place of the FCS bytes, which may spill into an extra beat
   logic [255:0] out_data;
   logic [5:0]   out_count;
+  logic [5:0]   out_fcs_first;
   logic         out_last;
-
-  assign fcs_value = f1_err ? f1_stomp : f1_fcs;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      logic [4:0] offset;
-      logic       fcs_byte;
-      offset   = 5'(i) - f1_count[4:0];
-      if (f1_spill_done) begin
-        fcs_byte = i < int'(f1_count) - 28;
-      end else begin
-        fcs_byte = f1_last && i >= int'(f1_count) && i < int'(f1_count) + 4;
-      end
-      if (fcs_byte) begin
-        out_data[8*i +: 8] = fcs_value[8*offset[1:0] +: 8];
-      end else if (!f1_spill_done && i < int'(f1_count)) begin
-        out_data[8*i +: 8] = f1_data[8*i +: 8];
-      end else begin
-        out_data[8*i +: 8] = 8'h00;
-      end
+      out_data[8*i +: 8] = (!f1_spill_done && i < int'(f1_count)) ? f1_data[8*i +: 8] : 8'h00;
     end
   end
 
   always_comb begin
-    out_count = 6'd32;
-    out_last  = 1'b0;
+    out_count     = 6'd32;
+    out_fcs_first = f1_last ? f1_count : 6'd32;
+    out_last      = 1'b0;
     if (f1_spill_done) begin
-      out_count = f1_count - 6'd28;
-      out_last  = 1'b1;
+      out_count     = f1_count - 6'd28;
+      out_fcs_first = 6'd0;
+      out_last      = 1'b1;
     end else if (f1_last && !f1_spill) begin
       out_count = f1_count + 6'd4;
       out_last  = 1'b1;
@@ -225,11 +241,13 @@ module egr_fcs
   );
 
   always_ff @(posedge f2_clk) begin
-    fc_data  <= out_data;
-    fc_count <= out_count;
-    fc_last  <= out_last;
-    fc_err   <= f1_err && out_last;
-    fc_fcs   <= ~crc;
+    f2_data      <= out_data;
+    f2_count     <= out_count;
+    f2_fcs_first <= out_fcs_first;
+    f2_rotate    <= f1_count[1:0];
+    f2_last      <= out_last;
+    f2_err       <= f1_err && out_last;
+    fc_fcs       <= ~crc;
   end
 
   always_ff @(posedge clk) begin
@@ -240,6 +258,27 @@ module egr_fcs
     end
   end
 
+  // The FCS bytes join the beat as it leaves, from the registers above. FCS byte k of a frame whose last
+  // data beat held c bytes lies at byte (c + k) mod 32 of its beat, so byte i takes FCS byte (i - c) mod 4.
+  logic [31:0] fcs_value;
+
+  assign fcs_value = f2_use_stomp ? f2_stomp : f2_fcs;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      logic [1:0] index;
+      index = 2'(i) - f2_rotate;
+      if (i >= int'(f2_fcs_first) && i < int'(f2_count)) begin
+        fc_data[8*i +: 8] = fcs_value[8*index +: 8];
+      end else begin
+        fc_data[8*i +: 8] = f2_data[8*i +: 8];
+      end
+    end
+  end
+
   assign fc_valid = f2_valid;
+  assign fc_count = f2_count;
+  assign fc_last  = f2_last;
+  assign fc_err   = f2_err;
 
 endmodule
