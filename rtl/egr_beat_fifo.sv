@@ -28,7 +28,7 @@ module egr_beat_fifo #(
   input  logic         head_pop
 );
 
-  // DEPTH is 3 to 6
+  // three bits cover DEPTH up to 8
   localparam int POINTER_BITS = 3;
   localparam int WIDTH        = 256 + 6 + 1 + 1 + 32;
 

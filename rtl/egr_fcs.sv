@@ -1,10 +1,8 @@
-// FCS of the egress pipe: running CRC-32 over 256-bit beats, tail bytes and the FCS appended to the frame.
-// The running CRC is a one-cycle loop that takes only full beats, with its data term computed by the rewrite
-// stage. For the last beat we XOR the CRC before it into the beat's first four bytes and move the beat's bytes
-// to its upper end, so one zero-state CRC of 32 bytes gives the frame's CRC (a tail of one to three bytes adds
-// the CRC advanced over those bytes instead). The two halves of that tree are summed in the second stage,
-// which registers the FCS and its stomped value and places the four FCS bytes after the data, in an extra
-// beat when they do not fit. Every beat leaves with the FCS over the bytes up to its end.
+// FCS unit: the running CRC-32 over 256-bit beats, the CRC of the last beat, and the FCS appended to the frame.
+// The running CRC is a one-cycle loop over full beats, with its data term registered by the rewrite stage.
+// The last beat is finished beside the loop in two stages, the second of which registers the FCS and its stomped
+// value and places the FCS bytes after the data, in an extra beat when they do not fit. Every beat leaves with
+// the FCS over the bytes up to its end, which an underrun ending in the MAC transmitter needs.
 module egr_fcs
   import egr_crc_pkg::*;
 (
@@ -110,6 +108,9 @@ module egr_fcs
   end
 
   // tail beat beside the loop, as two halves of the CRC tree
+  // We XOR the CRC before the beat into its first four bytes and move its bytes to the upper end of the beat, so
+  // that the zero-state CRC of those 32 bytes is the frame's CRC. A tail of one to three bytes cannot take the
+  // CRC in, so we add the CRC advanced over that many zero bytes instead.
   logic [255:0] lead;
   logic [255:0] aligned;
   logic [31:0]  short_term;

@@ -1,10 +1,8 @@
-// Header rewrite of the egress pipe: DA and SA, one 802.1Q tag inserted or stripped, IPv4 TTL and checksum.
-// Stage 1 takes a reader beat, puts the DA and SA of the frame's first beat in place and records the frame's
-// tag operation. Stage 2 forms each outgoing beat as a window over the stage 1 beat and its neighbour, edits
-// TTL and checksum in the first outgoing beat, zeroes bytes past the end and pads a short stripped frame to 60
-// bytes. An insert takes its neighbour's four bytes from a pending register and may end with a flush beat from
-// it. A strip looks ahead: a stage 1 beat leaves together with the next reader beat, whose first four bytes it
-// needs, so a stripped frame adds neither a cycle nor a register of 28 bytes.
+// Header rewrite: DA and SA, one 802.1Q tag inserted or stripped, IPv4 TTL and checksum, padding to 60 bytes.
+// Stage 1 takes a reader beat with the DA and SA of a first beat in place, and stage 2 forms each outgoing beat
+// as a byte window over the stage 1 beat and its neighbour. An insert takes the four bytes it pushes out from a
+// pending register and may end with a flush beat, while a strip looks ahead, so that a stage 1 beat leaves with
+// the reader beat after it, whose first four bytes it needs.
 module egr_rewrite
   import egr_crc_pkg::*;
 (
@@ -322,8 +320,8 @@ module egr_rewrite
     end
   end
 
-  // The data term is taken before the TTL edit, which keeps the CRC tree off the checksum adder.
-  // The FCS unit adds the edit's share from rw_delta_*.
+  // The data term is taken before the TTL edit, which keeps the CRC tree off the checksum adder, and the FCS
+  // unit adds the edit's share from rw_delta_*. The data term of a last beat is never used.
   logic r2_clk;
 
   egr_clock_gate u_r2_gate (
@@ -333,7 +331,7 @@ module egr_rewrite
     .gated_clk   (r2_clk)
   );
 
-  // The flush beat joins at the register, so its select stays off the window and the CRC tree.
+  // The flush beat joins at the register, so its select stays off the window.
   logic [255:0] flush_beat;
 
   assign flush_beat = {224'h0, pend_data};
@@ -356,7 +354,7 @@ module egr_rewrite
     rw_first        <= out_first;
     rw_last         <= out_last;
     rw_err          <= out_err;
-    rw_dterm        <= flush_pending ? crc_data(flush_beat) : crc_data(window);
+    rw_dterm        <= crc_data(window);
     rw_delta_ttl    <= delta_ttl;
     rw_delta_sum    <= delta_sum;
     rw_delta_tagged <= decrement_tagged;

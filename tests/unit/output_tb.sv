@@ -543,7 +543,8 @@ module output_tb #(
       int           latest;
       int           j;
       bit           ok;
-      ok = n >= 36 && (n - 4) % 32 == 0 && n - 4 < f.expected.size();
+      // the ending follows a full beat of frame data, never a beat that holds FCS bytes
+      ok = n >= 36 && (n - 4) % 32 == 0 && n - 4 <= f.length_out;
       for (int i = 0; ok && i < n - 4; i++) begin
         ok = got[i] == f.expected[i];
         prefix.push_back(got[i]);
