@@ -784,10 +784,12 @@ module output_tb #(
       end
       "linerate": begin
         frame_total = 0;
-        for (int i = 0; i < 120; i++) begin
-          case (i % 3)
+        // 65 bytes as they leave: kept, stripped from 69, inserted into 61, kept with a tag
+        for (int i = 0; i < 160; i++) begin
+          case (i % 4)
             0: frames.push_back(make_frame(65, 0, 1'b0, 1'b0, 1'b1, 64));
             1: frames.push_back(make_frame(69, 2, 1'b1, 1'b0, 1'b1, 64));
+            2: frames.push_back(make_frame(61, 1, 1'b0, 1'b0, 1'b1, 64));
             default: frames.push_back(make_frame(65, 0, 1'b1, 1'b0, 1'b0, 0));
           endcase
           frames[i].err = 1'b0;
