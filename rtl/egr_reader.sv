@@ -122,10 +122,18 @@ module egr_reader (
                    & ~(at_first & p_last)
                    & ~(p_last & q_last);
 
-  assign room       = ({1'b0, queue_count} + {2'b00, in_flight} <= 3'd1)
-                    | (({1'b0, queue_count} + {2'b00, in_flight} == 3'd2) & pop);
-  assign issue      = room & ~write_busy & single_ok;
-  assign issue_pair = issue & pair_ok;
+  // rd_ready comes late in the cycle, so it enters only through pop, and the pair choice, made
+  // from registers, never waits for it.
+  logic room_free;
+  logic room_at_pop;
+  logic ready_to_issue;
+
+  assign room_free      = {1'b0, queue_count} + {2'b00, in_flight} <= 3'd1;
+  assign room_at_pop    = {1'b0, queue_count} + {2'b00, in_flight} == 3'd2;
+  assign ready_to_issue = ~write_busy & single_ok;
+  assign room           = room_free | (room_at_pop & pop);
+  assign issue          = ready_to_issue & room;
+  assign issue_pair     = issue & pair_ok;
 
   // Bank of P is its stream parity
   logic [7:0] p_addr;
@@ -139,8 +147,8 @@ module egr_reader (
   assign rd_addr1 = position[0] ? p_addr : q_addr;
 
   // Buffer manager updates
-  assign frame_start = issue & (at_first | (issue_pair & p_last));
-  assign tail_pop    = issue & (p_last | (issue_pair & q_last));
+  assign frame_start = issue & (at_first | (pair_ok & p_last));
+  assign tail_pop    = issue & (p_last | (pair_ok & q_last));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -148,7 +156,7 @@ module egr_reader (
       free1_valid <= 1'b0;
     end else begin
       free0_valid <= issue & p_cell_end;
-      free1_valid <= issue_pair & q_cell_end;
+      free1_valid <= issue & pair_ok & q_cell_end;
     end
   end
 
@@ -165,12 +173,12 @@ module egr_reader (
   logic       move_on;
   logic       skip_on;
 
-  assign end_cell     = issue_pair ? q_cell : p_cell;
-  assign end_beat     = issue_pair ? q_beat : p_beat;
-  assign end_cell_end = issue_pair ? q_cell_end : p_cell_end;
-  assign end_last     = issue_pair ? q_last : p_last;
-  assign skip_on      = issue_pair & q_skips;
-  assign move_on      = issue & (issue_pair ? q_uses_nxt : exhausted) & ~skip_on;
+  assign end_cell     = pair_ok ? q_cell : p_cell;
+  assign end_beat     = pair_ok ? q_beat : p_beat;
+  assign end_cell_end = pair_ok ? q_cell_end : p_cell_end;
+  assign end_last     = pair_ok ? q_last : p_last;
+  assign skip_on      = issue & pair_ok & q_skips;
+  assign move_on      = issue & (pair_ok ? q_uses_nxt & ~q_skips : exhausted);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -185,8 +193,8 @@ module egr_reader (
       beat      <= end_beat + 3'd1;
       exhausted <= end_cell_end;
       at_first  <= end_last;
-      position  <= issue_pair ? position + 9'd2 : position + 9'd1;
-      position1 <= issue_pair ? position1 + 9'd2 : position1 + 9'd1;
+      position  <= pair_ok ? position + 9'd2 : position + 9'd1;
+      position1 <= pair_ok ? position1 + 9'd2 : position1 + 9'd1;
     end
   end
 
@@ -250,13 +258,15 @@ module egr_reader (
     assign avail_read[r] = written_beats[1] ? avail_sum[4 - r] : written_beats[0] ? avail_sum[3 - r] : avail_sum[2 - r];
   end
 
+  logic [9:0] avail_issued;
+
+  assign avail_issued = pair_ok ? avail_read[2] : avail_read[1];
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       avail <= 10'd0;
-    else if (issue_pair)
-      avail <= avail_read[2];
     else if (issue)
-      avail <= avail_read[1];
+      avail <= avail_issued;
     else
       avail <= avail_read[0];
   end
@@ -282,7 +292,7 @@ module egr_reader (
   end
 
   always_ff @(posedge clk) begin
-    flight_pair      <= issue_pair;
+    flight_pair      <= pair_ok;
     flight_bank      <= position[0];
     flight_a_first   <= at_first;
     flight_a_last    <= p_last;
