@@ -194,6 +194,8 @@ end with 11 80 13 4F. There are two causes.
   far, with ``tkeep`` 0x0000_000F and ``tlast`` high. The rest of that frame is discarded inside the port as it arrives, and
   its cells are freed. The next frame is not affected.
 
+A beat that carries FCS bytes is never followed by an underrun, because the port queues a frame's last beats together.
+
 A frame that underruns is counted as an underrun even if it also carries an ingress error, because its tail is never
 sent.
 
