@@ -172,35 +172,70 @@ module egr_port_regs (
   end
 
   // Counters: frames, bytes, underrun stomps, error stomps
+  //
+  // Each counter adds to its low word and registers the carry, which the high
+  // word takes one cycle later, so no path holds a 64-bit adder. The counter's
+  // value is always {high + carry, low}, and the capture below uses that sum.
   logic [3:0]       count_enable;
-  logic [3:0][63:0] count_step;
-  logic [3:0][63:0] counter;
+  logic [3:0][13:0] count_step;
+  logic [3:0][31:0] count_low;
+  logic [3:0][31:0] count_high;
+  logic [3:0]       count_carry;
 
   assign count_enable = {error_q, underrun_q, good_q, good_q};
-  assign count_step[0] = 64'd1;
-  assign count_step[1] = {50'd0, good_bytes_q};
-  assign count_step[2] = 64'd1;
-  assign count_step[3] = 64'd1;
+  assign count_step[0] = 14'd1;
+  assign count_step[1] = good_bytes_q;
+  assign count_step[2] = 14'd1;
+  assign count_step[3] = 14'd1;
 
   for (genvar k = 0; k < 4; k++) begin : g_counter
-    logic        counter_clk;
-    logic [63:0] value;
+    logic        low_clk;
+    logic        high_clk;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic        carry;
+    logic [32:0] low_sum;
 
-    egr_clock_gate u_gate (
+    assign low_sum = {1'b0, low} + {19'd0, count_step[k]};
+
+    egr_clock_gate u_low_gate (
       .clk         (clk),
       .enable      (count_enable[k] | ~rst_n),
       .test_enable (test_enable),
-      .gated_clk   (counter_clk)
+      .gated_clk   (low_clk)
     );
 
-    always_ff @(posedge counter_clk) begin
+    always_ff @(posedge low_clk) begin
       if (!rst_n)
-        value <= '0;
+        low <= '0;
       else
-        value <= value + count_step[k];
+        low <= low_sum[31:0];
     end
 
-    assign counter[k] = value;
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        carry <= 1'b0;
+      else
+        carry <= count_enable[k] & low_sum[32];
+    end
+
+    egr_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (carry | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge high_clk) begin
+      if (!rst_n)
+        high <= '0;
+      else
+        high <= high + 32'd1;
+    end
+
+    assign count_low[k] = low;
+    assign count_high[k] = high;
+    assign count_carry[k] = carry;
   end
 
   // High word captured with the low-word read
@@ -221,7 +256,7 @@ module egr_port_regs (
     if (!rst_n)
       hold <= '0;
     else
-      hold <= counter[counter_index][63:32];
+      hold <= count_high[counter_index] + {31'd0, count_carry[counter_index]};
   end
 
   // Read select, first stage
@@ -241,7 +276,7 @@ module egr_port_regs (
     if (hit_sa_hi)
       misc_word = {16'd0, cfg_sa[47:32]};
     if (hit_counter)
-      misc_word = high_word ? hold : counter[counter_index][31:0];
+      misc_word = high_word ? hold : count_low[counter_index];
   end
 
   logic        req2_q;

@@ -166,7 +166,8 @@ module egr_port_regs_tb;
   longint unsigned model_count [4];
   longint unsigned history [4][$];
 
-  always @(negedge clk) begin
+  always @(posedge clk) begin
+    #0.25;
     ev_good = stream_good;
     ev_good_bytes = stream_bytes;
   end
@@ -305,6 +306,30 @@ module egr_port_regs_tb;
     end
     check(previous > 64'hFFFF_FFFF, "byte counter did not pass its carry");
 
+    // Low-word read in each cycle around the carry into the high word
+    for (int offset = -4; offset <= 4; offset++) begin
+      int remaining;
+      stream_good = 1'b1;
+      while (model_count[1][31:0] < 32'hFFFF_FFFF - 32'd400_000)
+        @(negedge clk);
+      stream_good = 1'b0;
+      repeat (4) @(negedge clk);
+      remaining = int'((64'h1_0000_0000 - model_count[1][31:0] + 16382) / 16383);
+      fork
+        begin
+          stream_good = 1'b1;
+          repeat (remaining) @(negedge clk);
+          stream_good = 1'b0;
+        end
+        begin
+          repeat (remaining + offset) @(negedge clk);
+          read_counter(1, value);
+        end
+      join
+      check(value[31:0] < 32'd400_000 || value[31:0] > 32'hFFF0_0000, "carry read window");
+      $display("%0t: carry read at offset %0d: 0x%016x, %0d events before the carry", $realtime, offset, value, remaining);
+    end
+
     // Interleaved counters: another counter's _LO read replaces the capture
     stream_good = 1'b0;
     repeat (4) @(negedge clk);
@@ -355,7 +380,7 @@ module egr_port_regs_tb;
   end
 
   initial begin
-    #5ms;
+    #20ms;
     $error("watchdog");
     $finish;
   end
