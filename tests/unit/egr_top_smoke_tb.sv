@@ -98,6 +98,7 @@ module egr_top_smoke_tb;
   int first_credit_edge [PORTS];
   int first_beat_edge [PORTS];
   int frames_out [PORTS];
+  logic [255:0] first_data [PORTS];
   bit counting = 1'b0;
 
   always @(posedge clk) begin
@@ -107,8 +108,10 @@ module egr_top_smoke_tb;
           first_credit_edge[p] = edge_count;
         credits[p]++;
       end
-      if (mac_tvalid[p] === 1'b1 && mac_tready[p] && first_beat_edge[p] < 0)
+      if (mac_tvalid[p] === 1'b1 && mac_tready[p] && first_beat_edge[p] < 0) begin
         first_beat_edge[p] = edge_count;
+        first_data[p] = mac_tdata[p];
+      end
       if (mac_tvalid[p] === 1'b1 && mac_tready[p] && mac_tlast[p] === 1'b1)
         frames_out[p]++;
     end
@@ -153,7 +156,31 @@ module egr_top_smoke_tb;
     presetn = 1'b1;
     #20.1;
     counting = 1'b1;
-    rst_n = 1'b1;
+
+    // A frame that breaks the protocol, sent from the first cycle after the
+    // release: its beats meet the partitions in reset or in their drop state.
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        @(negedge clk);
+        for (int b = 0; b < 5; b++) begin
+          link_valid = '1;
+          link_first = b == 0 ? '1 : '0;
+          link_last = b == 4 ? '1 : '0;
+          for (int p = 0; p < PORTS; p++) begin
+            link_data[p] = {8{32'hBAD0_0000 + 32'(b)}};
+            link_bytes[p] = 5'd0;
+          end
+          @(negedge clk);
+        end
+        link_valid = '0;
+        link_first = '0;
+        link_last = '0;
+      end
+    join
 
     // Credits after reset
     repeat (90) @(posedge clk);
@@ -192,7 +219,8 @@ module egr_top_smoke_tb;
     for (int p = 0; p < PORTS; p++) begin
       $display("port %0d: latency %0d clk edges from the last beat at the link ports to the first MAC beat, %0d frames",
                p, first_beat_edge[p] - last_edge[p], frames_out[p]);
-      check(frames_out[p] == 1, "frame not sent");
+      check(frames_out[p] == 1, "frame not sent, or the frame sent at the release was not dropped");
+      check(first_data[p][255:224] == 32'(p), "first beat sent is not the good frame's");
       check(first_beat_edge[p] - last_edge[p] <= 14, "latency over 14");
     end
 
