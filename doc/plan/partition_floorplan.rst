@@ -1,7 +1,7 @@
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
-The first synthesis of the full partition RTL gave 29,389 cells, 9,263 of them flops, with 4,874 um2 of standard
+The first synthesis of the full partition RTL gave 29,160 cells, 9,256 of them flops, with 4,829 um2 of standard
 cells beside the four macros, or 0.166 um2 a cell against the 0.12 of the first estimate. The outline is sized from
 that figure, so that standard cells, taps and macros fill 52% of the core once the partition is placed.
 
@@ -12,23 +12,23 @@ that figure, so that standard cells, taps and macros fill 52% of the core once t
      - Calculation
      - Result
    * - Cells after synthesis
-     - 10,493 um2 less the macros
-     - 4,874 um2
+     - 10,448 um2 less the macros
+     - 4,829 um2
    * - Scan flops in place of plain flops
-     - 9,255 x 0.073 um2 (SDFHx1 is 0.27 um wider than DFFHQNx1)
+     - 9,256 x 0.073 um2 (SDFHx1 is 0.27 um wider than DFFHQNx1)
      - 675 um2
    * - Repair in placement, taps, spare groups
-     - about 8% of the synthesized cells
-     - 393 um2
+     - about 9% of the synthesized cells
+     - 431 um2
    * - Cells after placement
      -
-     - 5,942 um2
+     - 5,935 um2
    * - Macros
      - 4 x 16.72 um x 84.0 um
      - 5,618 um2
    * - Core at 52%
-     - 11,560 um2 / 0.52
-     - 22,231 um2
+     - 11,553 um2 / 0.52
+     - 22,217 um2
    * - Outline at 1:2
      - w x 2w, in whole sites (0.054 um) and rows (0.27 um)
      - 105.84 um x 211.68 um, 22,404 um2
@@ -157,5 +157,5 @@ centre, against the 15 um rule. The groups take 720 cells and 92 um2, 1.5% of th
 
 Every DFFHQN flop becomes its SDFH twin after the floorplan, and the six chains are stitched after the first global
 placement, in a serpentine over 5.4 um lanes from north to south, cut into six equal parts (about 1,560 flops each,
-the 96 spare flops included). ``scan_en`` reaches the 9,351 SE pins through a buffer tree, and each ``scan_out`` is
+the 96 spare flops included). ``scan_en`` reaches the 9,352 SE pins through a buffer tree, and each ``scan_out`` is
 driven by a buffer after the chain's last flop. SDFH has only QN, so every link of a chain inverts.

@@ -15,4 +15,4 @@ gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Blockages/*" visible true
-save_image -resolution 0.1 $::env(PICTURE_PNG)
+save_image -resolution 0.4 $::env(PICTURE_PNG)

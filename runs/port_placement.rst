@@ -1,0 +1,60 @@
+Partition placement at SS
+=========================
+
+Run ``port-02-first-outline`` placed commit 5d2d00e on the 105.84 x 211.68 um outline: floorplan with the scan swap,
+global placement, spare groups, chains, design repair, legal placement and setup repair, timed at SS with the flow's
+constraints (the functional ones, with ``scan_en`` and ``test_mode`` free), ideal clocks and wire estimates from
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Target
+   * - Cells after synthesis
+     - 29,160 (9,256 flops)
+     - 25,000 planned as placed
+   * - Cells after placement, taps aside
+     - 31,555
+     -
+   * - Utilization after placement
+     - 51.6%
+     - 52%
+   * - Setup WNS, TNS
+     - +47.5 ps, 0
+     - WNS no worse than -44 ps
+   * - SLVT share
+     - 4.1% (1,293 of 31,555)
+     - at most 25%
+   * - Hold WNS, ideal clock
+     - -9.8 ps
+     - repaired after the clock tree
+
+The ten worst paths all end in the rewrite and FCS units: the data term of the running CRC in ``egr_rewrite``
+(``rw_dterm``) and the stomp register in ``egr_fcs`` (``f1_stomp``), after the tail bytes are aligned. The worst::
+
+    Startpoint: u_rewrite.frame_insert$_DFFE_PP_
+    Endpoint: u_rewrite.rw_dterm[26]$_DFF_P_
+       57.29   57.29 v u_rewrite.frame_insert$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+       56.01  160.01 ^ rebuffer3214/Y (BUFx3_ASAP7_75t_SL)      fanout 44
+       99.37  259.39 ^ _37292_/Y (OA332x1_ASAP7_75t_L)
+       68.66  441.44 ^ _38967_/Y (XOR2x2_ASAP7_75t_R)
+       ...                                                       seven XOR2 in a row
+       31.41  782.99 v remap3367/Y (AO22x1_ASAP7_75t_L)
+              830.46   data required time
+               47.45   slack (MET)
+
+The path is the insert or strip shift selecting the bytes that enter the CRC's data term, then the XOR tree of that
+term, which synthesis built partly as a chain of seven XOR2 behind the late select. It meets the clock with 47 ps, so
+the RTL needs no change for placement. The same cones set the paths into ``f1_stomp``, which also see the tail
+alignment, and none is on a long wire: the worst paths hardly moved between the two outlines.
+
+The synthesized cell count is 17% over the plan's 25,000 as placed, and 26% over once placed (31,555). The beat FIFO
+costs about 580 cells an entry at its planned depth of 4 (1,850 cells at a depth of 3, 2,434 at 4, 3,054 at 6, each
+synthesized alone at the same clock), so a depth of 3, the least that the stall loop allows, brings the partition
+nearest 25,000.
+
+Hold is not repaired here. Its worst endpoints are the first flops behind the input ports (``scan_in[0]``,
+``link_data[*]``), whose minimum delay is 0 ps, and the repair waits for the clock tree. No routing, extraction or
+fast corner was run, and the clock is ideal, so these slacks are placement estimates.

@@ -1,0 +1,3 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,utilization_pct
+port-01-plan-outline,2026-12-23,5d2d00e,3_2_place_detail,49.13,0.00,-10.00,1,,31278,5904,68.4
+port-02-first-outline,2026-12-23,5d2d00e,3_2_place_detail,47.45,0.00,-9.83,11,,31555,5935,51.6
