@@ -57,8 +57,8 @@ set_output_delay {*}$apb -max 4000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
 # Scan and test ports
-# These carry no function in this mode. A zero delay keeps their paths within
-# one cycle of their own clock, so that the flow still buffers them.
+# These carry no function in this mode. A zero delay gives each a clock, so
+# that it keeps its hold check and the flow still buffers it.
 set core_scan_in [get_ports {scan_en test_mode}]
 set core_scan_out {}
 for {set chain 0} {$chain < 51} {incr chain} {
@@ -73,6 +73,13 @@ set_output_delay {*}$core -max 0 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_output_delay {*}$apb -max 0 [get_ports {scan_out[51]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[51]}]
+# With scan_en low no flop takes its scan input and the scan outputs carry no
+# function, but the partitions' timing views cannot see their own scan enable,
+# so their scan pins would still be timed at the core clock. Scan data is
+# therefore not timed for setup in this mode, and keeps its hold check.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+# The same holds for the chains' last flops towards the scan outputs.
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Clock crossing
 # clk and pclk are asynchronous, and every path between them passes the request

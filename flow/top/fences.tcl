@@ -71,3 +71,28 @@ proc fence_add {group insts} {
   }
   llength $insts
 }
+
+# Legalization keeps cells that belong to no fence out of every fence. Cells
+# that the placer or a repair put inside one therefore join it first.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group] }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![$inst isPlaced] || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2 group
+      if {$x1 <= $x && $x < $x2 && $y1 <= $y && $y < $y2} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  return $joined
+}

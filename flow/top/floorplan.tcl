@@ -74,12 +74,13 @@ for {set p 0} {$p < 8} {incr p} {
   lappend links [lsort -dictionary $names]
 }
 
-# Ports 6 and 7 take the spans nearest the bands that their repeaters sit in,
-# and the other ports keep their order in the spans left.
+# Ports 0 to 3 take the spans nearest the spine, which their links run in
+# without a repeater. Ports 6 and 7 take the spans nearest the bands that their
+# repeaters sit in, and ports 4 and 5 the spans left.
 set span [expr {($core_height - 2.0) / 8}]
 set spans {}
 for {set k 0} {$k < 8} {incr k} { lappend spans [expr {$margin + $core_height - 1.0 - ($k + 0.5) * $span}] }
-set slot_of {}
+set slot_of {0 0 1 1 2 2 3 3}
 foreach {p band} [list 7 [lindex $bands end] 6 [lindex $bands 0]] {
   set centre [expr {([lindex $band 0] + [lindex $band 1]) / 2}]
   set best -1
@@ -90,18 +91,28 @@ foreach {p band} [list 7 [lindex $bands end] 6 [lindex $bands 0]] {
   dict set slot_of $p $best
 }
 set k 0
-for {set p 0} {$p < 6} {incr p} {
+for {set p 4} {$p < 6} {incr p} {
   while {$k in [dict values $slot_of]} { incr k }
   dict set slot_of $p $k
   incr k
 }
 puts "west edge spans, north to south: [lmap k {0 1 2 3 4 5 6 7} { lindex [lsort -stride 2 -index 1 -integer $slot_of] [expr {2 * $k}] }]"
 
-# West column, one fence for each port beside its pins: the registers and
-# clock gates that the link ports reach, and the register behind the credit
+# West column, one fence for each port: the registers and clock gates that the
+# link ports reach, and the register behind the credit. Ports 4 to 7 stand
+# beside their pins. Ports 0 to 3, whose links reach their partitions without
+# a repeater, stand in the spine's west end instead, 34 um wide, port 3 lowest:
+# the path from the pins has the larger share of the period.
+set corner_height [expr {($margin + $core_height - $spine_y) / 4}]
 for {set p 0} {$p < 8} {incr p} {
-  set top [expr {[lindex $spans [dict get $slot_of $p]] + $span / 2}]
-  set fence [make_fence west_column$p [list $margin [expr {$top - $span}] [expr {$margin + $column}] $top]]
+  if {$p < 4} {
+    set low [expr {$spine_y + (3 - $p) * $corner_height}]
+    set fence_box [list $margin $low [expr {$margin + $column + 20.0}] [expr {$low + $corner_height}]]
+  } else {
+    set top [expr {[lindex $spans [dict get $slot_of $p]] + $span / 2}]
+    set fence_box [list $margin [expr {$top - $span}] [expr {$margin + $column}] $top]
+  }
+  set fence [make_fence west_column$p $fence_box]
   set edge {}
   foreach name [lindex $links $p] {
     set bterm [$block findBTerm $name]
@@ -116,26 +127,22 @@ for {set p 0} {$p < 8} {incr p} {
   puts "west column, port $p: [fence_add $fence [lsort -unique $edge]] link and credit registers and clock gates"
 }
 
-# Link repeaters of ports 4 to 7, halfway between the west column and their
-# partition. Ports 4 and 5 stay in the spine. Ports 6 and 7 go into the channel
-# nearest that point, at the height of a reserved M6 band, the lowest band for
-# port 6 and the highest for port 7, so that their wires run straight along it.
-set column_centre [expr {$margin + $column / 2}]
+# Link repeaters of ports 4 to 7, near their own partition: the partition
+# leaves the top less of the period on the last leg to its pins than on the leg
+# from the west column, which has a whole cycle. Ports 4 and 5 stay in the
+# spine, 60 um west of their partition. Ports 6 and 7 go into the channel just
+# west of theirs, at the height of a reserved M6 band, the lowest band for port
+# 6 and the highest for port 7, so that their wires run straight along it.
 for {set p 4} {$p < 8} {incr p} {
   set inst [lindex $partitions $p]
   set box [$inst getBBox]
-  set target [expr {($column_centre + [$box xCenter] / double($dbu)) / 2}]
+  set west [expr {[$box xMin] / double($dbu)}]
   if {$p < 6} {
-    set fence_box [list [expr {$target - 9}] [expr {$spine_y + 2}] [expr {$target + 9}] [expr {$spine_y + 18}]]
+    set fence_box [list [expr {$west - 69}] [expr {$spine_y + 2}] [expr {$west - 51}] [expr {$spine_y + 18}]]
   } else {
-    set best ""
-    foreach left [lrange $partitions 0 6] {
-      set x [expr {[[$left getBBox] xMax] / double($dbu)}]
-      if {$best eq "" || abs($x + $channel / 2 - $target) < abs($best + $channel / 2 - $target)} { set best $x }
-    }
     lassign [lindex $bands [expr {$p == 6 ? 0 : "end"}]] band_low band_high
     set band_centre [expr {($band_low + $band_high) / 2}]
-    set fence_box [list $best [expr {$band_centre - 25}] [expr {$best + $channel}] [expr {$band_centre + 25}]]
+    set fence_box [list [expr {$west - $channel}] [expr {$band_centre - 40}] $west [expr {$band_centre + 40}]]
   }
   set repeaters {}
   foreach iterm [$inst getITerms] {
@@ -150,6 +157,27 @@ for {set p 4} {$p < 8} {incr p} {
   set fence [make_fence repeater$p $fence_box]
   puts "repeater fence $p at [lmap v $fence_box { format %.1f $v }]: [fence_add $fence $repeaters] registers and clock gates"
 }
+
+# Register block: the registers that drive the configuration bus and those
+# that take its answers, at the middle of the partition row, so that the
+# farthest partitions at both ends are equally far, just above the link lanes
+set first_pins [[lindex $partitions 0] getBBox]
+set last_pins [[lindex $partitions end] getBBox]
+set centre [expr {([$first_pins xCenter] + [$last_pins xCenter]) / 2.0 / $dbu}]
+set bus {}
+foreach inst $partitions {
+  foreach iterm [$inst getITerms] {
+    if {![string match cfg_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    if {[$iterm isInputSignal]} {
+      set register [register_before [$iterm getNet]]
+      if {$register ne ""} { lappend bus $register }
+    } else {
+      lappend bus {*}[registers_after [$iterm getNet]]
+    }
+  }
+}
+set fence [make_fence register_block [list [expr {$centre - 30}] [expr {$spine_y + 26}] [expr {$centre + 30}] [expr {$spine_y + 46}]]]
+puts "register block at [format %.1f $centre] um: [fence_add $fence [lsort -unique $bus]] registers and clock gates"
 
 # MAC strip, filled with the port buffers after placement
 make_fence mac_strip [list $margin $margin [expr {$margin + $core_width}] $row_y]

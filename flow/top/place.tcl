@@ -15,9 +15,30 @@ set block [ord::get_db_block]
 set port_clocks [get_pins -of_objects [get_cells -filter "ref_name == egr_port" *] -filter "name == clk"]
 set_clock_latency -250 $port_clocks
 
-# Global placement
+# Routing layers
+# Nets to and from the partitions' pins cross up to 450 um of spine, bands and
+# channels, so they are kept to M4 and above, whose wires the estimates then use.
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
+set long_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && ![string match mac_* [[$iterm getMTerm] getName]]} {
+      lappend long_nets [$iterm getNet]
+    }
+  }
+}
+set_net_routing -layers M4-M7 [get_nets [lmap net [lsort -unique $long_nets] { $net getName }]]
+# The top has room to spare, so repairs may spend area freely on speed.
+set_opt_config -close_reachable 1 -area_per_period 20
+
+# Global placement, then the repeaters on the partition nets where it put their ends
+global_placement -density 0.55 -pad_left 1 -pad_right 1
+source $::env(TOP_FLOW)/repeaters.tcl
+source $::env(TOP_FLOW)/fences.tcl
+plant_repeaters
+puts "fences: [join_fences] cells joined"
+detailed_placement
 write_stage global
 
 # Port buffers, the MAC buffers held in the strip under the partitions
@@ -28,7 +49,6 @@ foreach bterm [$block getBTerms] {
   if {![string match mac* [$bterm getName]]} continue
   foreach iterm [[$bterm getNet] getITerms] { lappend strip_buffers [$iterm getInst] }
 }
-source $::env(TOP_FLOW)/fences.tcl
 set strip_group [lindex [[$block findRegion mac_strip] getGroups] 0]
 puts "MAC strip: [fence_add $strip_group $strip_buffers] port buffers"
 
@@ -39,6 +59,7 @@ protect_spares
 # Electrical repair, with repeaters at least every 170 um on the long links
 estimate_parasitics -placement
 repair_design -max_wire_length 170
+puts "fences: [join_fences] cells joined"
 detailed_placement
 write_stage repaired
 
@@ -46,6 +67,7 @@ write_stage repaired
 # Hold is repaired once the clock tree exists, since ideal clocks say nothing of it.
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+puts "fences: [join_fences] cells joined"
 detailed_placement
 
 # Spare groups wherever placed cells are still farther than the reach from one,
@@ -58,6 +80,7 @@ global_connect
 protect_spares
 estimate_parasitics -placement
 repair_design -max_wire_length 170
+puts "fences: [join_fences] cells joined"
 detailed_placement
 hold_spares
 check_placement

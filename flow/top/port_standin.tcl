@@ -1,13 +1,14 @@
 # Stand-in abstract and timing views of egr_port, for work on the top before the partition's own views exist
 #
-# tclsh flow/top/port_standin.tcl RTL OUT_DIR
-# The outline, pin sides, supply straps and open M6 bands follow the plan's
-# floorplan. Timing arcs spend the partition's whole share of each budget
-# (doc/plan/top_budgets.rst), so the top is timed against the worst partition
-# that still meets its own budget.
+# tclsh flow/top/port_standin.tcl RTL PARTITION_SETTINGS OUT_DIR
+# The outline, supply straps and open M6 bands are those of the partition's
+# own floorplan settings, and the pins lie on M5 over its logic column, north
+# and south. Timing arcs spend the partition's whole share of each pin budget,
+# so the top is timed against the slowest partition that still meets its own.
 
-lassign $argv rtl out_dir
+lassign $argv rtl settings out_dir
 file mkdir $out_dir
+source $settings
 
 # Ports from the RTL
 set parameters {}
@@ -32,11 +33,14 @@ foreach line [split [read $source] \n] {
 }
 close $source
 
-# Outline: 1696 sites by 675 rows of the kit
-set width 91.584
-set height 182.250
-# Two reserved M6 bands of 30.336 um (474 tracks each)
-set bands {{40.000 70.336} {110.000 140.336}}
+# Outline, bands and logic column of the partition
+set width [expr {$core_width + 2 * $core_margin}]
+set height [expr {$core_height + 2 * $core_margin}]
+set bands $m6_bands
+set lef_text [read [open $::env(FLOW_HOME)/platforms/asap7/lef/$macro_master.lef]]
+regexp {SIZE\s+([0-9.]+)\s+BY} $lef_text -> macro_width
+set column_low [expr {$core_margin + $macro_width + $macro_halo}]
+set column_high [expr {$width - $core_margin - $macro_width - $macro_halo}]
 set pin_depth 0.480
 
 proc bits {port} {
@@ -73,17 +77,18 @@ proc spread {names x_low x_high} {
 }
 set north [lsearch -all -inline -not -exact $north clk]
 set half [expr {[llength $north] / 2}]
+set middle [expr {round(($column_low + $column_high) / 2 / 0.048) * 0.048}]
 set north_places [dict merge \
-  [spread [lrange $north 0 [expr {$half - 1}]] 1.0 [expr {$width / 2 - 0.5}]] \
-  [dict create clk [expr {round($width / 2 / 0.048) * 0.048}]] \
-  [spread [lrange $north $half end] [expr {$width / 2 + 0.5}] [expr {$width - 1.0}]]]
-set south_places [spread $south 1.0 [expr {$width - 1.0}]]
+  [spread [lrange $north 0 [expr {$half - 1}]] $column_low [expr {$middle - 0.5}]] \
+  [dict create clk $middle] \
+  [spread [lrange $north $half end] [expr {$middle + 0.5}] $column_high]]
+set south_places [spread $south $column_low $column_high]
 
 # LEF
 set lef [open $out_dir/egr_port.lef w]
 puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
 puts $lef "MACRO egr_port\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  FOREIGN egr_port 0 0 ;"
-puts $lef "  SIZE $width BY $height ;\n  SYMMETRY X Y ;"
+puts $lef "  SIZE [format %.3f $width] BY [format %.3f $height] ;\n  SYMMETRY X Y ;"
 proc pin_shape {lef x y_low y_high} {
   puts $lef "    PORT\n      LAYER M5 ;\n        RECT [format %.3f [expr {$x - 0.012}]] [format %.3f $y_low] [format %.3f [expr {$x + 0.012}]] [format %.3f $y_high] ;\n    END"
 }
@@ -100,27 +105,24 @@ foreach port $ports {
   }
 }
 
-# Supply straps on M6 between and around the bands, 0.544 um wide, VDD and VSS
-# alternating every 5.4 um
+# Supply straps on M6 outside the bands, in pairs of VSS then VDD, as the
+# partition's own grid draws them
 set straps {VDD {} VSS {}}
-set y 2.0
-set net VDD
-while {$y < $height - 2.0} {
-  set inside 0
-  foreach band $bands {
-    lassign $band low high
-    if {$y + 0.544 > $low - 0.2 && $y < $high + 0.2} { set inside 1 }
+for {set y [expr {$core_margin + $m6_strap_offset}]} {$y < $height} {set y [expr {$y + $m6_strap_pitch}]} {
+  foreach net {VSS VDD} centre [list $y [expr {$y + $m6_strap_width + $m6_strap_spacing}]] {
+    set low [expr {$centre - $m6_strap_width / 2}]
+    set high [expr {$centre + $m6_strap_width / 2}]
+    set inside [expr {$high > $height}]
+    foreach band $bands {
+      if {$high > [lindex $band 0] && $low < [lindex $band 1]} { set inside 1 }
+    }
+    if {!$inside} { dict lappend straps $net $low }
   }
-  if {!$inside} {
-    dict lappend straps $net $y
-    set net [expr {$net eq {VDD} ? {VSS} : {VDD}}]
-  }
-  set y [expr {$y + 2.7}]
 }
 foreach net {VDD VSS} {
   puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE [expr {$net eq {VDD} ? {POWER} : {GROUND}}] ;"
   foreach y [dict get $straps $net] {
-    puts $lef "    PORT\n      LAYER M6 ;\n        RECT 0.000 [format %.3f $y] $width [format %.3f [expr {$y + 0.544}]] ;\n    END"
+    puts $lef "    PORT\n      LAYER M6 ;\n        RECT 0.000 [format %.3f $y] $width [format %.3f [expr {$y + $m6_strap_width}]] ;\n    END"
   }
   puts $lef "  END $net"
 }
@@ -143,23 +145,24 @@ puts $lef "  END\nEND egr_port\n\nEND LIBRARY"
 close $lef
 
 # Timing views
-# Budgets at the partition's pins in ps, as arrival after (inputs) or time
-# needed before (outputs) the partition's mean clock arrival.
+# The partition's pin budgets in ps (the plan, section Partition pin budgets):
+# the top's part, as arrival after or time needed before the partition's mean
+# clock arrival, which lies 250 ps after its clock pin.
 set period 888.8
 set uncertainty 27
 set latency 250
 set budgets {
-  link_*      {in 600}
-  cfg_*       {in 600}
-  rst_n       {in 450}
-  mac_tready  {in 460}
-  scan_*      {in 600}
-  test_mode   {in 600}
-  link_credit {out 700}
-  cfg_rdata   {out 560}
-  cfg_ack     {out 560}
-  mac_*       {out 415}
-  scan_out    {out 600}
+  link_credit {out 300}
+  link_*      {in 330}
+  cfg_rdata   {out 300}
+  cfg_ack     {out 300}
+  cfg_*       {in 330}
+  rst_n       {in 330}
+  mac_tready  {in 455}
+  mac_*       {out 410}
+  scan_out    {out 300}
+  scan_*      {in 330}
+  test_mode   {in 330}
 }
 proc budget {name} {
   foreach {pattern value} $::budgets {
@@ -168,8 +171,15 @@ proc budget {name} {
   error "no budget for $name"
 }
 
+# The top derates every delay by 5%, the partition's clock-to-output arcs too,
+# so these are written that much shorter (late) and longer (early): derated,
+# they give the budgets exactly, as a view written without derates would.
+# Setup and hold checks are not derated.
+set late_derate 1.05
+set early_derate 0.95
+
 proc write_view {file corner scale} {
-  global ports period uncertainty latency width height
+  global ports period uncertainty latency width height late_derate early_derate
   set lib [open $file w]
   puts $lib "library(egr_port_$corner) \{"
   puts $lib "  delay_model : table_lookup;\n  time_unit : \"1ps\";\n  voltage_unit : \"1V\";\n  current_unit : \"1mA\";"
@@ -207,8 +217,8 @@ proc write_view {file corner scale} {
       }
     } else {
       puts $lib "      max_capacitance : 50;"
-      set late [expr {($latency + $period - [budget $name] - $uncertainty) * $scale}]
-      set early [expr {($latency + 60) * $scale}]
+      set late [expr {($latency + $period - [budget $name] - $uncertainty) * $scale / $late_derate}]
+      set early [expr {($latency + 60) * $scale / $early_derate}]
       foreach {type value} [list rising_edge $late min_delay_rising_edge $early] {
         puts $lib "      timing() \{\n        related_pin : \"clk\";\n        timing_type : rising_edge;"
         if {$type eq "min_delay_rising_edge"} { puts $lib "        min_delay_flag : true;" }

@@ -35,6 +35,10 @@ proc write_stage {name} {
 proc read_constraints {} {
   read_sdc $::env(TOP_SDC)
   source $::platform/setRC.tcl
+  # The top's signal wire is mostly the long nets to the partitions, which are
+  # held to M4 and above, so estimates take those layers rather than the kit's
+  # average of small blocks.
+  set_wire_rc -signal -layers {M4 M5 M6 M7}
   set_wire_rc -clock -layer M5
 }
 

@@ -39,9 +39,10 @@ top-early: $(TOP_BUILD)/early.verdict
 top-picture: runs/top_placed.png
 
 # Stand-in partition views
+TOP_PORT_SETTINGS = $(TOP_ROOT)/flow/port/settings.tcl
 $(TOP_STANDIN)/egr_port.lef $(TOP_STANDIN)/egr_port_slow.lib $(TOP_STANDIN)/egr_port_fast.lib: \
-    $(TOP_FLOW)/port_standin.tcl $(TOP_ROOT)/rtl/egr_port.sv
-	tclsh $(TOP_FLOW)/port_standin.tcl $(TOP_ROOT)/rtl/egr_port.sv $(TOP_STANDIN)
+    $(TOP_FLOW)/port_standin.tcl $(TOP_ROOT)/rtl/egr_port.sv $(TOP_PORT_SETTINGS)
+	tclsh $(TOP_FLOW)/port_standin.tcl $(TOP_ROOT)/rtl/egr_port.sv $(TOP_PORT_SETTINGS) $(TOP_STANDIN)
 
 # Synthesis
 $(TOP_BUILD)/synth.sum: $(TOP_RTL) $(TOP_SDC) $(TOP_PORT_VIEWS)/egr_port_slow.lib $(TOP_ROOT)/tools/top_synth.tcl FORCE
@@ -60,7 +61,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sum
 
 # Global placement, scan stitch, repair and detailed placement
 TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.odb $(TOP_SDC) $(TOP_PORT_FILES) \
-  $(addprefix $(TOP_FLOW)/,setup.tcl fences.tcl spares.tcl scan.tcl place.tcl)
+  $(addprefix $(TOP_FLOW)/,setup.tcl fences.tcl spares.tcl scan.tcl repeaters.tcl place.tcl)
 $(TOP_BUILD)/place.sum: $(TOP_PLACE_INPUTS) FORCE
 	$(call top_sum,$(TOP_THREADS))
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.sum

@@ -1,0 +1,265 @@
+# Repeaters on the long nets between the top's cells and the partition pins
+#
+# Each net to or from one partition pin gets a chain of buffers along the way that the floorplan gives it: up the west column or a
+# channel, along the spine, or along a reserved M6 band with one buffer in each
+# channel that it crosses, since nothing can stand on a partition.
+
+# BUFx8 every 150 um: at SS the delay per length of a repeated M4 to M7 wire
+# is near its least there, about 0.5 ps/um, against 0.7 with BUFx4 every 100 um.
+set repeater_master BUFx8_ASAP7_75t_L
+set repeater_step 150.0
+
+proc pin_point {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]
+}
+
+# Waypoints from a to b: corners of the way in the partition row, the columns
+# it rises in and the spine. A run from below the spine takes a lane in the
+# spine's lowest 24 um, just over the partitions' pins, at a height that
+# follows the end below the spine, so that the chains keep the order of the
+# west column.
+proc repeater_way {a b} {
+  global spine_y spine_top core_y column_x channels
+  lassign $a xa ya
+  lassign $b xb yb
+  # Pins on the partitions' north edge count as in the spine.
+  set in_row_a [expr {$ya < $spine_y - 2.0}]
+  set in_row_b [expr {$yb < $spine_y - 2.0}]
+  if {$in_row_a && $in_row_b} { return [list $a [list $xb $ya] $b] }
+  set low [expr {$in_row_a ? $ya : ($in_row_b ? $yb : ($ya + $yb) / 2)}]
+  if {$in_row_a || $in_row_b} {
+    set lane [expr {$spine_y + 2.0 + 22.0 * ($low - $core_y) / ($spine_top - $core_y)}]
+  } else {
+    set lane $low
+  }
+  if {$in_row_a && $xa > $column_x} {
+    # From a band repeater: along the band to the channel west of the pin's partition
+    set rise $xa
+    foreach x $channels { if {$x < $xb && $x > $rise} { set rise $x } }
+    return [list $a [list $rise $ya] [list $rise $lane] [list $xb $lane] $b]
+  }
+  return [list $a [list $xa $lane] [list $xb $lane] $b]
+}
+
+# Points for the buffers: one at the start, so that the driver sees a short
+# net, then every step along the way, except over a partition, where a
+# horizontal run takes one buffer in each channel instead
+proc repeater_points {way} {
+  global spine_y channels repeater_step
+  set points [list [lindex $way 0]]
+  set walked 0.0
+  for {set i 0} {$i < [llength $way] - 1} {incr i} {
+    lassign [lindex $way $i] x1 y1
+    lassign [lindex $way [expr {$i + 1}]] x2 y2
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {$length == 0} continue
+    if {$y1 == $y2 && $y1 < $spine_y - 2.0} {
+      foreach x [lsort -real [expr {$x2 > $x1 ? "-increasing" : "-decreasing"}] $channels] {
+        # The channel where a run turns takes a buffer too, the sink's does not.
+        set last [expr {$i == [llength $way] - 2}]
+        if {($x - $x1) * ($x2 - $x) >= 0 && abs($x - $x1) > 5 && (!$last || abs($x2 - $x) > 5)} { lappend points [list $x $y1] }
+      }
+      set walked 0.0
+      continue
+    }
+    for {set d [expr {$repeater_step - $walked}]} {$d < $length - 5} {set d [expr {$d + $repeater_step}]} {
+      set f [expr {$d / $length}]
+      lappend points [list [expr {$x1 + $f * ($x2 - $x1)}] [expr {$y1 + $f * ($y2 - $y1)}]]
+    }
+    set walked [expr {fmod($walked + $length, $repeater_step)}]
+  }
+  return $points
+}
+
+# Buffers from the driver towards the sink, each driving the next
+proc plant_chain {net driver sinks points} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::repeater_master]
+  set feed $net
+  set count 0
+  foreach point $points {
+    lassign $point x y
+    set name "repeater[incr ::repeater_count]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set feed $out
+    incr count
+  }
+  if {$count} {
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $feed
+    }
+  }
+  return $count
+}
+
+# A lone inverter or buffer beside a register moves next to it, so that a
+# chain starts or ends at the register itself.
+proc pull_to_registers {} {
+  set block [ord::get_db_block]
+  set pulled 0
+  foreach cell [$block getInsts] {
+    set inputs {}
+    set outputs {}
+    foreach term [$cell getITerms] {
+      if {[$term isInputSignal]} { lappend inputs $term }
+      if {[$term isOutputSignal]} { lappend outputs $term }
+    }
+    if {[llength $inputs] != 1 || [llength $outputs] != 1 || [[$cell getMaster] isSequential]} continue
+    if {[$cell isDoNotTouch] || ![$cell isPlaced] || [$cell isFixed]} continue
+    set in [[lindex $inputs 0] getNet]
+    set out [[lindex $outputs 0] getNet]
+    if {$in eq "NULL" || $out eq "NULL"} continue
+    set register ""
+    foreach term [$in getITerms] {
+      if {[$term isOutputSignal] && [[[$term getInst] getMaster] isSequential]} { set register [$term getInst] }
+    }
+    if {$register eq "" && [llength [$out getITerms]] == 2} {
+      foreach term [$out getITerms] {
+        if {[$term isInputSignal] && [[[$term getInst] getMaster] isSequential]} { set register [$term getInst] }
+      }
+    }
+    if {$register ne ""} {
+      $cell setLocation {*}[$register getLocation]
+      $cell setDoNotTouch 1
+      incr pulled
+    }
+  }
+  return $pulled
+}
+
+# Every net from one driver to one sink that runs farther than a step gets a
+# chain, nets on the partition pins and between the top's own registers alike.
+proc plant_repeaters {} {
+  global spine_y spine_top core_y column_x channels
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_y [expr {[$core yMin] / double($dbu)}]
+  set spine_top [expr {[$core yMax] / double($dbu)}]
+  set ::repeater_count 0
+  set partitions {}
+  foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend partitions $inst } }
+  set spine_y 0
+  set column_x 1e9
+  set channels {}
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    set spine_y [expr {max($spine_y, [$box yMax] / double($dbu))}]
+    set column_x [expr {min($column_x, [$box xMin] / double($dbu))}]
+  }
+  set right_edges [lsort -real [lmap inst $partitions { expr {[[$inst getBBox] xMax] / double($dbu)} }]]
+  set left_edges [lsort -real [lmap inst $partitions { expr {[[$inst getBBox] xMin] / double($dbu)} }]]
+  foreach right [lrange $right_edges 0 end-1] left [lrange $left_edges 1 end] {
+    lappend channels [expr {($right + $left) / 2 - 1.0}]
+  }
+  puts "repeaters: [pull_to_registers] inverters and buffers moved to their registers"
+  set nets 0
+  set buffers 0
+  set trunks 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+    if {[llength [$net getBTerms]] != 0} continue
+    set driver ""
+    set sinks {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver $term } elseif {[$term isInputSignal]} { lappend sinks $term }
+    }
+    if {$driver eq "" || [llength $sinks] == 0 || [llength $sinks] > 16} continue
+    if {[lsearch -exact [lmap sink $sinks { $sink isClocked }] 1] >= 0} continue
+    set a [pin_point $driver]
+    set xs [lmap sink $sinks { lindex [pin_point $sink] 0 }]
+    set ys [lmap sink $sinks { lindex [pin_point $sink] 1 }]
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$spread < 20.0} {
+      # One sink, or sinks close together: a chain to them
+      set b [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      if {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) < $::repeater_step} continue
+      set points [repeater_points [repeater_way $a $b]]
+      if {[llength $points] == 0} continue
+      incr buffers [plant_chain $net $driver $sinks $points]
+      incr nets
+    } elseif {$spread > $::repeater_step && [lindex $a 1] >= $spine_y - 2.0} {
+      # Sinks spread along the spine, as the configuration bus: a trunk each way
+      incr buffers [plant_trunk $net $driver $sinks]
+      incr trunks
+    }
+  }
+  # Repairs would take the chains apart and buffer them anew, worse, so they
+  # are kept as planted, with the buffers as sized here.
+  for {set i 1} {$i <= $::repeater_count} {incr i} {
+    [$block findInst repeater$i] setDoNotTouch 1
+    [$block findNet repeater${i}_net] setDoNotTouch 1
+  }
+  puts "repeaters: $buffers buffers on $nets chains and $trunks trunks"
+}
+
+# A trunk from a driver in the spine: west and east, a buffer at each sink's
+# distance along the spine with at most a step between two, each driving the
+# sinks there and the next buffer
+proc plant_trunk {net driver sinks} {
+  global repeater_step
+  set master [[ord::get_db] findMaster $::repeater_master]
+  lassign [pin_point $driver] xa ya
+  set count 0
+  foreach side {-1 1} {
+    set members {}
+    foreach sink $sinks {
+      set x [lindex [pin_point $sink] 0]
+      if {($x - $xa) * $side > 0} { lappend members [list [expr {abs($x - $xa)}] $sink] }
+    }
+    set feed $net
+    set at 0.0
+    set pending {}
+    foreach member [lsort -real -index 0 $members] {
+      lassign $member distance sink
+      if {$feed ne $net && $distance - $at < 10.0} {
+        lappend pending $sink
+        continue
+      }
+      attach_sinks $pending $feed
+      set pending {}
+      while {$distance - $at > $repeater_step} {
+        set at [expr {$at + $repeater_step}]
+        set feed [trunk_buffer $master $feed [expr {$xa + $side * $at}] $ya]
+        incr count
+      }
+      set at $distance
+      set feed [trunk_buffer $master $feed [expr {$xa + $side * $at}] $ya]
+      incr count
+      set pending [list $sink]
+    }
+    attach_sinks $pending $feed
+  }
+  return $count
+}
+
+proc attach_sinks {sinks net} {
+  foreach sink $sinks {
+    if {[$sink getNet] eq $net} continue
+    $sink disconnect
+    $sink connect $net
+  }
+}
+
+# One trunk buffer, driven by feed; returns the net it drives
+proc trunk_buffer {master feed x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set name "repeater[incr ::repeater_count]"
+  set buffer [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $out
+}
