@@ -1,0 +1,34 @@
+# Egress pipe: models, bench, both levels' layouts and the sign-off runs
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include flow/port/port.mk
+include flow/top/top.mk
+include model/model.mk
+
+SIGNOFF := signoff
+SIGNOFF_OUT := build/signoff-runs
+
+.PHONY: all ci ci-function ci-early signoff signoff-port signoff-top
+
+all: port-place top-place
+
+# Checks on every landing, in this order so the cheap ones fail first
+ci: ci-function port-ci port-check-floorplan port-vt-share port-eqcheck ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/egr_port.toml --only lock,design,bench --out $(SIGNOFF_OUT)/egr_port.function
+	$(SIGNOFF) run signoff/egr_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/egr_top.function
+
+ci-early: port-early top-early
+
+# Whole sign-off, one level at a time, partition first
+signoff: signoff-port signoff-top
+
+signoff-port: port-place
+	$(SIGNOFF) run signoff/egr_port.toml --out $(SIGNOFF_OUT)/egr_port
+
+signoff-top: signoff-port top-place
+	$(SIGNOFF) run signoff/egr_top.toml --out $(SIGNOFF_OUT)/egr_top
