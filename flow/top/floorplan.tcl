@@ -21,7 +21,12 @@ set port_width [expr {[$port_master getWidth] / double($dbu)}]
 set port_height [expr {[$port_master getHeight] / double($dbu)}]
 
 # Outline on the site grid (0.054 um by 0.270 um)
-set column 14.04
+# The west column is wider than its registers need: the links of ports 2 to 5
+# rise in it from their pins to the spine, about 1,160 wires at its widest
+# point, and M3, M5 and M7 give 48 tracks a micrometre after the derate, less
+# the supply straps. At 24 um the router took the rest up over partition 0
+# through its reserved bands, which then overflowed.
+set column 34.02
 set channel 8.10
 set east 4.05
 set strip 4.05
@@ -101,13 +106,13 @@ puts "west edge spans, north to south: [lmap k {0 1 2 3 4 5 6 7} { lindex [lsort
 # West column, one fence for each port: the registers and clock gates that the
 # link ports reach, and the register behind the credit. Ports 4 to 7 stand
 # beside their pins. Ports 0 to 3, whose links reach their partitions without
-# a repeater, stand in the spine's west end instead, 34 um wide, port 3 lowest:
-# the path from the pins has the larger share of the period.
+# a repeater, stand in the column's part beside the spine instead, port 3
+# lowest: the path from the pins has the larger share of the period.
 set corner_height [expr {($margin + $core_height - $spine_y) / 4}]
 for {set p 0} {$p < 8} {incr p} {
   if {$p < 4} {
     set low [expr {$spine_y + (3 - $p) * $corner_height}]
-    set fence_box [list $margin $low [expr {$margin + $column + 20.0}] [expr {$low + $corner_height}]]
+    set fence_box [list $margin $low [expr {$margin + $column}] [expr {$low + $corner_height}]]
   } else {
     set top [expr {[lindex $spans [dict get $slot_of $p]] + $span / 2}]
     set fence_box [list $margin [expr {$top - $span}] [expr {$margin + $column}] $top]

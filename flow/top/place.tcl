@@ -16,20 +16,7 @@ set port_clocks [get_pins -of_objects [get_cells -filter "ref_name == egr_port" 
 set_clock_latency -250 $port_clocks
 
 # Routing layers
-# Nets to and from the partitions' pins cross up to 450 um of spine, bands and
-# channels, so they are kept to M4 and above, whose wires the estimates then use.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set long_nets {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && ![string match mac_* [[$iterm getMTerm] getName]]} {
-      lappend long_nets [$iterm getNet]
-    }
-  }
-}
-set_net_routing -layers M4-M7 [get_nets [lmap net [lsort -unique $long_nets] { $net getName }]]
-# The top has room to spare, so repairs may spend area freely on speed.
 set_opt_config -close_reachable 1 -area_per_period 20
 
 # Global placement, then the repeaters on the partition nets where it put their ends
@@ -37,6 +24,7 @@ global_placement -density 0.55 -pad_left 1 -pad_right 1
 source $::env(TOP_FLOW)/repeaters.tcl
 source $::env(TOP_FLOW)/fences.tcl
 plant_repeaters
+puts "repeaters: [hold_long_nets_high] nets held to M4 to M7"
 puts "fences: [join_fences] cells joined"
 detailed_placement
 write_stage global

@@ -16,10 +16,10 @@ proc pin_point {iterm} {
 }
 
 # Waypoints from a to b: corners of the way in the partition row, the columns
-# it rises in and the spine. A run from below the spine takes a lane in the
-# spine's lowest 24 um, just over the partitions' pins, at a height that
-# follows the end below the spine, so that the chains keep the order of the
-# west column.
+# it rises in and the spine. A run from below the spine takes a lane whose
+# height in the spine follows the height of the end below it, so that the
+# chains spread over the spine's whole height in the order of the west column:
+# the links alone fill nearly all its tracks.
 proc repeater_way {a b} {
   global spine_y spine_top core_y column_x channels
   lassign $a xa ya
@@ -27,10 +27,14 @@ proc repeater_way {a b} {
   # Pins on the partitions' north edge count as in the spine.
   set in_row_a [expr {$ya < $spine_y - 2.0}]
   set in_row_b [expr {$yb < $spine_y - 2.0}]
-  if {$in_row_a && $in_row_b} { return [list $a [list $xb $ya] $b] }
+  if {$in_row_a && $in_row_b} {
+    # Through the partitions: on the next free track of the reserved bands
+    set y [next_band_track]
+    return [list $a [list $xa $y] [list $xb $y] $b]
+  }
   set low [expr {$in_row_a ? $ya : ($in_row_b ? $yb : ($ya + $yb) / 2)}]
   if {$in_row_a || $in_row_b} {
-    set lane [expr {$spine_y + 2.0 + 22.0 * ($low - $core_y) / ($spine_top - $core_y)}]
+    set lane [expr {$spine_y + 2.0 + ($spine_top - $spine_y - 4.0) * ($low - $core_y) / ($spine_top - $core_y)}]
   } else {
     set lane $low
   }
@@ -38,9 +42,19 @@ proc repeater_way {a b} {
     # From a band repeater: along the band to the channel west of the pin's partition
     set rise $xa
     foreach x $channels { if {$x < $xb && $x > $rise} { set rise $x } }
-    return [list $a [list $rise $ya] [list $rise $lane] [list $xb $lane] $b]
+    set y [next_band_track]
+    return [list $a [list $xa $y] [list $rise $y] [list $rise $lane] [list $xb $lane] $b]
   }
   return [list $a [list $xa $lane] [list $xb $lane] $b]
+}
+
+# Tracks of the reserved M6 bands, handed out in turn so that the links that
+# cross the partitions spread evenly over all bands: none alone holds a link.
+proc next_band_track {} {
+  global band_tracks band_next
+  set y [lindex $band_tracks $band_next]
+  set band_next [expr {($band_next + 1) % [llength $band_tracks]}]
+  return $y
 }
 
 # Points for the buffers: one at the start, so that the driver sees a short
@@ -69,6 +83,13 @@ proc repeater_points {way} {
       lappend points [list [expr {$x1 + $f * ($x2 - $x1)}] [expr {$y1 + $f * ($y2 - $y1)}]]
     }
     set walked [expr {fmod($walked + $length, $repeater_step)}]
+    # A buffer where a way from the partition row turns, so that the wire
+    # after the turn is straight and the router cannot cut the corner through
+    # a partition's bands
+    if {$i < [llength $way] - 2 && $y1 < $spine_y - 2.0} {
+      if {abs($x2 - [lindex $points end 0]) + abs($y2 - [lindex $points end 1]) > 5} { lappend points [list $x2 $y2] }
+      set walked 0.0
+    }
   }
   return $points
 }
@@ -156,6 +177,33 @@ proc plant_repeaters {} {
     set spine_y [expr {max($spine_y, [$box yMax] / double($dbu))}]
     set column_x [expr {min($column_x, [$box xMin] / double($dbu))}]
   }
+  # Band tracks from the partition's M6 obstructions: every second track of
+  # each gap, in an order that alternates between the bands
+  global band_tracks band_next
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set first [lindex $partitions 0]
+  set row_y [expr {[[$first getBBox] yMin] / double($dbu)}]
+  set covered {}
+  foreach box [[$first getMaster] getObstructions] {
+    if {[$box getTechLayer] eq $m6} { lappend covered [list [$box yMin] [$box yMax]] }
+  }
+  set per_band {}
+  set low 0
+  foreach cover [lsort -integer -index 0 $covered] {
+    if {[lindex $cover 0] > $low} {
+      set tracks {}
+      for {set y [expr {$row_y + $low / double($dbu) + 0.5}]} {$y < $row_y + [lindex $cover 0] / double($dbu) - 0.5} {set y [expr {$y + 0.128}]} {
+        lappend tracks $y
+      }
+      lappend per_band $tracks
+    }
+    set low [expr {max($low, [lindex $cover 1])}]
+  }
+  set band_tracks {}
+  for {set i 0} {[llength $band_tracks] < [tcl::mathop::+ {*}[lmap tracks $per_band { llength $tracks }]]} {incr i} {
+    foreach tracks $per_band { if {$i < [llength $tracks]} { lappend band_tracks [lindex $tracks $i] } }
+  }
+  set band_next 0
   set right_edges [lsort -real [lmap inst $partitions { expr {[[$inst getBBox] xMax] / double($dbu)} }]]
   set left_edges [lsort -real [lmap inst $partitions { expr {[[$inst getBBox] xMin] / double($dbu)} }]]
   foreach right [lrange $right_edges 0 end-1] left [lrange $left_edges 1 end] {
@@ -262,4 +310,25 @@ proc trunk_buffer {master feed x y} {
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
   return $out
+}
+
+# The chains and the nets on the partitions' pins route on M4 to M7, whose
+# wires the estimates take, and not on the slow lower layers.
+proc hold_long_nets_high {} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach net [$block getNets] {
+    if {[string match repeater*_net [$net getName]]} { lappend names [$net getName] }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && ![string match mac_* [[$iterm getMTerm] getName]]} {
+        lappend names [[$iterm getNet] getName]
+      }
+    }
+  }
+  set names [lsort -unique $names]
+  set_net_routing -layers M4-M7 [get_nets $names]
+  return [llength $names]
 }

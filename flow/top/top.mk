@@ -29,7 +29,7 @@ define top_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-early top-picture top-clean FORCE
+.PHONY: top-synth top-floorplan top-place top-route-check top-early top-picture top-clean FORCE
 FORCE:
 
 top-synth: $(TOP_BUILD)/synth.v
@@ -79,3 +79,9 @@ runs/top_placed.png: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/picture.tcl
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# Global route of the placed top: congestion and timing on routed wires
+top-route-check: $(TOP_BUILD)/routed_global.odb
+$(TOP_BUILD)/routed_global.odb: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/route_check.tcl $(TOP_FLOW)/repeaters.tcl
+	$(TOP_PNR_CMD) $(TOP_FLOW)/route_check.tcl > $(TOP_BUILD)/route_check.log 2>&1 || (tail -30 $(TOP_BUILD)/route_check.log; exit 1)
+	@grep -E "^top route:|GRT-0096" -A10 $(TOP_BUILD)/route_check.log | grep -E "^top route|^Total"
