@@ -58,3 +58,58 @@ nearest 25,000.
 Hold is not repaired here. Its worst endpoints are the first flops behind the input ports (``scan_in[0]``,
 ``link_data[*]``), whose minimum delay is 0 ps, and the repair waits for the clock tree. No routing, extraction or
 fast corner was run, and the clock is ideal, so these slacks are placement estimates.
+
+Commit cc2a43e and the early sign-off
+-------------------------------------
+
+Run ``port-05-ci-flow`` took commit cc2a43e, whose RTL had changed in ``egr_fcs`` and ``egr_port_regs``, through the
+partition's CI targets from the top Makefile (``port-ci``, ``port-check-floorplan``, ``port-vt-share``,
+``port-eqcheck`` and ``port-early``), which all passed in 1 min 53 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 5d2d00e
+     - cc2a43e
+   * - Cells after synthesis (flops)
+     - 29,160 (9,256)
+     - 29,016 (9,333)
+   * - Cells after placement
+     - 31,555
+     - 31,522
+   * - Utilization
+     - 51.6%
+     - 51.8%
+   * - Setup WNS, TNS at SS
+     - +47.5 ps, 0
+     - +38.0 ps, 0
+   * - SLVT share
+     - 4.1%
+     - 2.3%
+
+The worst path is now the low word of a 64-bit counter in ``egr_port_regs``, whose 32-bit increment was built as a
+carry chain of about twenty gates. It meets the clock with 38 ps, so it needs no change at placement::
+
+    Startpoint: u_port_regs.g_counter[0].low[0]$_SDFF_PP0_
+    Endpoint: u_port_regs.g_counter[0].low[31]$_SDFF_PP0_
+       97.88   97.88 v u_port_regs.g_counter[0].low[0]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
+       ...                                                       about twenty AND, OR and NAND stages
+       32.07  781.88 ^ _46609_/Y (AO33x2_ASAP7_75t_L)
+               37.96   slack (MET)
+
+The equivalence check of the globally placed netlist, scan stitched, against the RTL passed with ``scan_en`` held
+at 0 and the scan outputs removed. It runs with ``golden_x: dont_care``, because the RTL reads past the end of two
+three-entry arrays (``frames_landed`` in ``egr_bufmgr`` and ``avail_written`` in ``egr_reader``), which gives x in
+the reference.
+
+``signoff run signoff/egr_port.toml --early build/egr_port/3_2_place_detail.def`` on the placed DEF::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 6 s
+    PASS  exceptions   3 of 3 items passed, 78 s
+    PASS  constrained  19 of 19 items passed, 79 s
+    PASS  sdc          20 of 20 items passed, 79 s
+    SIGNOFF PARTIAL egr_port (not signed off): 5 passed
+
+PARTIAL is the best verdict of an early run. Slack, clocks, parasitics and the rest of the sign-off were not run.
