@@ -101,8 +101,7 @@ carry chain of about twenty gates. It meets the clock with 38 ps, so it needs no
 The equivalence check of the globally placed netlist, scan stitched, against the RTL passed with ``scan_en`` held
 at 0 and the scan outputs removed. It runs with ``golden_x: dont_care``, because the reference holds two x
 constants: two choices in ``egr_rewrite`` (one of them selected by ``emit_flush``) have no value for the case where
-none of their conditions holds. The earlier RTL of 5d2d00e also read past the end of two three-entry arrays
-(``frames_landed`` in ``egr_bufmgr`` and ``avail_written`` in ``egr_reader``), which cc2a43e no longer does.
+none of their conditions holds.
 
 ``signoff run signoff/egr_port.toml --early build/egr_port/3_2_place_detail.def`` on the placed DEF::
 
