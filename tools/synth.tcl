@@ -63,6 +63,9 @@ close $list
 read_rtl -top $top {*}$options {*}$sources
 read_sdc -read_dir /opt/signoff [dict get $settings sdc]
 
+# Instantiated clock gates stay, also one whose enable turns out constant.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
 synthesize -stages $out/stages
 
 # results
