@@ -43,8 +43,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# The CRC of the FCS unit is written bit by bit as a loop. Without rebuilding
-# the XOR networks, its 256 steps stay a chain and miss the clock by about 2.3 ns.
+# XOR networks written out by hand, such as a CRC written bit by bit as a loop,
+# are rebuilt as trees. An early FCS unit written so missed the clock by about
+# 2.3 ns without it, and the partition of cc2a43e is 400 cells smaller with it.
 set_design_rules -rebuild [dict get $settings rebuild]
 
 set_thread_count [dict get $settings threads]
