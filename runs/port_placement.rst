@@ -98,6 +98,48 @@ carry chain of about twenty gates. It meets the clock with 38 ps, so it needs no
        32.07  781.88 ^ _46609_/Y (AO33x2_ASAP7_75t_L)
                37.96   slack (MET)
 
+Every pin is registered on the partition side, and no path runs from an input pin to an output pin. Against the
+pin budgets of the plan, the partition keeps this much slack on each interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Pin delay
+     - Worst endpoint
+     - Slack
+   * - ``link_*`` in
+     - 330 ps
+     - ``u_link_rx.r_valid``
+     - +421 ps
+   * - ``link_credit`` out
+     - 300 ps
+     - ``link_credit``
+     - +365 ps
+   * - ``cfg_*`` in
+     - 330 ps
+     - ``u_port_regs.req_q``
+     - +409 ps
+   * - ``cfg_rdata``, ``cfg_ack`` out
+     - 300 ps
+     - ``cfg_rdata[1]``
+     - +298 ps
+   * - ``rst_n`` in
+     - 330 ps
+     - ``unit_rst_n``
+     - +465 ps
+   * - ``mac_tready`` in
+     - 455 ps
+     - ``u_beat_fifo.count[3]``
+     - +115 ps
+   * - ``mac_*`` out
+     - 410 ps
+     - ``mac_tlast``
+     - +255 ps
+
+``mac_tready`` reaches the beat FIFO's count and the MAC transmitter's byte count as well as the enable of the output
+register, and those are its deepest paths, with 249 ps of logic behind the pin.
+
 The equivalence check of the globally placed netlist, scan stitched, against the RTL passed with ``scan_en`` held
 at 0 and the scan outputs removed. It runs with ``golden_x: dont_care``, because the reference holds two x
 constants: two choices in ``egr_rewrite`` (one of them selected by ``emit_flush``) have no value for the case where
