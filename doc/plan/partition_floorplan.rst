@@ -37,11 +37,12 @@ The die adds a margin of 0.54 um on each side, which keeps the outer rails' vias
 106.92 um x 212.76 um. The placed partition fills 51.6% of the core.
 
 Two additions come after placement and are not in the 52%. The macros need about 50 ps of hold at every corner on
-their 552 inputs (128 data, 8 address, write and chip enable on each), which takes about five buffers an input, or
-2,760 x 0.073 = 201 um2. Hold repair on the scan paths and the clock tree add about 250 um2 more, and cell area grows
-by about 5% (300 um2) from placement to routing. Together that is about 750 um2, which brings the routed
-utilization to about 55%. The trial global route of the placed partition uses 24% of the routing resources of M2
-to M6, and its tightest gcell is at 101% of what detailed routing can fill, so the logic column has room for them.
+their 552 inputs (128 data, 8 address, write and chip enable on each), and the scan paths need hold repair too, so the
+clock tree and hold buffers add cells, and cell area grows by about 5% (300 um2) from placement to routing. A trial
+clock tree and hold repair at FF on the placed partition (a run outside the flow, not kept) added 728 clock buffers
+and 2,243 hold buffers, 375 um2 in all, and took the utilization to 53.2%. With the growth to routing that is about
+55%. The trial global route of the placed partition uses 24% of the routing resources of M2 to M6, and its tightest
+gcell is at 101% of what detailed routing can fill, so the logic column has room for them.
 
 Macros
 ^^^^^^
