@@ -33,7 +33,7 @@ of it at the link input registers. With the constraints read again::
      - -46.0 ps
      - +3.7 ps
 
-The 375 um2 that the tree and hold repair took are within the 450 um2 that the plan's partition floorplan allows
-for them, and with about 5% growth to routing the partition ends near 55%. Only FF was repaired, with one corner
+The tree and hold repair took 375 um2, and with about 5% growth to routing the partition ends near 55%, as the
+plan's partition floorplan allows for. Only FF was repaired, with one corner
 loaded, the tree was not balanced against the macros' clock pins, and no setup repair followed, so the partition's
 own clock tree stage must repeat this at both corners.
