@@ -1,6 +1,6 @@
 // Port partition: one cell link in, one MAC port out, and the port registers
 module egr_port #(
-  parameter int BEAT_FIFO_DEPTH = 4,
+  parameter int BEAT_FIFO_DEPTH = 3,
   parameter int SCAN_CHAINS = 6
 ) (
   input  logic                   clk,
