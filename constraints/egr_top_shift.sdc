@@ -35,9 +35,11 @@ set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
 # Ports on clk
-# The tester drives every port but the APB group, the pclk chain and the resets
-# from the clk side, 40% of the shift period each way.
-set core_in [get_ports {link*_valid link*_data[*] link*_first link*_last link*_bytes[*] link*_err link*_meta[*] mac*_tready scan_en test_mode}]
+# The tester drives every port but the APB group, the pclk chain and presetn
+# from the clk side, 40% of the shift period each way. In test mode the reset
+# synchronizers pass their pins straight through, so the resets are ordinary
+# inputs here.
+set core_in [get_ports {link*_valid link*_data[*] link*_first link*_last link*_bytes[*] link*_err link*_meta[*] mac*_tready rst_n scan_en test_mode}]
 set core_out [get_ports {link*_credit mac*_tdata[*] mac*_tkeep[*] mac*_tlast mac*_tvalid}]
 for {set chain 0} {$chain < 51} {incr chain} {
   lappend core_in [get_ports "scan_in\[$chain\]"]
@@ -49,7 +51,7 @@ set_output_delay {*}$core -max 4000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
 # Ports on pclk
-set apb_in [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_pstrb[*] apb_pprot[*] scan_in[51]}]
+set apb_in [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_pstrb[*] apb_pprot[*] presetn scan_in[51]}]
 set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[51]}]
 set_input_delay {*}$apb -max 4000 $apb_in
 set_input_delay {*}$apb -min 0 $apb_in
@@ -58,28 +60,15 @@ set_output_delay {*}$apb -min 0 $apb_out
 
 # Clock crossing
 # The two shift clocks come from separate tester channels with no fixed phase.
-# Chains stay within one clock, and the functional paths between the clocks
-# pass the handshake or a synchronizer, so each direction keeps the functional
-# bound of one core clock period.
+# Chains stay within one clock, and the functional paths between the clocks'
+# registers pass the handshake or a synchronizer, so each direction keeps the
+# functional bound of one core clock period. A reset reaches the other clock's
+# synchronizer as a tester input, timed against that input's own clock.
 # pclk to clk: request, held address and write data
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 888.8 -ignore_clock_latency -from [all_registers -clock pclk] -to [all_registers -clock clk]
 # pclk to clk: no hold check between unrelated edges
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock pclk] -to [all_registers -clock clk]
 # clk to pclk: acknowledge, held read data and the synchronized reset state
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 888.8 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock pclk]
 # clk to pclk: no hold check between unrelated edges
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-
-# Asynchronous resets
-# The tester holds rst_n and presetn released during shift, and in test mode
-# they bypass their synchronizers. They stay asynchronous inputs, with the
-# same bound of one core clock period as in functional mode.
-# A zero input delay only gives each reset a clock to start from, so that no
-# endpoint is left unconstrained, and the bound below replaces its budget.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
-# The bound covers the paths into registers. In test mode a reset bypasses its
-# synchronizer and can reach an output directly, and that path keeps the budgets.
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [concat [all_registers -data_pins] [all_registers -async_pins]]
-# Both are static during shift, so no hold check applies.
-set_false_path -hold -from [get_ports {rst_n presetn}] -to [concat [all_registers -data_pins] [all_registers -async_pins]]
+set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock pclk]

@@ -184,7 +184,9 @@ proc write_view {file corner scale} {
   puts $lib "library(egr_port_$corner) \{"
   puts $lib "  delay_model : table_lookup;\n  time_unit : \"1ps\";\n  voltage_unit : \"1V\";\n  current_unit : \"1mA\";"
   puts $lib "  capacitive_load_unit (1,ff);\n  pulling_resistance_unit : \"1kohm\";\n  leakage_power_unit : \"1nW\";"
-  puts $lib "  nom_process : 1;\n  nom_temperature : [expr {$corner eq {slow} ? 100 : 0}];\n  nom_voltage : [expr {$corner eq {slow} ? 0.63 : 0.77}];"
+  set conditions {slow {100 0.63} typical {25 0.70} fast {0 0.77}}
+  lassign [dict get $conditions $corner] temperature voltage
+  puts $lib "  nom_process : 1;\n  nom_temperature : $temperature;\n  nom_voltage : $voltage;"
   puts $lib "  default_max_transition : 320;\n  default_fanout_load : 1;\n  default_inout_pin_cap : 0;\n  default_input_pin_cap : 0;\n  default_output_pin_cap : 0;"
   foreach item {slew_lower_threshold_pct_rise slew_lower_threshold_pct_fall} { puts $lib "  $item : 10;" }
   foreach item {slew_upper_threshold_pct_rise slew_upper_threshold_pct_fall} { puts $lib "  $item : 90;" }
@@ -235,4 +237,5 @@ proc write_view {file corner scale} {
   close $lib
 }
 write_view $out_dir/egr_port_slow.lib slow 1.0
+write_view $out_dir/egr_port_typical.lib typical 0.8
 write_view $out_dir/egr_port_fast.lib fast 0.6

@@ -29,7 +29,7 @@ define top_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-route-check top-early top-picture top-clean FORCE
+.PHONY: top-synth top-floorplan top-place top-route-check top-early top-bumps top-picture top-clean FORCE
 FORCE:
 
 top-synth: $(TOP_BUILD)/synth.v
@@ -40,7 +40,7 @@ top-picture: runs/top_placed.png
 
 # Stand-in partition views
 TOP_PORT_SETTINGS = $(TOP_ROOT)/flow/port/settings.tcl
-$(TOP_STANDIN)/egr_port.lef $(TOP_STANDIN)/egr_port_slow.lib $(TOP_STANDIN)/egr_port_fast.lib: \
+$(TOP_STANDIN)/egr_port.lef $(TOP_STANDIN)/egr_port_slow.lib $(TOP_STANDIN)/egr_port_typical.lib $(TOP_STANDIN)/egr_port_fast.lib: \
     $(TOP_FLOW)/port_standin.tcl $(TOP_ROOT)/rtl/egr_port.sv $(TOP_PORT_SETTINGS)
 	tclsh $(TOP_FLOW)/port_standin.tcl $(TOP_ROOT)/rtl/egr_port.sv $(TOP_PORT_SETTINGS) $(TOP_STANDIN)
 
@@ -68,10 +68,18 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.sum
 	$(TOP_PNR_CMD) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/place.log 2>&1 || (tail -30 $(TOP_BUILD)/place.log; exit 1)
 	@grep -E "^top:" $(TOP_BUILD)/place.log
 
-# Early sign-off check of the placed DEF
-$(TOP_BUILD)/early.verdict: $(TOP_BUILD)/placed.odb signoff/egr_top.toml $(TOP_SDC) $(TOP_SHIFT_SDC)
-	signoff run signoff/egr_top.toml --early $(TOP_BUILD)/placed.def --out $(TOP_BUILD)/early > $(TOP_BUILD)/early.log 2>&1; \
+# Early sign-off check of the placed DEF, with the views the layout used
+$(TOP_BUILD)/early.verdict: $(TOP_BUILD)/placed.odb signoff/egr_top.toml $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_PORT_VIEWS)/egr_port_typical.lib
+	signoff run signoff/egr_top.toml --early $(TOP_BUILD)/placed.def -D port_views=$(TOP_PORT_VIEWS) --out $(TOP_BUILD)/early > $(TOP_BUILD)/early.log 2>&1; \
 	  status=$$?; grep -E "SIGNOFF" $(TOP_BUILD)/early.log | tail -1 | tee $@; exit $$status
+
+# Supply points of the bumps: the [power] table of the sign-off configuration
+# must equal what the floorplan's M9 straps give.
+top-bumps: $(TOP_BUILD)/bumps.toml
+	sed -n '/^\[power\]/,$$p' signoff/egr_top.toml | diff -q - $< > /dev/null || \
+	  (echo "signoff/egr_top.toml: its [power] table differs from $<"; exit 1)
+$(TOP_BUILD)/bumps.toml: $(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/bumps.tcl
+	TOP_BUMPS=$@ $(TOP_PNR_CMD) $(TOP_FLOW)/bumps.tcl > $(TOP_BUILD)/bumps.log 2>&1 || (tail -20 $(TOP_BUILD)/bumps.log; exit 1)
 
 # Picture of the placed top
 runs/top_placed.png: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/picture.tcl
