@@ -155,3 +155,18 @@ none of their conditions holds.
     SIGNOFF PARTIAL egr_port (not signed off): 5 passed
 
 PARTIAL is the best verdict of an early run. Slack, clocks, parasitics and the rest of the sign-off were not run.
+
+Commit 2ec3a3e, with the beat FIFO at depth 3
+---------------------------------------------
+
+``BEAT_FIFO_DEPTH`` was set to 3 in the RTL after run ``port-04-fifo-depth-6``. Run ``port-07-fifo-depth-3-ci`` built
+commit 2ec3a3e from an empty build folder through the same CI targets, which all passed in 1 min 55 s: 28,862 cells
+after synthesis (9,037 flops), 31,382 after placement, 51.2% utilization, +38.4 ps of setup slack at SS with no
+negative slack, 2.5% SLVT, six chains of 1,522 or 1,523 flops, and an early sign-off of PARTIAL with every early
+check passing. The worst paths are again the CRC data term and tail in ``egr_rewrite`` and ``egr_fcs``.
+
+The build just before it started synthesis six seconds ahead of that RTL commit and made its reference afterwards,
+so it compared a depth-4 netlist with depth-3 RTL. The equivalence check failed on it, as it should::
+
+    [eqcheck] Found difference for PO: u_cellbuf.u_bank1.u_low.ce_in (index 0)
+    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
