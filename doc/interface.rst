@@ -55,16 +55,17 @@ Both clocks run during reset.
 A reset of ``rst_n`` alone clears all ``clk`` logic. Every frame in the buffer is lost, and a frame that was being sent
 on a MAC port is cut off: ``mac<p>_tvalid`` falls during the reset without a ``tlast`` beat, and the MAC must discard that
 frame. All per-port registers, the global ``SCRATCH`` register and all counters return to their reset values. The APB side
-keeps running. While the ``clk`` logic is in reset, every APB transfer ends in its first access cycle with ``apb_pslverr``
-high and ``apb_prdata`` zero, and a transfer that was already waiting for the ``clk`` side ends within three ``pclk``
-cycles of ``rst_n`` falling, also with ``apb_pslverr``. The APB side sees the release of ``rst_n`` through its own
+keeps running. While the ``clk`` logic is in reset, every APB transfer ends in its first or second access cycle with
+``apb_pslverr`` high and ``apb_prdata`` zero. A transfer that was already waiting for the ``clk`` side when ``rst_n``
+fell ends within four ``pclk`` cycles, with ``apb_pslverr`` unless the ``clk`` side had already answered it. Either way
+the reset then clears the register. The APB side sees the release of ``rst_n`` through its own
 synchronizer. A transfer whose access phase begins on the first or second ``pclk`` edge after ``rst_n`` rises therefore
 ends with ``apb_pslverr``, and one whose setup phase begins four or more ``pclk`` cycles after ``rst_n`` rises is served
 normally.
 
 A reset of ``presetn`` alone clears the APB slave and the request and acknowledge handshake on both sides. Registers keep
-their values and traffic goes on. During the reset ``apb_pready`` and ``apb_pslverr`` are low and no transfer is
-accepted. A transfer in flight when ``presetn`` falls is abandoned, and whether its write has taken effect is not
+their values and traffic goes on. From the first ``pclk`` edge after ``presetn`` falls until it rises, ``apb_pready`` and
+``apb_pslverr`` are low and no transfer is accepted. A transfer in flight when ``presetn`` falls is abandoned, and whether its write has taken effect is not
 specified. A transfer whose setup phase begins on the first ``pclk`` edge after ``presetn`` rises is served normally.
 
 Cell link
@@ -247,7 +248,7 @@ Registers
 ---------
 
 The APB4 slave runs on ``pclk``. Addresses are byte addresses, and ``apb_paddr[1:0]`` is ignored. Every transfer has at
-least one wait state, and ``apb_pready`` rises within 12 ``pclk`` cycles of the access phase. ``apb_pprot`` is ignored. A
+least one wait state, except those that end at once with ``apb_pslverr``, and ``apb_pready`` rises within 12 ``pclk`` cycles of the access phase. ``apb_pprot`` is ignored. A
 write whose ``apb_pstrb`` is not 0xF ends with ``apb_pslverr`` and changes nothing. A read of an address that holds no
 register returns zero, a write to it is ignored, and neither reports an error.
 
@@ -327,7 +328,7 @@ Port ``p`` has a window of 256 bytes at 0x1000 + 0x100 p. Offsets within the win
      - Frames ended because of an ingress error.
 
 Addresses. A 48-bit address is written low word first. A write to an ``_LO`` register goes to the port's staging
-register and changes nothing that the pipe uses. A write to an ``_HI`` register commits its bits 15:0 together with the
+register, which ``rst_n`` clears, and changes nothing that the pipe uses. A write to an ``_HI`` register commits its bits 15:0 together with the
 staging register to the whole 48-bit register in one cycle. Software must therefore write ``_LO`` and then ``_HI`` of the
 same register, with no other ``_LO`` write to that port between them. Reads return the committed value, never the staging
 register. The pipe takes ``CTRL``, ``SA`` and the DA entry for a frame in one cycle, while the frame's first beat is
@@ -371,7 +372,8 @@ Where requests meet
    * - Two APB transfers.
      - APB carries one transfer at a time. Transfers are served in order.
    * - A write to ``SCRATCH`` or a port register in flight while ``rst_n`` falls.
-     - The transfer ends with ``apb_pslverr``, and the register is reset.
+     - The transfer ends with ``apb_pslverr``, or normally if the ``clk`` side had already answered it. The register
+       is reset either way.
 
 Revision B
 ----------

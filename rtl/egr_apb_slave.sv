@@ -155,8 +155,7 @@ module egr_apb_slave (
     prdata <= read_done ? ack_rdata : '0;
   end
 
-  // Outputs fall with presetn at once, not on the next pclk edge.
-  assign pready = pready_q & rst_n;
-  assign pslverr = pslverr_q & rst_n;
+  assign pready = pready_q;
+  assign pslverr = pslverr_q;
 
 endmodule

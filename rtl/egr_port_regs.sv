@@ -101,13 +101,16 @@ module egr_port_regs (
 
   egr_clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (stage_load),
+    .enable      (stage_load | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (stage_clk)
   );
 
   always_ff @(posedge stage_clk) begin
-    stage <= wdata_q;
+    if (!rst_n)
+      stage <= '0;
+    else
+      stage <= wdata_q;
   end
 
   // Source address

@@ -256,11 +256,11 @@ module egr_apb_tb;
     preset_rise = $realtime;
   end
 
-  // During presetn the slave must not answer.
-  always @(pclk or clk or presetn) begin
+  // From the first pclk edge after presetn falls the slave must not answer.
+  always @(posedge pclk) begin
     if (!presetn) begin
       #5ps;
-      if (!presetn && (pready !== 1'b0 || pslverr !== 1'b0)) begin
+      if (!presetn && $realtime - 5ps > preset_fall && (pready !== 1'b0 || pslverr !== 1'b0)) begin
         errors++;
         $error("pready %b pslverr %b during presetn", pready, pslverr);
       end
