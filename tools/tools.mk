@@ -29,8 +29,8 @@ synth-$(1):
 endef
 
 # Equivalence of a layout netlist with the RTL:
-# $(call eqcheck,DIR,TOP,NETLIST,STAGES,FILELIST,REMOVED_PORTS,CONSTANTS,CLOCKS,BLACKBOXES)
-eqcheck = REMOVE_PORTS="$(6)" CONSTANTS="$(7)" CLOCKS="$(8)" BLACKBOXES="$(9)" THREADS=$(THREADS) \
+# $(call equivalence,DIR,TOP,NETLIST,STAGES,FILELIST,REMOVED_PORTS,CONSTANTS,CLOCKS,BLACKBOXES)
+equivalence = REMOVE_PORTS="$(6)" CONSTANTS="$(7)" CLOCKS="$(8)" BLACKBOXES="$(9)" THREADS=$(THREADS) \
     sh tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5)
 
 # A CI check of a layout: $(call pnr_ci,CHECK_SCRIPT,LOG,RECORD)
