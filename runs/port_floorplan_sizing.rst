@@ -6,13 +6,9 @@ outline, rounded to whole sites and rows (91.8 x 183.6 um), and once on the outl
 (105.84 x 211.68 um). Both runs went from synthesis to detailed placement with timing repair at SS, with the scan
 flops, clock gates, 5% derates and 27 ps of setup uncertainty in and the clock ideal.
 
-Synthesis gave 29,160 cells, 9,256 of them flops, and 4,829 um2 of standard cells beside the 5,618 um2 of the four
-macros::
-
-    Note: [FLOW-040] 29160 cells, 9256 of them registers, area 10447.8; the clock of 889 ps is met with 6 ps to
-    spare, by an estimate of the layout
-
-That is 0.166 um2 a cell, where the plan assumed 0.12, so the plan's outline is too small for 52%:
+Synthesis gave 29,160 cells, 9,256 of them flops, and a total area of 10,447.8 um2 with the clock met by its own
+estimate of the layout. That is 4,829 um2 of standard cells beside the 5,618 um2 of the four macros, or 0.166 um2 a
+cell, where the plan assumed 0.12, so the plan's outline is too small for 52%:
 
 .. list-table::
    :header-rows: 1

@@ -166,7 +166,5 @@ negative slack, 2.5% SLVT, six chains of 1,522 or 1,523 flops, and an early sign
 check passing. The worst paths are again the CRC data term and tail in ``egr_rewrite`` and ``egr_fcs``.
 
 The build just before it started synthesis six seconds ahead of that RTL commit and made its reference afterwards,
-so it compared a depth-4 netlist with depth-3 RTL. The equivalence check failed on it, as it should::
-
-    [eqcheck] Found difference for PO: u_cellbuf.u_bank1.u_low.ce_in (index 0)
-    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+so it compared a depth-4 netlist with depth-3 RTL. The equivalence check failed on it, as it should, with a
+difference first found at the macro input ``u_cellbuf.u_bank1.u_low.ce_in`` and an exit code of 1.

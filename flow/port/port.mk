@@ -36,7 +36,7 @@ port-ci: port-place-global
 
 # equivalence of the globally placed netlist, scan stitched, with the RTL
 port-eqcheck: port-place-global
-	$(call eqcheck,$(PORT_DIR)/eqcheck,egr_port,$(PORT_DIR)/3_1_place_global.v,$(PORT_DIR)/synth/stages,\
+	$(call equivalence,$(PORT_DIR)/eqcheck,egr_port,$(PORT_DIR)/3_1_place_global.v,$(PORT_DIR)/synth/stages,\
 	    $(PORT_DIR)/synth/files.f,scan_out,scan_en=0,clk,)
 
 # floorplan and scan targets, and the SLVT share; PORT_CHECK_STAGE picks the database
