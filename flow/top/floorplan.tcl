@@ -223,7 +223,7 @@ for {set x [expr {$margin + 10.0}]} {$x < $margin + $core_width} {set x [expr {$
 }
 # The west column and the MAC strip are full of registers and port buffers, so
 # their groups are set now as well: every 25 um up the column, 28 um along the strip.
-for {set y [expr {$margin + 12.0}]} {$y < $spine_y} {set y [expr {$y + 25.0}]} {
+for {set y [expr {$margin + 12.0}]} {$y < $margin + $core_height} {set y [expr {$y + 25.0}]} {
   add_spare_group [expr {$margin + 4.0}] $y
 }
 for {set x [expr {$margin + $column + 12.0}]} {$x < $margin + $core_width} {set x [expr {$x + 28.0}]} {

@@ -59,18 +59,22 @@ puts "fences: [join_fences] cells joined"
 detailed_placement
 
 # Spare groups wherever placed cells are still farther than the reach from one,
-# their flops spliced into the nearest chain
-set added [cover_with_spares]
-foreach inst [$block getInsts] {
-  if {[regexp {^spare[0-9]+_flop[01]$} [$inst getName]] && [[$inst findITerm SI] getNet] eq "NULL"} { splice_into_chain $inst }
+# their flops spliced into the nearest chain. Legalizing can move cells away
+# from a group, so this is repeated until every cell is covered.
+set added 0
+for {set round 0} {$round < 3 && [llength [uncovered_cells]] > 0} {incr round} {
+  incr added [cover_with_spares]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare[0-9]+_flop[01]$} [$inst getName]] && [[$inst findITerm SI] getNet] eq "NULL"} { splice_into_chain $inst }
+  }
+  global_connect
+  protect_spares
+  estimate_parasitics -placement
+  repair_design -max_wire_length 170
+  puts "fences: [join_fences] cells joined"
+  detailed_placement
+  hold_spares
 }
-global_connect
-protect_spares
-estimate_parasitics -placement
-repair_design -max_wire_length 170
-puts "fences: [join_fences] cells joined"
-detailed_placement
-hold_spares
 check_placement
 puts "spare groups added for coverage: $added"
 puts "spare coverage: [llength [uncovered_cells]] cells farther than $spare_reach um from a group, [llength [spare_centres]] groups"
@@ -87,10 +91,15 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $:
 report_checks -path_delay min -group_path_count 3 > $::env(TOP_BUILD)/placed_hold.rpt
 set cells 0
 set area 0
+set used 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set size [expr {[$master getWidth] * [$master getHeight] / double([$block getDbUnitsPerMicron])**2}]
+  if {![$master isFiller]} { set used [expr {$used + $size}] }
   if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
   incr cells
-  set area [expr {$area + [$master getWidth] * [$master getHeight] / double([$block getDbUnitsPerMicron])**2}]
+  set area [expr {$area + $size}]
 }
-puts "top: cells $cells area [format %.1f $area] wns [format %.1f [sta::worst_slack -max]] tns [format %.1f [sta::total_negative_slack -max]] hold [format %.1f [sta::worst_slack -min]]"
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / double([$block getDbUnitsPerMicron])**2}]
+puts "top: cells $cells area [format %.1f $area] utilization [format %.1f [expr {100.0 * $used / $core_area}]] wns [format %.1f [sta::worst_slack -max]] tns [format %.1f [sta::total_negative_slack -max]] hold [format %.1f [sta::worst_slack -min]]"

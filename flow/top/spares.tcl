@@ -102,9 +102,16 @@ proc cover_with_spares {} {
   set far [lsort -real -index 0 [uncovered_cells]]
   set reach2 [expr {$::spare_reach ** 2}]
   set added 0
+  set core [[ord::get_db_block] getCoreArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x_low [expr {[$core xMin] / double($dbu) + 0.5}]
+  set x_high [expr {[$core xMax] / double($dbu) - 7.0}]
+  set y_low [expr {[$core yMin] / double($dbu)}]
+  set y_high [expr {[$core yMax] / double($dbu) - 0.6}]
   while {[llength $far] > 0} {
     lassign [lindex $far 0] x y
-    add_spare_group [expr {$x - 2.0}] $y
+    # The group stands within the core, beside the cell it covers.
+    add_spare_group [expr {min(max($x - 2.0, $x_low), $x_high)}] [expr {min(max($y, $y_low), $y_high)}]
     incr added
     set far [lmap cell $far {
       lassign $cell cx cy

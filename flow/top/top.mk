@@ -10,7 +10,7 @@ include $(TOP_ROOT)/tools/top_tools.mk
 TOP_BUILD ?= build/egr_top
 TOP_FLOW = $(TOP_ROOT)/flow/top
 TOP_THREADS ?= 4
-TOP_RTL ?= $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))
+TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_ROOT)/designs/egr_top.json"))["files"]))')
 TOP_SDC = $(TOP_ROOT)/constraints/egr_top_func.sdc
 TOP_SHIFT_SDC = $(TOP_ROOT)/constraints/egr_top_shift.sdc
 
@@ -81,9 +81,9 @@ top-bumps: $(TOP_BUILD)/bumps.toml
 $(TOP_BUILD)/bumps.toml: $(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/bumps.tcl
 	TOP_BUMPS=$@ $(TOP_PNR_CMD) $(TOP_FLOW)/bumps.tcl > $(TOP_BUILD)/bumps.log 2>&1 || (tail -20 $(TOP_BUILD)/bumps.log; exit 1)
 
-# Picture of the placed top
-runs/top_placed.png: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/picture.tcl
-	TOP_PICTURE=$@ $(TOP_PICTURE_CMD) $(TOP_FLOW)/picture.tcl
+# Picture of the placed top, drawn by KLayout
+runs/top_placed.png: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/picture.py
+	$(PYTHON_EXE) $(TOP_FLOW)/picture.py $(TOP_BUILD)/placed.def $(TOP_PORT_VIEWS)/egr_port.lef $@
 
 top-clean:
 	rm -rf $(TOP_BUILD)
