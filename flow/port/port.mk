@@ -55,3 +55,13 @@ port-early: port-place
 	signoff run signoff/egr_port.toml --early $(PORT_DIR)/3_2_place_detail.def --out $(PORT_DIR)/signoff_early
 
 .PHONY: port-synth port-floorplan port-place-global port-place port-ci port-eqcheck port-check-floorplan port-vt-share port-early
+
+# clock tree and repair at SS and FF
+PORT_LATE := $(PORT_COMMON) flow/port/corners.tcl flow/port/reports.tcl
+
+port-cts: port-place
+	$(PORT_STAGE) $(PORT_DIR)/4_cts.sha256 $(PORT_DIR)/3_2_place_detail.odb $(PORT_LATE) flow/port/cts.tcl -- \
+	    sh -c 'STAGE_DIR=$(PORT_DIR) $(call pnr,flow/port/cts.tcl,$(PORT_DIR)/4_cts.log)'
+	@cat $(PORT_DIR)/reports/4_cts_summary.rpt
+
+.PHONY: port-cts

@@ -73,3 +73,19 @@ set spare_cells {
 
 # placement
 set place_density 0.60
+
+# Clock tree: estimated on M5 (19 ohm/um against the platform's 51 for clock
+# wires) and built from SLVT buffers. The clock gates become SLVT ICGx2 before
+# the build, since the gated branches set the insertion delay (with the RVT
+# ICGx1 of synthesis the tree came out at 257 to 268 ps at SS).
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_gate_master ICGx2_ASAP7_75t_SL
+set clock_max_skew 30
+set clock_insertion_budget 250
+
+# timing repair after the tree (ps); the hold margin covers the 4 to 6 ps that
+# a partition copy loses in flat timing, and the move from estimates to extraction
+set setup_margin 10
+set hold_margin 12

@@ -1,0 +1,116 @@
+# egr_port clock tree, then setup and hold repair at SS and FF
+source flow/port/settings.tcl
+set corners {slow fast}
+source flow/port/corners.tcl
+source flow/port/reports.tcl
+set stage_dir $::env(STAGE_DIR)
+
+read_db $stage_dir/3_2_place_detail.odb
+read_sdc constraints/egr_port_flow.sdc
+source flow/common/layout.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_wire_rc -clock -layer $clock_wire_layer
+set_thread_count $threads
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the registers that talk to them, so their clock pins are taken
+# off the clock for the build and hung on the register tree afterwards.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set root_net [[$block findBTerm clk] getNet]
+set srams {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    if {[$pin getNet] ne $root_net} { error "cts: [$inst getName] is not clocked by clk" }
+    $pin disconnect
+    lappend srams $inst
+}
+
+# clock gates
+set gate_master [$db findMaster $clock_gate_master]
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    $inst swapMaster $gate_master
+    incr gates
+}
+puts "cts: $gates clock gates are $clock_gate_master"
+
+# tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# Leaf nets of the ungated register tree: followed from the clock pin through
+# buffers and inverters only, so that no clock gate lies between.
+set leaves {}
+set nets [list $root_net]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[regexp {^(BUF|CKINV|INV)} $master_name]} {
+            lappend nets [[$inst findITerm Y] getNet]
+        } elseif {[regexp {^(SDFH|DFF)} $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+            incr registers
+        }
+    }
+    if {$registers && $net ne $root_net} { lappend leaves $net }
+}
+if {![llength $leaves]} { error "cts: no ungated leaf net found on the register tree" }
+
+# Each SRAM gets a copy of the leaf buffer nearest its clock pin, fed from the
+# same net, so that it sees the latency of the registers around it.
+foreach sram $srams {
+    set pin [$sram findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e12
+    foreach net $leaves {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $best_distance} {
+                set best [$iterm getInst]
+                set best_distance $distance
+            }
+        }
+    }
+    set name [string map {. _} [$sram getName]]_clock
+    set buffer [odb::dbInst_create $block [$best getMaster] ${name}_buffer]
+    set sram_net [odb::dbNet_create $block $name]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $sram_net
+    $pin connect $sram_net
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$sram getName] on a copy of [$best getName] ([$best getMaster] at [format %.1f [expr {$best_distance / 1000.0}]] um)"
+}
+global_connect
+detailed_placement
+
+# Port budgets count from the registers' mean clock arrival once the tree stands.
+set ::clock_tree_built 1
+read_sdc constraints/egr_port_flow.sdc
+set_propagated_clock [all_clocks]
+
+# repair at both corners
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+write_db $stage_dir/4_cts.odb
+write_def $stage_dir/4_cts.def
+write_verilog $stage_dir/4_cts.v
+stage_reports 4_cts
+report_cts -out_file $stage_dir/reports/4_cts_tree.rpt
