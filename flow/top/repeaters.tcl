@@ -122,11 +122,12 @@ proc plant_chain {net driver sinks points} {
   return $count
 }
 
-# A lone inverter or buffer beside a register moves next to it, so that a
-# chain starts or ends at the register itself.
+# A lone inverter or buffer beside a register, and a gate that only a register
+# reads, move next to the register, so that a chain starts or ends there.
 proc pull_to_registers {} {
   set block [ord::get_db_block]
   set pulled 0
+  set ::pulled_cells {}
   foreach cell [$block getInsts] {
     set inputs {}
     set outputs {}
@@ -134,14 +135,18 @@ proc pull_to_registers {} {
       if {[$term isInputSignal]} { lappend inputs $term }
       if {[$term isOutputSignal]} { lappend outputs $term }
     }
-    if {[llength $inputs] != 1 || [llength $outputs] != 1 || [[$cell getMaster] isSequential]} continue
+    if {[llength $inputs] == 0 || [llength $outputs] != 1 || [[$cell getMaster] isSequential]} continue
     if {[$cell isDoNotTouch] || ![$cell isPlaced] || [$cell isFixed]} continue
     set in [[lindex $inputs 0] getNet]
     set out [[lindex $outputs 0] getNet]
     if {$in eq "NULL" || $out eq "NULL"} continue
+    # A gate of one input follows the register that drives it; any gate whose
+    # only load is a register, as the reset gate before a credit register, follows that.
     set register ""
-    foreach term [$in getITerms] {
-      if {[$term isOutputSignal] && [[[$term getInst] getMaster] isSequential]} { set register [$term getInst] }
+    if {[llength $inputs] == 1} {
+      foreach term [$in getITerms] {
+        if {[$term isOutputSignal] && [[[$term getInst] getMaster] isSequential]} { set register [$term getInst] }
+      }
     }
     if {$register eq "" && [llength [$out getITerms]] == 2} {
       foreach term [$out getITerms] {
@@ -150,7 +155,7 @@ proc pull_to_registers {} {
     }
     if {$register ne ""} {
       $cell setLocation {*}[$register getLocation]
-      $cell setDoNotTouch 1
+      if {[llength $inputs] == 1} { lappend ::pulled_cells $cell }
       incr pulled
     }
   }
@@ -247,6 +252,7 @@ proc plant_repeaters {} {
     [$block findInst repeater$i] setDoNotTouch 1
     [$block findNet repeater${i}_net] setDoNotTouch 1
   }
+  foreach cell $::pulled_cells { $cell setDoNotTouch 1 }
   puts "repeaters: $buffers buffers on $nets chains and $trunks trunks"
 }
 
