@@ -6,3 +6,6 @@ port-04-fifo-depth-6,2026-12-23,5d2d00e,3_2_place_detail,37.22,0.00,-9.96,11,,32
 port-05-ci-flow,2026-12-23,cc2a43e,3_2_place_detail,37.96,0.00,-9.92,9,,31522,5979,51.8
 port-06-hold-trial,2026-12-23,cc2a43e,clock tree and hold at FF (trial),,,3.69,,,34030,11928,53.2
 port-07-fifo-depth-3-ci,2026-12-23,2ec3a3e,3_2_place_detail,38.42,0.00,-9.89,1,,31382,5849,51.2
+top-01-planted-chains,2026-12-23,a9688ae,placed,-376.0,-11124.2,,31324,,28079,4340.5,
+top-02-bands-and-column,2026-12-23,cc2a43e,placed,-529.2,-15240.3,,186,,30035,4633.9,
+top-03-gates-to-registers,2026-12-23,e46a3a0,placed,-384.3,-12704.7,,1250,,29947,4630.6,69.6

@@ -1,0 +1,225 @@
+Top floorplan
+~~~~~~~~~~~~~
+
+The top is built from the partition's outline, which the top's scripts read from the partition's abstract, so the
+figures below follow the partition as it is sized now (106.92 by 212.76 um). The eight partitions stand in one row,
+west to east, on the placement grid of the kit (0.054 um sites, 0.27 um rows). Everything else in the top lives in the
+spine above them, the west column, the channels between them and the MAC strip below them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Calculation
+     - Result
+   * - West column
+     - 630 sites
+     - 34.02 um
+   * - Channels
+     - 7 x 150 sites
+     - 7 x 8.10 um
+   * - Strip east of partition 7
+     - 75 sites
+     - 4.05 um
+   * - Core width
+     - 34.02 + 8 x 106.92 + 7 x 8.10 + 4.05 um
+     - 950.13 um
+   * - MAC strip
+     - 15 rows
+     - 4.05 um
+   * - Spine
+     - 245 rows
+     - 66.15 um
+   * - Core height
+     - 4.05 + 212.76 + 66.15 um
+     - 282.96 um
+   * - Die
+     - core and 1.08 um on each side
+     - 952.29 x 285.12 um
+
+The partitions take 182,000 of the core's 268,800 um2. The top's own cells take about 4,600 um2 after placement, so
+the top is sized by its wires, not by its cells.
+
+West column
+^^^^^^^^^^^
+
+The column is wider than its registers need. The links of ports 0 to 5 must reach the spine, but only about two ports'
+worth of pins fit on the part of the west edge that lies beside the spine, so the links of ports 2 to 5 rise from their
+pins inside the column, about 1,160 wires at its widest point. M3, M5 and M7 give 64 vertical tracks per micrometre, 48
+after the router's derate of a quarter, and about 44 once the supply straps are taken out, so the rising links need
+26 um. The registers' own pin access brings that to 34 um. At the plan's 14 um, a global route of the placed top sent
+the rising links over partition 0 through its reserved bands, and 31,000 gcell edges overflowed (see the run record
+of the top's congestion).
+
+Pins
+^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Placement
+   * - West
+     - 8 x 289 cell link
+     - M4, M6
+     - one span of 35.1 um for each port, 366 slots at 0.192 um for 289 pins
+   * - South
+     - 8 x 291 MAC
+     - M5
+     - under each port's own partition, 556 slots for 291 pins
+   * - North
+     - 92 APB, 6 clock, reset and test, 104 scan
+     - M5
+     - within 60 um of the middle; ``clk`` exactly at the middle
+
+The west spans run, north to south, for ports 0, 1, 2, 3, 7, 4, 6 and 5. Ports 0 to 3 take the spans nearest the spine,
+which their links run in without a repeater. Ports 6 and 7 take the spans nearest the reserved bands that their links
+cross the partitions in, and ports 4 and 5 the spans left.
+
+Links and repeaters
+^^^^^^^^^^^^^^^^^^^
+
+Every net from a top register or a partition pin that runs farther than 150 um gets a chain of ``BUFx8`` buffers,
+planted by the placement script along the way that the floorplan gives it: up the west column or a channel, along the
+spine, or along a reserved band. At SS a wire on M4 to M7 repeated so runs at about 0.6 ps/um. The chains are kept as
+planted, and their nets are held to M4 to M7.
+
+- Links to ports 0 to 5 run east in the spine. A chain from below the spine takes a lane whose height in the spine
+  follows its register's height in the west column, so that the links spread over the spine's whole height in order.
+- Links to ports 6 and 7 run through the partitions' reserved M6 bands, with one buffer in each channel that they
+  cross, and rise in the channel just west of their partition. The band tracks are dealt out in turn over all bands, so
+  that no band carries a whole link.
+- Where a chain leaves the partition row, a buffer stands at the corner, so that the router cannot cut the corner
+  through partition 0's bands.
+- Configuration bus nets, which fan out to all eight partitions, get a trunk each way along the spine from the register
+  block, with a buffer at each partition.
+
+The partition reserves three bands of 25.92, 21.60 and 25.92 um, 1,147 M6 tracks in all. Links 6 and 7 (578 wires)
+take 50% of them, and 67% after the router's derate.
+
+Fences
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fence
+     - Place
+     - Members
+   * - Link and credit registers, ports 0 to 3
+     - west column beside the spine, one quarter of its height each, port 3 lowest
+     - the registers and clock gates behind each port's link pins and ahead of its credit pin
+   * - Link and credit registers, ports 4 to 7
+     - west column, beside the port's pins
+     - as above
+   * - Repeaters, ports 4 and 5
+     - spine, 51 to 69 um west of the partition
+     - the registers and clock gate ahead of the partition's link pins
+   * - Repeaters, ports 6 and 7
+     - channel west of the partition, at the lowest band for port 6 and the highest for port 7
+     - as above
+   * - Register block
+     - spine, centred on the partition row, above the link lanes
+     - the registers that drive the configuration bus and take its answers
+   * - MAC strip
+     - the 4 um strip under the partitions
+     - the port buffers of the MAC ports
+
+Members are found by connectivity, through up to three levels of logic from the pins. The repeaters of ports 4 to 7 stand
+near their own partition, not halfway, because the partition leaves the top only 330 ps for the last leg to its pins,
+while the leg from the west column has a whole cycle.
+
+Power grid
+^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch
+     - Where
+   * - M1, M2
+     - 0.018 um
+     - rails
+     - the top's rows
+   * - M5
+     - 0.12 um
+     - 5.4 um, nets 2.7 um apart
+     - the top's areas, so that each 8.1 um channel holds straps of both nets
+   * - M6
+     - 0.288 um
+     - 10.8 um
+     - the top's areas, never in the reserved bands, channels included
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - everywhere, landing on the partitions' M6 supply pins
+   * - M8
+     - 1.6 um
+     - 12 um
+     - everywhere
+   * - M9
+     - 1.6 um
+     - 50 um for each net, 25 um apart
+     - under the bump columns
+
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 one of 0.114 um, which the rule
+deck's via spacing asks for. While the grid is built, the reserved bands are covered by routing obstructions across the
+whole core width, so that no M6 strap of the top enters them, and the covers are removed afterwards.
+
+The bumps are assumed on a 50 um pitch for each rail, on the M9 straps: 95 for each rail over the block. Each is given to
+the IR analysis as five supply points 4 um apart along its strap, under the bump's 16 um pad, and not as one point.
+
+Spare groups
+^^^^^^^^^^^^
+
+A group (two NAND2, two NOR2, two XOR2, two AO22 with an inverter each, one inverter, two scan flops, a tie-high and a
+tie-low cell) takes 1.91 um2 at the sizes the top uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Lattice
+     - Groups
+   * - Spine
+     - three rows 11, 33 and 55 um above the partitions, 20 um apart
+     - 144
+   * - West column
+     - every 25 um
+     - 11
+   * - MAC strip
+     - every 28 um
+     - 33
+   * - Channels and elsewhere
+     - a group at each placed cell still farther than 15 um from one
+     - 76 in the last run
+   * - Total
+     -
+     - 264, 504 um2
+
+On the spine lattice the farthest point lies 10 um along and 11 um across from a group, within the 15 um rule. After
+placement no cell of the top lies farther than 15 um from a group. The groups' inputs are tied low through their own
+tie cell, their flops are on ``clk`` and in the scan chains, and placement and repairs leave them untouched.
+
+Scan
+^^^^
+
+The top's flops are swapped for scan flops after the floorplan, all but the first stage of each data synchronizer,
+and the reset synchronizers' flops, which have no scan twin with a reset. After global placement they are stitched in
+three areas so that no scan wire crosses a partition: the west column bottom to top, the spine west to east in columns
+20 um wide, then the channels and the strip east to west. The ``clk`` flops, spare flops included, are cut into chains 48
+to 50 of 1,350 to 1,352 flops each, and the 87 ``pclk`` flops form chain 51. A chain never ends on a spare flop, which keeps
+its size, and the partitions' chains reach the ports through the RTL.
+
+Clock
+^^^^^
+
+``clk`` enters at the middle of the north edge, and each partition's ``clk`` pin is at the middle of its north edge. The
+tree is to run as a trunk along the spine with a drop to each partition's pin, and to balance the top's registers to
+the partition's insertion delay of 250 ps. The tree is not built yet. Until it is, placement and its timing take the
+partition clock pins 250 ps ahead of the top's registers, because the partition's timing view counts that delay into
+every arc.

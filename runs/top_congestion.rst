@@ -1,0 +1,49 @@
+Top congestion
+==============
+
+``make top-route-check`` routes the placed top globally on M2 to M7, with the kit's derate of a quarter of the tracks,
+and times it on the global routes. The first such route of the placed top overflowed on 31,324 gcell edges. Nearly all
+of it was horizontal M6 in the partition row: links 6 and 7 each ran in one reserved band, which the partition's three
+bands of 21.6 to 25.9 um cannot hold (a band of 25.9 um has 303 tracks after the derate, a link 289 wires), and the
+links of ports 2 to 5, rising from their pins to the spine, left the 14 um west column and crossed over partition 0
+through its bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Overflowing edges
+   * - First route: 14 um west column, each link in one band
+     - 31,324
+   * - Band tracks dealt out over all three bands, 24 um column
+     - 10,724
+   * - 34 um column
+     - 5,008
+   * - A buffer at every corner of every chain
+     - 1,925
+   * - A buffer only where a chain leaves the partition row
+     - 603
+   * - Chains spread over the spine's whole height (cc2a43e)
+     - 186
+
+The buffer at each corner ties the wire between two buffers to one straight run, so that the router cannot cut the
+corner through partition 0's bands. At every corner it added 2,300 buffers and a stage to paths that did not need one,
+and TNS on the placement rose from -15,000 to -32,000 ps, so it is placed only where a chain leaves the partition row.
+With the chains' lanes packed into the spine's lowest 24 um the route detoured around them, so the lanes spread over
+the whole spine.
+
+Later runs of the same flow give between 186 and about 1,800 overflowing edges, as small changes move the placement.
+
+Timing on the global routes
+---------------------------
+
+Timed on the global routes, the top is far worse than on the placement's estimates: TNS about -145,000 ps against
+-12,000, and the links of ports 2 and 3 miss by up to 270 ps. A spine chain segment of 111 um read 36 fF of wire, where
+the placement estimate gives 20, so the routes detour by about 1.8 times. The router's M4 resource is 2.29 million
+tracks against 2.67 million on M6, although M4 has a third more tracks: the via stacks from the M2 rails up to the M5
+straps, every 2.7 um, block about a third of M4, the layer that carries half the links.
+
+Two tries did not help. A spine of 80 um in place of 66 changed neither the overflow (1,772 edges) nor the timing
+(TNS -144,000 ps). Straps on M3 in place of M5, whose via from M2 leaves M4 free, made detailed placement fail in the
+repeater fences of ports 6 and 7, which stand in 8 um channels, and was set aside. Freeing M4 in the spine without
+losing the channels' supply is the first thing to do before clock tree synthesis and routing.

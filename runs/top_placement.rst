@@ -1,0 +1,103 @@
+Top placement at SS
+===================
+
+The top was synthesized, floorplanned and placed with ``make top-place`` at full size: eight partition instances,
+about 30,000 cells of the top's own and 4,600 um2 of them. The partition was represented by the stand-in views that the
+flow writes from the partition's floorplan settings (outline, bands, supply straps, pins over the logic column), whose
+timing arcs spend each partition pin budget exactly. The figures are therefore estimates until the partition's own views
+exist. Timing is at SS with 5% derates and ideal clocks, the partition clock pins taken 250 ps ahead of the top's
+registers.
+
+Buffering the long nets
+-----------------------
+
+The first placements left the long nets to the placer's and the repairs' own buffering. The links reached their
+partitions through chains of small inverters (``INVx1`` driving 16 to 40 fF, slews of 200 ps and more), the inverter
+that synthesis puts behind each ``QN`` flop stood halfway along the spine, legalization moved cells up to 250 um out of
+the fences, and buffers piled up on one row of the spine. A link to port 6 took 714 ps against 330:
+
+::
+
+    g_repeat[6].g_repeater.u_repeater.out_beat[145]$_DFF_P_/QN    78.73
+    rebuffer14108/Y (INVx1_ASAP7_75t_L)                           270.30
+    rebuffer14109/Y (INVx1_ASAP7_75t_L)                           518.92
+    max_length38949/Y (BUFx2_ASAP7_75t_R)                         677.24
+    u_port6/link_data[145] (egr_port)                             714.12
+
+The placement script now plants the chains itself (see the plan, section Top floorplan): ``BUFx8`` every 150 um along
+lanes of the spine, the reserved bands and the channels, with the inverters moved next to their registers, the chains
+kept as planted and held to M4 to M7. The same link then took 317 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Buffering
+     - WNS
+     - TNS
+   * - Repairs alone, partition budgets
+     - before a9688ae
+     - placer and repairs
+     - -506 ps
+     - -219,555 ps
+   * - Planted chains
+     - a9688ae
+     - chains along lanes, bands and channels
+     - -376 ps
+     - -11,124 ps
+   * - Bands shared, wider column, corner buffers
+     - cc2a43e
+     - as above
+     - -529 ps
+     - -15,240 ps
+   * - Gates that only a register reads moved next to it
+     - e46a3a0
+     - as above
+     - -384 ps
+     - -12,705 ps
+
+Worst paths
+-----------
+
+All that still misses ends at the credit registers, the register block's answer registers and the configuration bus
+pins of the outermost partitions. The links, the MAC ports and the block's own ports meet their budgets (the plan,
+section Top budgets, has the figures). The worst paths are the credits. Before the reset gate in front of each credit register was moved next to it, it
+stood halfway and split the chain:
+
+::
+
+    u_port6/link_credit (egr_port)                    573.82
+    repeater234/Y (BUFx8_ASAP7_75t_L)                 865.56
+    _12095_/Y (AND2x4_ASAP7_75t_L)                    898.26
+    repeater11547/Y (BUFx8_ASAP7_75t_L)              1192.46
+    g_link[6].u_edge.credit_out$_DFF_P_/D            1210.80   required 833.97   slack -376.84
+
+With the gate moved, the credits of ports 7, 6, 5, 4 and 3 miss by 384, 342, 277, 184 and 10 ps.
+
+The cause is in the RTL. ``egr_link_repeater`` registers the beats of ports 4 to 7 halfway, but the credit goes from the
+partition pin straight to the west-edge register in ``egr_link_edge``:
+
+::
+
+    always_ff @(posedge clk) begin
+      ...
+        credit_out <= credit_in;
+
+with ``credit_in`` driven by the partition's ``link_credit`` across up to 900 um. At about 0.6 ps/um that needs some
+600 ps against the 300 ps of the partition pin budget, and no placement meets it. A credit stage in
+``egr_link_repeater``, so that ports 4 to 7 return their credits one cycle later, would give the credit the same two
+legs as the beats. Port 3's credit, with no repeater, misses by 10 ps, and the same stage or a little more budget would
+close it. The change belongs to the RTL and is not made by the layout.
+
+The answers of the configuration bus (``cfg_rdata``, ``cfg_ack``) reach the register block's readout multiplexer at the
+middle of the spine from up to 470 um away, and miss by about 200 ps. The bus itself reaches ports 0 and 7 about 90 ps
+late. Both are short of the partition's pin budgets by their length; the plan's top budgets give the changes that
+would close them.
+
+Not checked
+-----------
+
+Hold, which is repaired once the clock tree exists. Timing on routed wires: timing on the global routes is much worse
+than on the placement's estimates (see the record of the top's congestion). The FF corner, and the partition's own
+views.
