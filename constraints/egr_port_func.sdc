@@ -20,8 +20,12 @@ set_case_analysis 0 [get_ports scan_en]
 # The reset and clock-gate test bypasses are off in the functional mode.
 set_case_analysis 0 [get_ports test_mode]
 
-# port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Port drivers and loads. The timing views are written without the drivers
+# (egr_port_views.sdc), since the model writer counts the clock port's driver
+# into every arc.
+if {![info exists port_drivers] || $port_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -94,13 +94,18 @@ foreach sram $srams {
 global_connect
 detailed_placement
 
-# Port budgets count from the registers' mean clock arrival once the tree stands.
+# Every port that switches gets a buffer of its own.
+buffer_ports -buffer_cell $port_buffer
+detailed_placement
+
+# Port budgets count from the registers' mean clock arrival once the tree
+# stands, so the constraints are read again on estimated wires.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc constraints/egr_port_flow.sdc
 set_propagated_clock [all_clocks]
 
 # repair at both corners
-estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -65,3 +65,45 @@ port-cts: port-place
 	@cat $(PORT_DIR)/reports/4_cts_summary.rpt
 
 .PHONY: port-cts
+
+# global route, judged before detailed routing
+port-route-global: port-cts
+	$(PORT_STAGE) $(PORT_DIR)/5_1_route_global.sha256 $(PORT_DIR)/4_cts.odb $(PORT_LATE) flow/port/route_global.tcl -- \
+	    sh -c 'STAGE_DIR=$(PORT_DIR) $(call pnr,flow/port/route_global.tcl,$(PORT_DIR)/5_1_route_global.log)'
+	@grep -h -E "GRT-9038|GRT-0096" $(PORT_DIR)/5_1_route_global.log | tail -2
+	@cat $(PORT_DIR)/reports/5_1_route_global_summary.rpt
+
+.PHONY: port-route-global
+
+# detailed route
+port-route-detail: port-route-global
+	$(PORT_STAGE) $(PORT_DIR)/5_2_route.sha256 $(PORT_DIR)/5_1_route_global.odb $(PORT_LATE) flow/port/route_detail.tcl -- \
+	    sh -c 'STAGE_DIR=$(PORT_DIR) $(call pnr,flow/port/route_detail.tcl,$(PORT_DIR)/5_2_route.log)'
+	@cat $(PORT_DIR)/reports/5_2_route_summary.rpt
+
+.PHONY: port-route-detail
+
+# fill, final database and DEF, netlist and parasitics
+port-route: port-route-detail
+	$(PORT_STAGE) $(PORT_DIR)/6_final.sha256 $(PORT_DIR)/5_2_route.odb $(PORT_LATE) flow/port/final.tcl -- \
+	    sh -c 'STAGE_DIR=$(PORT_DIR) $(call pnr,flow/port/final.tcl,$(PORT_DIR)/6_final.log)'
+	@cat $(PORT_DIR)/reports/6_final_summary.rpt
+
+# GDS, streamed by KLayout
+port-gds: port-route
+	$(PORT_STAGE) $(PORT_DIR)/6_final_gds.sha256 $(PORT_DIR)/6_final.def flow/port/gds.py -- \
+	    $(PYTHON_EXE) flow/port/gds.py $(PORT_DIR)/6_final.def $(PORT_DIR)/6_final.gds
+
+.PHONY: port-route port-gds
+
+# views for the top, one corner a session, and the abstract's check
+PORT_VIEW_CORNERS := slow fast typical
+port-views: port-route
+	$(PORT_STAGE) $(PORT_DIR)/views.sha256 $(PORT_DIR)/6_final.odb $(PORT_DIR)/6_final.spef $(PORT_LATE) \
+	    constraints/egr_port_views.sdc flow/port/views.tcl -- \
+	    sh -c 'for corner in $(PORT_VIEW_CORNERS); do \
+	        STAGE_DIR=$(PORT_DIR) VIEW_CORNER=$$corner $(call pnr,flow/port/views.tcl,$(PORT_DIR)/views_$$corner.log); done'
+	ln -sf egr_port_typical.lib $(PORT_DIR)/views/egr_port_typ.lib
+	tclsh scripts/check_abstract.tcl $(PORT_DIR)/views/egr_port.lef
+
+.PHONY: port-views

@@ -85,7 +85,20 @@ set clock_gate_master ICGx2_ASAP7_75t_SL
 set clock_max_skew 30
 set clock_insertion_budget 250
 
+set port_buffer BUFx4_ASAP7_75t_R
+
 # timing repair after the tree (ps); the hold margin covers the 4 to 6 ps that
 # a partition copy loses in flat timing, and the move from estimates to extraction
 set setup_margin 10
 set hold_margin 12
+
+# global route: capacity kept back on each signal layer for detailed routing
+set route_adjustment 0.25
+
+# detailed route (s) and repair on extracted wires (ps)
+set route_time_limit 2400
+set routed_setup_margin 5
+set routed_hold_margin 10
+
+# fill: plain fillers only, since decaps added after routing can break spacing
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
