@@ -38,12 +38,13 @@ Timing on the global routes
 ---------------------------
 
 Timed on the global routes, the top is far worse than on the placement's estimates: TNS about -145,000 ps against
--12,000, and the links of ports 2 and 3 miss by up to 270 ps. A spine chain segment of 111 um read 36 fF of wire, where
-the placement estimate gives 20, so the routes detour by about 1.8 times. The router's M4 resource is 2.29 million
-tracks against 2.67 million on M6, although M4 has a third more tracks: the via stacks from the M2 rails up to the M5
-straps, every 2.7 um, block about a third of M4, the layer that carries half the links.
+-12,000, and the links of ports 2 and 3 miss by up to 270 ps. A spine segment of 150 um between two repeaters of a
+port 3 link read 53 fF and 211 ps, where the placement estimate gives about 27 fF and 90 ps. Its route guide hops
+between M4, M6 and M7 and wanders 18 um up and down the spine's west end, where the links that rise in the west column
+turn east beside all the others: the router keeps the overflow low by detours and vias.
 
-Two tries did not help. A spine of 80 um in place of 66 changed neither the overflow (1,772 edges) nor the timing
-(TNS -144,000 ps). Straps on M3 in place of M5, whose via from M2 leaves M4 free, made detailed placement fail in the
-repeater fences of ports 6 and 7, which stand in 8 um channels, and was set aside. Freeing M4 in the spine without
-losing the channels' supply is the first thing to do before clock tree synthesis and routing.
+Three tries did not settle it. A spine of 80 um in place of 66 changed neither the overflow (1,772 edges) nor the timing
+(TNS -144,000 ps). M5 straps of the minimum width, 0.024 um in place of 0.12, for smaller via stacks from the M2 rails,
+gave TNS -104,000 ps on the global routes but 3,242 overflowing edges, and were not kept. Straps on M3 in place of M5
+made detailed placement fail in the repeater fences of ports 6 and 7, which stand in 8 um channels. The spine's west end
+is the first thing to mend before clock tree synthesis and routing.
