@@ -41,6 +41,7 @@
       "rtl/egr_reg_block.sv",
       "rtl/egr_link_edge.sv",
       "rtl/egr_link_repeater.sv",
+      "rtl/egr_cfg_stage.sv",
       "rtl/egr_top.sv",
       "tb/egr_bench_pkg.sv",
       "tb/egr_ref_model.sv",

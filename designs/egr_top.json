@@ -24,6 +24,7 @@
     "rtl/egr_reg_block.sv",
     "rtl/egr_link_edge.sv",
     "rtl/egr_link_repeater.sv",
+    "rtl/egr_cfg_stage.sv",
     "rtl/egr_top.sv"
   ],
   "inc": [],

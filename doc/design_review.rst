@@ -135,7 +135,7 @@ Second review
        reset, the header beat reaches a partition that is still in reset and is lost.
      - serious
      - The traffic manager clears its credits while ``rst_n`` is low. Each partition returns 64 credits on consecutive
-       cycles, starting 4 to 8 cycles after ``rst_n`` rises, and ignores beats until the next ``link_first``. The
+       cycles, starting 5 to 10 cycles after ``rst_n`` rises, and ignores beats until the next ``link_first``. The
        partition reset passes through as many register stages as its link, so early beats always meet the reset.
      - Bench cases with ``rst_n`` pulsed alone in mid-traffic, a beat sent in the first cycle after reset, and the
        credit count checked after each reset. Not run yet.

@@ -133,7 +133,7 @@ The metadata fields:
 A credit stands for one free cell of 256 bytes in the port's buffer, which holds 64 cells. The traffic manager must hold a
 credit for each cell before it sends the cell's first beat, and the beat uses up the credit. While ``rst_n`` is low no credit pulse is sent and the
 traffic manager clears its credit count, and the port returns its 64 credits after its reset ends: the first pulse on
-``link<p>_credit`` comes 4 to 8 ``clk`` cycles after ``rst_n`` rises, and the 64 pulses come on consecutive cycles. After
+``link<p>_credit`` comes 5 to 10 ``clk`` cycles after ``rst_n`` rises, and the 64 pulses come on consecutive cycles. After
 that, each cell whose beats have all been read out of the buffer returns one pulse. Pulses of several cells may come in
 consecutive cycles. A credit whose pulse is seen at the port in cycle n may be used by a beat in cycle n+1.
 

@@ -247,6 +247,12 @@ module egr_top #(
   logic [31:0]            cfg_wdata;
   logic [PORTS-1:0]       cfg_ack;
   logic [PORTS-1:0][31:0] cfg_rdata;
+  logic [PORTS-1:0]       port_cfg_req;
+  logic [PORTS-1:0]       port_cfg_we;
+  logic [PORTS-1:0][7:0]  port_cfg_addr;
+  logic [PORTS-1:0][31:0] port_cfg_wdata;
+  logic [PORTS-1:0]       port_cfg_ack;
+  logic [PORTS-1:0][31:0] port_cfg_rdata;
 
   egr_reg_block #(
     .PORTS (PORTS)
@@ -268,6 +274,28 @@ module egr_top #(
     .cfg_ack     (cfg_ack),
     .cfg_rdata   (cfg_rdata)
   );
+
+  // The outer partitions lie up to 470 um from the register block, so each
+  // partition gets a register stage on its configuration bus in both directions.
+  for (genvar p = 0; p < PORTS; p++) begin : g_cfg
+    egr_cfg_stage u_stage (
+      .clk         (clk),
+      .rst_n       (core_rst_n),
+      .test_enable (test_enable),
+      .in_req      (cfg_req[p]),
+      .in_we       (cfg_we),
+      .in_addr     (cfg_addr),
+      .in_wdata    (cfg_wdata),
+      .in_ack      (cfg_ack[p]),
+      .in_rdata    (cfg_rdata[p]),
+      .out_req     (port_cfg_req[p]),
+      .out_we      (port_cfg_we[p]),
+      .out_addr    (port_cfg_addr[p]),
+      .out_wdata   (port_cfg_wdata[p]),
+      .out_ack     (port_cfg_ack[p]),
+      .out_rdata   (port_cfg_rdata[p])
+    );
+  end
 
   // Cell link ports as bundles: {meta, err, bytes, last, first, data}
   logic [PORTS-1:0]                link_valid;
@@ -311,6 +339,7 @@ module egr_top #(
   logic [PORTS-1:0][BEAT_BITS-1:0] edge_beat;
   logic [PORTS-1:0]                port_valid;
   logic [PORTS-1:0][BEAT_BITS-1:0] port_beat;
+  logic [PORTS-1:0]                edge_credit;
   logic [PORTS-1:0]                port_credit;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_link
@@ -325,7 +354,7 @@ module egr_top #(
       .credit_out  (link_credit[p]),
       .out_valid   (edge_valid[p]),
       .out_beat    (edge_beat[p]),
-      .credit_in   (port_credit[p])
+      .credit_in   (edge_credit[p])
     );
   end
 
@@ -334,6 +363,7 @@ module egr_top #(
     if (p < 4) begin : g_direct
       assign port_valid[p] = edge_valid[p];
       assign port_beat[p] = edge_beat[p];
+      assign edge_credit[p] = port_credit[p];
     end else begin : g_repeater
       egr_link_repeater #(
         .BEAT_BITS (BEAT_BITS)
@@ -344,7 +374,9 @@ module egr_top #(
         .in_valid    (edge_valid[p]),
         .in_beat     (edge_beat[p]),
         .out_valid   (port_valid[p]),
-        .out_beat    (port_beat[p])
+        .out_beat    (port_beat[p]),
+        .credit_in   (port_credit[p]),
+        .credit_out  (edge_credit[p])
       );
     end
   end
@@ -371,12 +403,12 @@ module egr_top #(
     .mac_tlast   (mac0_tlast),
     .mac_tvalid  (mac0_tvalid),
     .mac_tready  (mac0_tready),
-    .cfg_req     (cfg_req[0]),
-    .cfg_we      (cfg_we),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_rdata   (cfg_rdata[0]),
-    .cfg_ack     (cfg_ack[0])
+    .cfg_req     (port_cfg_req[0]),
+    .cfg_we      (port_cfg_we[0]),
+    .cfg_addr    (port_cfg_addr[0]),
+    .cfg_wdata   (port_cfg_wdata[0]),
+    .cfg_rdata   (port_cfg_rdata[0]),
+    .cfg_ack     (port_cfg_ack[0])
   );
 
   egr_port u_port1 (
@@ -399,12 +431,12 @@ module egr_top #(
     .mac_tlast   (mac1_tlast),
     .mac_tvalid  (mac1_tvalid),
     .mac_tready  (mac1_tready),
-    .cfg_req     (cfg_req[1]),
-    .cfg_we      (cfg_we),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_rdata   (cfg_rdata[1]),
-    .cfg_ack     (cfg_ack[1])
+    .cfg_req     (port_cfg_req[1]),
+    .cfg_we      (port_cfg_we[1]),
+    .cfg_addr    (port_cfg_addr[1]),
+    .cfg_wdata   (port_cfg_wdata[1]),
+    .cfg_rdata   (port_cfg_rdata[1]),
+    .cfg_ack     (port_cfg_ack[1])
   );
 
   egr_port u_port2 (
@@ -427,12 +459,12 @@ module egr_top #(
     .mac_tlast   (mac2_tlast),
     .mac_tvalid  (mac2_tvalid),
     .mac_tready  (mac2_tready),
-    .cfg_req     (cfg_req[2]),
-    .cfg_we      (cfg_we),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_rdata   (cfg_rdata[2]),
-    .cfg_ack     (cfg_ack[2])
+    .cfg_req     (port_cfg_req[2]),
+    .cfg_we      (port_cfg_we[2]),
+    .cfg_addr    (port_cfg_addr[2]),
+    .cfg_wdata   (port_cfg_wdata[2]),
+    .cfg_rdata   (port_cfg_rdata[2]),
+    .cfg_ack     (port_cfg_ack[2])
   );
 
   egr_port u_port3 (
@@ -455,12 +487,12 @@ module egr_top #(
     .mac_tlast   (mac3_tlast),
     .mac_tvalid  (mac3_tvalid),
     .mac_tready  (mac3_tready),
-    .cfg_req     (cfg_req[3]),
-    .cfg_we      (cfg_we),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_rdata   (cfg_rdata[3]),
-    .cfg_ack     (cfg_ack[3])
+    .cfg_req     (port_cfg_req[3]),
+    .cfg_we      (port_cfg_we[3]),
+    .cfg_addr    (port_cfg_addr[3]),
+    .cfg_wdata   (port_cfg_wdata[3]),
+    .cfg_rdata   (port_cfg_rdata[3]),
+    .cfg_ack     (port_cfg_ack[3])
   );
 
   egr_port u_port4 (
@@ -483,12 +515,12 @@ module egr_top #(
     .mac_tlast   (mac4_tlast),
     .mac_tvalid  (mac4_tvalid),
     .mac_tready  (mac4_tready),
-    .cfg_req     (cfg_req[4]),
-    .cfg_we      (cfg_we),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_rdata   (cfg_rdata[4]),
-    .cfg_ack     (cfg_ack[4])
+    .cfg_req     (port_cfg_req[4]),
+    .cfg_we      (port_cfg_we[4]),
+    .cfg_addr    (port_cfg_addr[4]),
+    .cfg_wdata   (port_cfg_wdata[4]),
+    .cfg_rdata   (port_cfg_rdata[4]),
+    .cfg_ack     (port_cfg_ack[4])
   );
 
   egr_port u_port5 (
@@ -511,12 +543,12 @@ module egr_top #(
     .mac_tlast   (mac5_tlast),
     .mac_tvalid  (mac5_tvalid),
     .mac_tready  (mac5_tready),
-    .cfg_req     (cfg_req[5]),
-    .cfg_we      (cfg_we),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_rdata   (cfg_rdata[5]),
-    .cfg_ack     (cfg_ack[5])
+    .cfg_req     (port_cfg_req[5]),
+    .cfg_we      (port_cfg_we[5]),
+    .cfg_addr    (port_cfg_addr[5]),
+    .cfg_wdata   (port_cfg_wdata[5]),
+    .cfg_rdata   (port_cfg_rdata[5]),
+    .cfg_ack     (port_cfg_ack[5])
   );
 
   egr_port u_port6 (
@@ -539,12 +571,12 @@ module egr_top #(
     .mac_tlast   (mac6_tlast),
     .mac_tvalid  (mac6_tvalid),
     .mac_tready  (mac6_tready),
-    .cfg_req     (cfg_req[6]),
-    .cfg_we      (cfg_we),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_rdata   (cfg_rdata[6]),
-    .cfg_ack     (cfg_ack[6])
+    .cfg_req     (port_cfg_req[6]),
+    .cfg_we      (port_cfg_we[6]),
+    .cfg_addr    (port_cfg_addr[6]),
+    .cfg_wdata   (port_cfg_wdata[6]),
+    .cfg_rdata   (port_cfg_rdata[6]),
+    .cfg_ack     (port_cfg_ack[6])
   );
 
   egr_port u_port7 (
@@ -567,12 +599,12 @@ module egr_top #(
     .mac_tlast   (mac7_tlast),
     .mac_tvalid  (mac7_tvalid),
     .mac_tready  (mac7_tready),
-    .cfg_req     (cfg_req[7]),
-    .cfg_we      (cfg_we),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_rdata   (cfg_rdata[7]),
-    .cfg_ack     (cfg_ack[7])
+    .cfg_req     (port_cfg_req[7]),
+    .cfg_we      (port_cfg_we[7]),
+    .cfg_addr    (port_cfg_addr[7]),
+    .cfg_wdata   (port_cfg_wdata[7]),
+    .cfg_rdata   (port_cfg_rdata[7]),
+    .cfg_ack     (port_cfg_ack[7])
   );
 
   // The top's own chains (48 to 51) are stitched in the layout.
