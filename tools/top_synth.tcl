@@ -27,9 +27,6 @@ set_register_policy keep
 set_keep_registers
 read_rtl -top egr_top -blackbox egr_port $rtl_files
 read_sdc -read_dir /opt/signoff $sdc
-# The partition's views count its 250 ps insertion delay into every arc, and the
-# top's registers will be balanced to it, so its clock pins are taken that much early.
-set_clock_latency -250 [get_pins {u_port*/clk}]
 
 synthesize -effort medium
 report_results
