@@ -73,23 +73,41 @@ proc fence_add {group insts} {
 }
 
 # Legalization keeps cells that belong to no fence out of every fence. Cells
-# that the placer or a repair put inside one therefore join it first.
+# that the placer or a repair put inside one therefore join it first, as long
+# as its members fill at most 60% of it; the rest are pushed out by legalizing.
 proc join_fences {} {
   set block [ord::get_db_block]
+  set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
   set boxes {}
+  set room {}
   foreach region [$block getRegions] {
     set group [lindex [$region getGroups] 0]
-    foreach box [$region getBoundaries] { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group] }
+    set area 0.0
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+      set area [expr {$area + [$box getDX] * double([$box getDY]) / $dbu2}]
+    }
+    set used 0.0
+    foreach inst [$group getInsts] {
+      set master [$inst getMaster]
+      set used [expr {$used + [$master getWidth] * double([$master getHeight]) / $dbu2}]
+    }
+    dict set room $group [expr {0.6 * $area - $used}]
   }
   set joined 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || ![$inst isPlaced] || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
     lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set size [expr {[$master getWidth] * double([$master getHeight]) / $dbu2}]
     foreach box $boxes {
       lassign $box x1 y1 x2 y2 group
       if {$x1 <= $x && $x < $x2 && $y1 <= $y && $y < $y2} {
-        $group addInst $inst
-        incr joined
+        if {[dict get $room $group] >= $size} {
+          $group addInst $inst
+          dict set room $group [expr {[dict get $room $group] - $size}]
+          incr joined
+        }
         break
       }
     }

@@ -65,7 +65,9 @@ foreach box [$port_master getObstructions] {
 set bands {}
 set low 0
 foreach cover [lsort -integer -index 0 $covered] {
-  if {[lindex $cover 0] > $low} { lappend bands [list [expr {$row_y + $low / double($dbu)}] [expr {$row_y + [lindex $cover 0] / double($dbu)}]] }
+  # Only gaps of 10 um and more are bands; the abstract leaves smaller ones
+  # between the partition's own M6 shapes.
+  if {[lindex $cover 0] - $low >= 10 * $dbu} { lappend bands [list [expr {$row_y + $low / double($dbu)}] [expr {$row_y + [lindex $cover 0] / double($dbu)}]] }
   set low [expr {max($low, [lindex $cover 1])}]
 }
 
@@ -184,8 +186,8 @@ foreach inst $partitions {
 set fence [make_fence register_block [list [expr {$centre - 30}] [expr {$spine_y + 26}] [expr {$centre + 30}] [expr {$spine_y + 46}]]]
 puts "register block at [format %.1f $centre] um: [fence_add $fence [lsort -unique $bus]] registers and clock gates"
 
-# MAC strip, filled with the port buffers after placement
-make_fence mac_strip [list $margin $margin [expr {$margin + $core_width}] $row_y]
+# MAC strip east of the west column, filled with the port buffers after placement
+make_fence mac_strip [list [expr {$margin + $column}] $margin [expr {$margin + $core_width}] $row_y]
 
 # Pins
 for {set p 0} {$p < 8} {incr p} {

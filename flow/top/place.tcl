@@ -8,13 +8,6 @@ read_constraints
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# Partition clock pins before the tree
-# The top's registers are to be balanced to the partition's insertion delay,
-# which its timing view counts into every arc. Until the tree exists the
-# partition clock pins are therefore taken 250 ps ahead of the top's registers.
-set port_clocks [get_pins -of_objects [get_cells -filter "ref_name == egr_port" *] -filter "name == clk"]
-set_clock_latency -250 $port_clocks
-
 # Routing layers
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_opt_config -close_reachable 1 -area_per_period 20

@@ -206,7 +206,15 @@ proc write_view {file corner scale} {
     if {$bus} { puts $lib "      bus_type : ${name}_type;" }
     puts $lib "      direction : $direction;"
     if {$name eq "clk"} {
-      puts $lib "      clock : true;\n      capacitance : 2.0;\n    \}"
+      # The insertion delay as clock tree paths, as the partition's own views
+      # give it, so that timing takes the top's registers balanced to it.
+      puts $lib "      clock : true;\n      capacitance : 2.0;"
+      foreach type {min_clock_tree_path max_clock_tree_path} {
+        set value [format %.1f [expr {$latency * $scale}]]
+        puts $lib "      timing() \{\n        timing_sense : positive_unate;\n        timing_type : $type;"
+        puts $lib "        cell_rise(scalar) { values(\"$value\"); }\n        cell_fall(scalar) { values(\"$value\"); }\n      \}"
+      }
+      puts $lib "    \}"
       continue
     }
     if {$direction eq "input"} {

@@ -183,7 +183,7 @@ proc plant_repeaters {} {
     set column_x [expr {min($column_x, [$box xMin] / double($dbu))}]
   }
   # Band tracks from the partition's M6 obstructions: every second track of
-  # each gap, in an order that alternates between the bands
+  # each gap of 10 um or more, in an order that alternates between the bands
   global band_tracks band_next
   set m6 [[ord::get_db_tech] findLayer M6]
   set first [lindex $partitions 0]
@@ -195,7 +195,7 @@ proc plant_repeaters {} {
   set per_band {}
   set low 0
   foreach cover [lsort -integer -index 0 $covered] {
-    if {[lindex $cover 0] > $low} {
+    if {[lindex $cover 0] - $low >= 10 * $dbu} {
       set tracks {}
       for {set y [expr {$row_y + $low / double($dbu) + 0.5}]} {$y < $row_y + [lindex $cover 0] / double($dbu) - 0.5} {set y [expr {$y + 0.128}]} {
         lappend tracks $y

@@ -3,8 +3,6 @@
 source $::env(TOP_FLOW)/setup.tcl
 read_stage placed
 read_constraints
-set port_clocks [get_pins -of_objects [get_cells -filter "ref_name == egr_port" *] -filter "name == clk"]
-set_clock_latency -250 $port_clocks
 
 # Routing layers, with the kit's usual derate of a quarter of the tracks
 set_routing_layers -signal M2-M7 -clock M4-M7
