@@ -218,6 +218,7 @@ proc plant_repeaters {} {
   set nets 0
   set buffers 0
   set trunks 0
+  set stars 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
     if {[llength [$net getBTerms]] != 0} continue
@@ -226,24 +227,42 @@ proc plant_repeaters {} {
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} { set driver $term } elseif {[$term isInputSignal]} { lappend sinks $term }
     }
-    if {$driver eq "" || [llength $sinks] == 0 || [llength $sinks] > 16} continue
+    if {$driver eq "" || [llength $sinks] == 0 || [llength $sinks] > 400} continue
     if {[lsearch -exact [lmap sink $sinks { $sink isClocked }] 1] >= 0} continue
     set a [pin_point $driver]
     set xs [lmap sink $sinks { lindex [pin_point $sink] 0 }]
     set ys [lmap sink $sinks { lindex [pin_point $sink] 1 }]
     set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$spread < 20.0} {
-      # One sink, or sinks close together: a chain to them
+    if {$spread < 60.0} {
+      # One sink, or sinks close together, as a register and its clock gate
+      # in one fence: a chain to their middle
       set b [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
       if {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) < $::repeater_step} continue
       set points [repeater_points [repeater_way $a $b]]
       if {[llength $points] == 0} continue
       incr buffers [plant_chain $net $driver $sinks $points]
       incr nets
-    } elseif {$spread > $::repeater_step && [lindex $a 1] >= $spine_y - 2.0} {
+    } elseif {[llength $sinks] <= 16 && $spread > $::repeater_step && [lindex $a 1] >= $spine_y - 2.0} {
       # Sinks spread along the spine, as the configuration bus: a trunk each way
       incr buffers [plant_trunk $net $driver $sinks]
       incr trunks
+    } elseif {$spread > $::repeater_step} {
+      # Sinks spread farther, as a reset: a chain to each group of sinks
+      # within 60 um of each other that lies farther than a step
+      set clusters {}
+      foreach sink $sinks x $xs y $ys { dict lappend clusters "[expr {int($x / 60)}] [expr {int($y / 60)}]" [list $sink $x $y] }
+      # The last buffer of a chain drives its group alone, so large groups
+      # are left to the repairs.
+      if {[dict size $clusters] > 24 || [tcl::mathfunc::max {*}[lmap {key members} $clusters { llength $members }]] > 32} continue
+      dict for {key members} $clusters {
+        set cx [expr {[tcl::mathop::+ {*}[lmap m $members { lindex $m 1 }]] / [llength $members]}]
+        set cy [expr {[tcl::mathop::+ {*}[lmap m $members { lindex $m 2 }]] / [llength $members]}]
+        if {abs([lindex $a 0] - $cx) + abs([lindex $a 1] - $cy) < $::repeater_step} continue
+        set points [repeater_points [repeater_way $a [list $cx $cy]]]
+        if {[llength $points] == 0} continue
+        incr buffers [plant_chain $net $driver [lmap m $members { lindex $m 0 }] $points]
+      }
+      incr stars
     }
   }
   # Repairs would take the chains apart and buffer them anew, worse, so they
@@ -253,7 +272,7 @@ proc plant_repeaters {} {
     [$block findNet repeater${i}_net] setDoNotTouch 1
   }
   foreach cell $::pulled_cells { $cell setDoNotTouch 1 }
-  puts "repeaters: $buffers buffers on $nets chains and $trunks trunks"
+  puts "repeaters: $buffers buffers on $nets chains, $trunks trunks and $stars nets of several chains"
 }
 
 # A trunk from a driver in the spine: west and east, a buffer at each sink's
