@@ -9,3 +9,5 @@ port-07-fifo-depth-3-ci,2026-12-23,2ec3a3e,3_2_place_detail,38.42,0.00,-9.89,1,,
 top-01-planted-chains,2026-12-23,a9688ae,placed,-376.0,-11124.2,,31324,,28079,4340.5,
 top-02-bands-and-column,2026-12-23,cc2a43e,placed,-529.2,-15240.3,,186,,30035,4633.9,
 top-03-gates-to-registers,2026-12-23,e46a3a0,placed,-384.3,-12704.7,,1250,,29947,4630.6,69.6
+port-08-routed,2026-12-23,245a143,6_final,28.49,0.00,10.31,4,0,34907,6208,52.8
+port-09-signoff-1,2026-12-23,245a143,sign-off (whole),36.70,0.00,9.95,,0,34907,6138,52.8

@@ -58,3 +58,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains are stitched after global placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "configuration addresses are byte addresses of 32-bit registers, so the top drives the two low bits as 0 and the partition reads only cfg_addr[7:2]"

@@ -107,3 +107,20 @@ port-views: port-route
 	tclsh scripts/check_abstract.tcl $(PORT_DIR)/views/egr_port.lef
 
 .PHONY: port-views
+
+# insertion delay and skew of the routed tree at every corner
+port-clock-check: port-route
+	for corner in slow typical fast; do \
+	    CHECK_CORNER=$$corner CHECK_DB=$(PORT_DIR)/6_final.odb CHECK_SPEF=$(PORT_DIR)/6_final.spef \
+	        $(call pnr,scripts/clock_tree_check.tcl,$(PORT_DIR)/clock_tree_$$corner.log); \
+	    grep -h "^clock_tree:" $(PORT_DIR)/clock_tree_$$corner.log; done
+
+.PHONY: port-clock-check
+
+# picture of the routed partition
+runs/egr_port_routed.png: $(PORT_DIR)/6_final.def flow/port/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_ROUTES=1 \
+	    openroad -no_splash -exit flow/port/picture.tcl > $(PORT_DIR)/picture.log 2>&1 || { tail -20 $(PORT_DIR)/picture.log; exit 1; }
+port-picture: runs/egr_port_routed.png
+
+.PHONY: port-picture
