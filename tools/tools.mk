@@ -6,8 +6,10 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 
-# A layout step: $(call pnr,SCRIPT,LOG)
-pnr = $(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+# A layout step: $(call pnr,SCRIPT,LOG). PNR_STEPS holds the steps that need
+# the layout tool's own commands.
+PNR_STEPS := tools/pnr_steps.tcl
+pnr = PNR_STEPS=$(PNR_STEPS) $(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
 # Synthesis of one level: $(eval $(call synth_rule,NAME,TOP,FILES,SDC,BLACKBOXES,PARAMS))
 # makes the target synth-NAME, which writes build/NAME/synth/TOP.v with the
