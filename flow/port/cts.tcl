@@ -3,12 +3,13 @@ source flow/port/settings.tcl
 set corners {slow fast}
 source flow/port/corners.tcl
 source flow/port/reports.tcl
+source $::env(PNR_STEPS)
 set stage_dir $::env(STAGE_DIR)
 
 read_db $stage_dir/3_2_place_detail.odb
 read_sdc constraints/egr_port_flow.sdc
 source flow/common/layout.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+layout_estimate_rules
 set_wire_rc -clock -layer $clock_wire_layer
 set_thread_count $threads
 
@@ -38,7 +39,7 @@ foreach inst [$block getInsts] {
 puts "cts: $gates clock gates are $clock_gate_master"
 
 # tree
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+layout_clock_tree $clock_max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers
 
 # Leaf nets of the ungated register tree: followed from the clock pin through
 # buffers and inverters only, so that no clock gate lies between.

@@ -3,6 +3,7 @@ source flow/port/settings.tcl
 set corners {slow fast}
 source flow/port/corners.tcl
 source flow/port/reports.tcl
+source $::env(PNR_STEPS)
 set stage_dir $::env(STAGE_DIR)
 
 read_db $stage_dir/5_2_route.odb
@@ -25,12 +26,12 @@ write_verilog $stage_dir/6_final.v
 # checks of the routed layout
 set report_dir $stage_dir/reports
 check_antennas -report_file $report_dir/6_antenna.rpt
-detailed_route -check_only -output_drc $report_dir/6_route_drc.rpt
+layout_route_check $report_dir/6_route_drc.rpt
 report_design_area > $report_dir/6_area.rpt
 
 # parasitics, then the constraints again so that port delays count from the
 # extracted clock arrival, and the SPEF read back after the loads are set
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -exact
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/6_final.spef
 read_sdc constraints/egr_port_flow.sdc
 set_propagated_clock [all_clocks]

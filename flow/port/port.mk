@@ -57,7 +57,7 @@ port-early: port-place
 .PHONY: port-synth port-floorplan port-place-global port-place port-ci port-eqcheck port-check-floorplan port-vt-share port-early
 
 # clock tree and repair at SS and FF
-PORT_LATE := $(PORT_COMMON) flow/port/corners.tcl flow/port/reports.tcl
+PORT_LATE := $(PORT_COMMON) flow/port/corners.tcl flow/port/reports.tcl tools/pnr_steps.tcl
 
 port-cts: port-place
 	$(PORT_STAGE) $(PORT_DIR)/4_cts.sha256 $(PORT_DIR)/3_2_place_detail.odb $(PORT_LATE) flow/port/cts.tcl -- \

@@ -3,6 +3,7 @@ source flow/port/settings.tcl
 set corners {slow fast}
 source flow/port/corners.tcl
 source flow/port/reports.tcl
+source $::env(PNR_STEPS)
 set stage_dir $::env(STAGE_DIR)
 
 read_db $stage_dir/5_1_route_global.odb
@@ -10,7 +11,7 @@ set ::clock_tree_built 1
 read_sdc constraints/egr_port_flow.sdc
 set_propagated_clock [all_clocks]
 source flow/common/layout.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+layout_estimate_rules
 set_thread_count $threads
 
 # guides as judged at global route
@@ -22,11 +23,10 @@ read_sdc constraints/egr_port_flow.sdc
 set_propagated_clock [all_clocks]
 
 # The time limit stops a route that does not converge, with its markers kept for reading.
-detailed_route -output_drc $stage_dir/reports/5_2_route_drc.rpt -droute_time_limit $route_time_limit
+layout_detailed_route $route_time_limit -output_drc $stage_dir/reports/5_2_route_drc.rpt
 
 # repair on extracted wires, rerouting what changes
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+layout_routed_repair $routed_setup_margin $routed_hold_margin
 global_connect
 
 write_db $stage_dir/5_2_route.odb

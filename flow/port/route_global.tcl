@@ -3,6 +3,7 @@ source flow/port/settings.tcl
 set corners {slow fast}
 source flow/port/corners.tcl
 source flow/port/reports.tcl
+source $::env(PNR_STEPS)
 set stage_dir $::env(STAGE_DIR)
 
 read_db $stage_dir/4_cts.odb
@@ -10,7 +11,7 @@ set ::clock_tree_built 1
 read_sdc constraints/egr_port_flow.sdc
 set_propagated_clock [all_clocks]
 source flow/common/layout.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+layout_estimate_rules
 set_thread_count $threads
 
 # route
