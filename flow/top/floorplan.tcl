@@ -165,26 +165,24 @@ for {set p 4} {$p < 8} {incr p} {
   puts "repeater fence $p at [lmap v $fence_box { format %.1f $v }]: [fence_add $fence $repeaters] registers and clock gates"
 }
 
-# Register block: the registers that drive the configuration bus and those
-# that take its answers, at the middle of the partition row, so that the
-# farthest partitions at both ends are equally far, just above the link lanes
-set first_pins [[lindex $partitions 0] getBBox]
-set last_pins [[lindex $partitions end] getBBox]
-set centre [expr {([$first_pins xCenter] + [$last_pins xCenter]) / 2.0 / $dbu}]
-set bus {}
+# Configuration bus stages: the registers on each partition's configuration
+# pins, both ways, stand over the middle of that partition's north edge, above
+# the repeater fences of ports 4 and 5
 foreach inst $partitions {
+  set stage {}
   foreach iterm [$inst getITerms] {
     if {![string match cfg_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
     if {[$iterm isInputSignal]} {
       set register [register_before [$iterm getNet]]
-      if {$register ne ""} { lappend bus $register }
+      if {$register ne ""} { lappend stage $register }
     } else {
-      lappend bus {*}[registers_after [$iterm getNet]]
+      lappend stage {*}[registers_after [$iterm getNet]]
     }
   }
+  set centre [expr {[[$inst getBBox] xCenter] / double($dbu)}]
+  set fence [make_fence [$inst getName]_cfg [list [expr {$centre - 20}] [expr {$spine_y + 20}] [expr {$centre + 20}] [expr {$spine_y + 30}]]]
+  puts "configuration stage of [$inst getName]: [fence_add $fence [lsort -unique $stage]] registers and clock gates"
 }
-set fence [make_fence register_block [list [expr {$centre - 30}] [expr {$spine_y + 26}] [expr {$centre + 30}] [expr {$spine_y + 46}]]]
-puts "register block at [format %.1f $centre] um: [fence_add $fence [lsort -unique $bus]] registers and clock gates"
 
 # MAC strip east of the west column, filled with the port buffers after placement
 make_fence mac_strip [list [expr {$margin + $column}] $margin [expr {$margin + $core_width}] $row_y]

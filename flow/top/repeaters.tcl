@@ -228,7 +228,8 @@ proc plant_repeaters {} {
       if {[$term isOutputSignal]} { set driver $term } elseif {[$term isInputSignal]} { lappend sinks $term }
     }
     if {$driver eq "" || [llength $sinks] == 0 || [llength $sinks] > 400} continue
-    if {[lsearch -exact [lmap sink $sinks { $sink isClocked }] 1] >= 0} continue
+    # Clock nets are left to the clock tree; a clock gate's enable is data.
+    if {[lsearch -exact [lmap sink $sinks { expr {[[$sink getMTerm] getSigType] eq "CLOCK" || [[$sink getMTerm] getName] in {CLK clk}} }] 1] >= 0} continue
     set a [pin_point $driver]
     set xs [lmap sink $sinks { lindex [pin_point $sink] 0 }]
     set ys [lmap sink $sinks { lindex [pin_point $sink] 1 }]
@@ -246,7 +247,7 @@ proc plant_repeaters {} {
       # Sinks spread along the spine, as the configuration bus: a trunk each way
       incr buffers [plant_trunk $net $driver $sinks]
       incr trunks
-    } elseif {$spread > $::repeater_step} {
+    } else {
       # Sinks spread farther, as a reset: a chain to each group of sinks
       # within 60 um of each other that lies farther than a step
       set clusters {}
