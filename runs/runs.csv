@@ -11,3 +11,5 @@ top-02-bands-and-column,2026-12-23,cc2a43e,placed,-529.2,-15240.3,,186,,30035,46
 top-03-gates-to-registers,2026-12-23,e46a3a0,placed,-384.3,-12704.7,,1250,,29947,4630.6,69.6
 port-08-routed,2026-12-23,245a143,6_final,28.49,0.00,10.31,4,0,34907,6208,52.8
 port-09-signoff-1,2026-12-23,245a143,sign-off (whole),36.70,0.00,9.95,,0,34907,6138,52.8
+top-05-rtl-stages,2026-12-24,824ebd5,placed,62.9,0.0,,767,,32349,5076.0,69.8
+top-06-rtl-stages-pin-budgets,2026-12-24,824ebd5,placed,-37.9,-133.5,,,,31753,5005.6,69.8

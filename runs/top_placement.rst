@@ -1,12 +1,11 @@
 Top placement at SS
 ===================
 
-The top was synthesized, floorplanned and placed with ``make top-place`` at full size: eight partition instances,
-about 30,000 cells of the top's own and 4,600 um2 of them. The partition was represented by the stand-in views that the
-flow writes from the partition's floorplan settings (outline, bands, supply straps, pins over the logic column), whose
-timing arcs spend each partition pin budget exactly. The figures are therefore estimates until the partition's own views
-exist. Timing is at SS with 5% derates and ideal clocks, the partition clock pins taken 250 ps ahead of the top's
-registers.
+The top was synthesized, floorplanned and placed with ``make top-place`` at full size: eight partition instances and
+30,000 to 32,000 cells of the top's own. Until the partition's own views existed, it was represented by the stand-in
+views that the flow writes from the partition's floorplan settings (outline, bands, supply straps, pins over the logic
+column), whose timing arcs spend each partition pin budget exactly. Timing is at SS with 5% derates and ideal clocks,
+the top's registers taken as balanced to the partition's insertion delay.
 
 Buffering the long nets
 -----------------------
@@ -57,10 +56,10 @@ kept as planted and held to M4 to M7. The same link then took 317 ps.
      - -384 ps
      - -12,705 ps
 
-Worst paths
------------
+Worst paths on the first RTL
+----------------------------
 
-All that still misses ends at the credit registers, the register block's answer registers and the configuration bus
+All that still missed ends at the credit registers, the register block's answer registers and the configuration bus
 pins of the outermost partitions. The links, the MAC ports and the block's own ports meet their budgets (the plan,
 section Top budgets, has the figures). The worst paths are the credits. Before the reset gate in front of each credit register was moved next to it, it
 stood halfway and split the chain:
@@ -94,6 +93,50 @@ The answers of the configuration bus (``cfg_rdata``, ``cfg_ack``) reach the regi
 middle of the spine from up to 470 um away, and miss by about 200 ps. The bus itself reaches ports 0 and 7 about 90 ps
 late. Both are short of the partition's pin budgets by their length; the plan's top budgets give the changes that
 would close them.
+
+After the RTL's stages, with the partition's views
+-------------------------------------------------
+
+The RTL then gained a credit register in the repeaters of ports 4 to 7 and a configuration bus stage beside every
+partition, both ways, and the partition delivered its views (routed, with its clock tree). The flow fences each
+configuration stage over its partition's north edge, and plants chains to groups of sinks of nets such as the core
+reset. Placed on the partition's views every path meets. On the stand-in views, which spend the pin budgets exactly,
+three paths of the top's own miss by up to 38 ps, within 5% of the period (the plan, section Top budgets, has the
+figures by path):
+
+::
+
+    g_link[6].u_edge.out_valid$_DFF_P_/D     required 828.98   arrival 866.84   slack -37.86
+    g_link[5].u_edge.out_valid$_DFF_P_/D     required 833.62   arrival 866.75   slack -33.13
+    g_link[3].u_edge.credit_out$_DFF_P_/D    required 838.65   arrival 849.91   slack -11.26
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Views
+     - WNS
+     - TNS
+     - Cells
+   * - Partition's views, first RTL
+     - flow of f81c8bd, RTL before 13274b7
+     - partition's own
+     - -18 ps
+     - -18 ps
+     - 31,631
+   * - Both RTL stages, partition's views
+     - 824ebd5
+     - partition's own
+     - +63 ps
+     - 0
+     - 32,349
+   * - Both RTL stages, stand-in
+     - 824ebd5
+     - stand-in at the pin budgets
+     - -38 ps
+     - -134 ps
+     - 31,753
 
 Not checked
 -----------

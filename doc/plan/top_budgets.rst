@@ -61,28 +61,32 @@ Paths to and from the partition pins
      - 240 um (port 7, up its channel from the band)
    * - ``cfg_*`` in
      - 330 ps
-     - register block, trunk along the spine
-     - 470 um (ports 0 and 7)
+     - the partition's configuration stage over its north edge
+     - 40 um
    * - ``rst_n``
      - 330 ps
      - partition reset stage in the top, repeated wire
      - 470 um
-   * - ``link_credit``
+   * - ``link_credit``, ports 0 to 3
      - 300 ps
      - repeated wire, west-column credit register
-     - 900 um (port 7)
+     - 460 um (port 3)
+   * - ``link_credit``, ports 4 to 7
+     - 300 ps
+     - the credit register of the port's repeater
+     - 240 um (port 7)
    * - ``cfg_rdata``, ``cfg_ack``
      - 300 ps
-     - repeated wire, readout multiplexer, register block
-     - 470 um and the multiplexer
+     - the partition's configuration stage over its north edge
+     - 40 um
    * - ``scan_*``
      - 330 ps in, 300 ps out (``func``); 4,300 ps (``shift``)
      - the north-edge scan ports, repeated wire
      - 470 um
 
-The leg from the west-column register to a repeater register of ports 4 to 7 is a path between two top registers and
-has a whole period, 861.8 ps less the setup time, for up to 830 um. That is why the repeater registers stand near their
-partition, and the legs are unequal.
+The legs between two top registers, from the west column to a repeater of ports 4 to 7 and back, and between the
+register block and a partition's configuration stage, have a whole period, 861.8 ps less the setup time, for up to
+830 um. That is why the repeaters and the stages stand near their partition, and the legs are unequal.
 
 A repeated wire on M4 to M7, with ``BUFx8`` every 150 um, runs at about 0.6 ps/um at SS, and a register's clock to
 output with the inverter behind it takes 80 to 100 ps. So 330 ps carry a link about 400 um, and 300 ps carry an answer
@@ -92,62 +96,62 @@ cannot see its own scan enable, so scan data are not timed for setup in that mod
 How the placed top meets these budgets
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Placed at SS, with a stand-in of the partition's views that spends each pin budget exactly (an estimate until the
-partition's own views exist):
+Placed at SS, once with stand-in views of the partition whose arcs spend each pin budget exactly, which shows how the
+top keeps its own part, and once with the partition's own views:
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Worst slack
-     - Endpoints that miss
+     - Stand-in views
+     - Partition's views
    * - Link pins to the west-column registers
-     - +244 ps
-     - none
+     - +252 ps
+     - +246 ps
    * - Credit registers to the credit pins
-     - +159 ps
-     - none
+     - +160 ps
+     - +163 ps
    * - MAC data, through the strip
      - +7 ps
-     - none
+     - +224 ps
    * - MAC ready, through the strip
      - +27 ps
-     - none
-   * - West-column registers to the repeaters of ports 4 to 7
-     - +39 ps
-     - none
-   * - Links into the partitions, ports 4 to 7
-     - +10 ps
-     - none
+     - +143 ps
    * - Links into the partitions, ports 0 to 3
-     - -35 ps
-     - 148, of ports 2 and 3
+     - +7 ps
+     - +242 ps
+   * - Links into the partitions, ports 4 to 7
+     - +20 ps
+     - +295 ps
+   * - West column to the repeaters of ports 4 to 7
+     - +67 ps
+     - +63 ps
+   * - Configuration bus into the partitions
+     - +135 ps
+     - +499 ps
+   * - Answers into the configuration stages
+     - +61 ps
+     - +279 ps
    * - Partition resets
-     - +156 ps
-     - none
-   * - Configuration bus into ports 0, 1, 6 and 7
-     - -90 ps
-     - 107
-   * - Answers into the register block
-     - -206 ps
-     - 35
-   * - Credits from ports 3 to 7
-     - -384 ps
-     - 5
+     - +165 ps
+     - +538 ps
+   * - Core reset to the link registers
+     - -38 ps (3 endpoints)
+     - +233 ps
+   * - Credit of port 3 into the west column
+     - -11 ps
+     - +239 ps
+   * - Worst slack and TNS
+     - -38 ps, -134 ps
+     - +63 ps, 0
 
-The links of ports 2 and 3 are within the variation of the placement: the run before met all of them by 10 ps.
-
-The three classes that miss do so by their length, not by the flow:
-
-- The credits of ports 4 to 7 travel up to 900 um back to the west column, which needs about 600 ps against the 300 of
-  the pin budget. The link repeaters carry only the beats. A credit stage in each repeater, one more cycle of credit
-  return, which the 64 credits of a port cover, would give the credit the same two legs as the beats. Port 3, at 460 um,
-  misses by 10 ps.
-- The answers cross up to 470 um to the register block and its readout multiplexer, about 500 ps against 300. The
-  partition could register ``cfg_rdata`` and ``cfg_ack`` at its pins and give the top 500 ps, or the readout could take
-  one more cycle, since the configuration bus answers a fixed number of cycles later.
-- The configuration bus needs about 420 ps to reach ports 0 and 7 from the middle of the spine, against 330. A register
-  stage for each half of the row, or a pin delay of 420 ps, would close it.
+Against the exact budgets the top meets every partition pin. What misses are two of its own paths: the core reset,
+which reaches all eight link registers in the west column from the reset synchronizer, and the credit of port 3,
+which crosses 460 um without a repeater. Both lie within 5% of the period. With the partition's own views every path
+meets, because the partition spends much less than its budgets (its link pins, for example, leave the top 240 ps
+more). The partition's credit and configuration answers needed the repeater's credit register and the configuration
+stages that the RTL now has; before them, the credits of ports 4 to 7 missed by up to 384 ps and the answers by about
+200 ps.
 
 Hold
 ^^^^

@@ -37,7 +37,7 @@ spine above them, the west column, the channels between them and the MAC strip b
      - core and 1.08 um on each side
      - 952.29 x 285.12 um
 
-The partitions take 182,000 of the core's 268,800 um2. The top's own cells take about 4,600 um2 after placement, so
+The partitions take 182,000 of the core's 268,800 um2. The top's own cells take about 5,100 um2 after placement, so
 the top is sized by its wires, not by its cells.
 
 West column
@@ -93,11 +93,13 @@ planted, and their nets are held to M4 to M7.
   that no band carries a whole link.
 - Where a chain leaves the partition row, a buffer stands at the corner, so that the router cannot cut the corner
   through partition 0's bands.
-- Configuration bus nets, which fan out to all eight partitions, get a trunk each way along the spine from the register
-  block, with a buffer at each partition.
+- Nets that fan out along the spine from a driver in it get a trunk each way, with a buffer at each sink.
+- A net whose sinks lie apart, as the core reset to the link registers, gets a chain to each group of sinks within
+  60 um of each other.
 
-The partition reserves three bands of 25.92, 21.60 and 25.92 um, 1,147 M6 tracks in all. Links 6 and 7 (578 wires)
-take 50% of them, and 67% after the router's derate.
+The partition's abstract leaves three bands of 26.14, 21.86 and 26.14 um open on M6, 1,158 tracks in all. Links 6 and
+7 (578 wires) take 50% of them, and 67% after the router's derate. The top reads the bands from the abstract's M6
+obstructions, as its gaps of 10 um and more.
 
 Fences
 ^^^^^^
@@ -120,14 +122,15 @@ Fences
    * - Repeaters, ports 6 and 7
      - channel west of the partition, at the lowest band for port 6 and the highest for port 7
      - as above
-   * - Register block
-     - spine, centred on the partition row, above the link lanes
-     - the registers that drive the configuration bus and take its answers
+   * - Configuration bus stages
+     - spine, over the middle of each partition's north edge, 20 to 30 um above it
+     - the registers on the partition's configuration pins, both ways
    * - MAC strip
      - the 4 um strip under the partitions
      - the port buffers of the MAC ports
 
-Members are found by connectivity, through up to three levels of logic from the pins. The repeaters of ports 4 to 7 stand
+Members are found by connectivity, through up to three levels of logic from the pins. Cells that the placer or a repair
+puts inside a fence join it while its members fill at most 60% of it. The repeaters of ports 4 to 7 stand
 near their own partition, not halfway, because the partition leaves the top only 330 ps for the last leg to its pins,
 while the leg from the west column has a whole cycle.
 
@@ -196,10 +199,10 @@ tie-low cell) takes 1.91 um2 at the sizes the top uses.
      - 33
    * - Channels and elsewhere
      - a group at each placed cell still farther than 15 um from one
-     - 76 in the last run
+     - 158 in the last run
    * - Total
      -
-     - 264, 504 um2
+     - 346, 661 um2
 
 On the spine lattice the farthest point lies 10 um along and 11 um across from a group, within the 15 um rule. After
 placement no cell of the top lies farther than 15 um from a group. The groups' inputs are tied low through their own
@@ -212,7 +215,7 @@ The top's flops are swapped for scan flops after the floorplan, all but the firs
 and the reset synchronizers' flops, which have no scan twin with a reset. After global placement they are stitched in
 three areas so that no scan wire crosses a partition: the west column bottom to top, the spine west to east in columns
 20 um wide, then the channels and the strip east to west. The ``clk`` flops, spare flops included, are cut into chains 48
-to 50 of 1,350 to 1,352 flops each, and the 87 ``pclk`` flops form chain 51. A chain never ends on a spare flop, which keeps
+to 50 of 1,552 to 1,553 flops each, and the 87 ``pclk`` flops form chain 51. A chain never ends on a spare flop, which keeps
 its size, and the partitions' chains reach the ports through the RTL.
 
 Clock
@@ -220,6 +223,6 @@ Clock
 
 ``clk`` enters at the middle of the north edge, and each partition's ``clk`` pin is at the middle of its north edge. The
 tree is to run as a trunk along the spine with a drop to each partition's pin, and to balance the top's registers to
-the partition's insertion delay of 250 ps. The tree is not built yet. Until it is, placement and its timing take the
-partition clock pins 250 ps ahead of the top's registers, because the partition's timing view counts that delay into
-every arc.
+the partition's insertion delay of 250 ps. The tree is not built yet. Until it is, timing takes the top's registers as balanced to the
+partition's insertion delay, which the partition's views give as clock tree paths on their ``clk`` pin (155 to 212 ps
+at SS).
