@@ -1,8 +1,8 @@
 Top early sign-off
 ==================
 
-``make top-early`` runs ``signoff run signoff/egr_top.toml --early`` on the placed top's DEF, with the stand-in views of
-the partition given by ``-D port_views``. It judges the constraints of both modes at SS, TT and FF and the taps.
+``make top-early`` runs ``signoff run signoff/egr_top.toml --early`` on the placed top's DEF, with the partition's views
+that the layout used given by ``-D port_views``: the stand-in first, the partition's own once they existed. It judges the constraints of both modes at SS, TT and FF and the taps.
 
 The first run failed in ``sdc`` on four items:
 
@@ -21,7 +21,7 @@ into registers, so in ``func`` it counted as a port with a budget. Both resets a
 so there they are tester inputs with 40% of the period like every other port, and the crossing bounds of that mode run
 between the two clocks' registers only, so that a reset reaching the other clock's synchronizer is timed as an input.
 
-The run after these changes, on the placed top of this commit:
+The run after these changes, and again on the placed top of 824ebd5 with the partition's own views:
 
 ::
 
