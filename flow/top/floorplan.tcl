@@ -83,7 +83,7 @@ for {set p 0} {$p < 8} {incr p} {
 
 # Ports 0 to 3 take the spans nearest the spine, which their links run in
 # without a repeater. Ports 6 and 7 take the spans nearest the bands that their
-# repeaters sit in, and ports 4 and 5 the spans left.
+# repeaters sit in, and ports 5 and 4 the spans left, the farther port higher.
 set span [expr {($core_height - 2.0) / 8}]
 set spans {}
 for {set k 0} {$k < 8} {incr k} { lappend spans [expr {$margin + $core_height - 1.0 - ($k + 0.5) * $span}] }
@@ -98,7 +98,7 @@ foreach {p band} [list 7 [lindex $bands end] 6 [lindex $bands 0]] {
   dict set slot_of $p $best
 }
 set k 0
-for {set p 4} {$p < 6} {incr p} {
+foreach p {5 4} {
   while {$k in [dict values $slot_of]} { incr k }
   dict set slot_of $p $k
   incr k
@@ -137,7 +137,7 @@ for {set p 0} {$p < 8} {incr p} {
 # Link repeaters of ports 4 to 7, near their own partition: the partition
 # leaves the top less of the period on the last leg to its pins than on the leg
 # from the west column, which has a whole cycle. Ports 4 and 5 stay in the
-# spine, 60 um west of their partition. Ports 6 and 7 go into the channel just
+# spine, 150 um west of their partition. Ports 6 and 7 go into the channel just
 # west of theirs, at the height of a reserved M6 band, the lowest band for port
 # 6 and the highest for port 7, so that their wires run straight along it.
 for {set p 4} {$p < 8} {incr p} {
@@ -145,7 +145,7 @@ for {set p 4} {$p < 8} {incr p} {
   set box [$inst getBBox]
   set west [expr {[$box xMin] / double($dbu)}]
   if {$p < 6} {
-    set fence_box [list [expr {$west - 69}] [expr {$spine_y + 2}] [expr {$west - 51}] [expr {$spine_y + 18}]]
+    set fence_box [list [expr {$west - 159}] [expr {$spine_y + 2}] [expr {$west - 141}] [expr {$spine_y + 18}]]
   } else {
     lassign [lindex $bands [expr {$p == 6 ? 0 : "end"}]] band_low band_high
     set band_centre [expr {($band_low + $band_high) / 2}]

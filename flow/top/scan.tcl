@@ -161,15 +161,33 @@ proc splice_into_chain {flop} {
     set out [odb::dbNet_create $block [$flop getName]_scan]
     [$flop findITerm QN] connect $out
   }
-  foreach iterm [$previous getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI" && [[$iterm getInst] findITerm SE] ne "NULL"} {
-      set next [$iterm getInst]
-      set held [$next isDoNotTouch]
-      $next setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $out
-      $next setDoNotTouch $held
+  # The next flop's scan input may sit behind buffers that a repair added.
+  set front [list $previous]
+  set next_si ""
+  for {set level 0} {$level < 8 && $next_si eq "" && [llength $front]} {incr level} {
+    set deeper {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI" && [$inst findITerm SE] ne "NULL"} {
+          set next_si $iterm
+          break
+        }
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          lappend deeper [[$inst findITerm Y] getNet]
+        }
+      }
+      if {$next_si ne ""} break
     }
+    set front $deeper
+  }
+  if {$next_si ne ""} {
+    set next [$next_si getInst]
+    set held [$next isDoNotTouch]
+    $next setDoNotTouch 0
+    $next_si disconnect
+    $next_si connect $out
+    $next setDoNotTouch $held
   }
   [$flop findITerm SI] connect $previous
 }
