@@ -13,3 +13,5 @@ port-08-routed,2026-12-23,245a143,6_final,28.49,0.00,10.31,4,0,34907,6208,52.8
 port-09-signoff-1,2026-12-23,245a143,sign-off (whole),36.70,0.00,9.95,,0,34907,6138,52.8
 top-05-rtl-stages,2026-12-24,824ebd5,placed,62.9,0.0,,767,,32349,5076.0,69.8
 top-06-rtl-stages-pin-budgets,2026-12-24,824ebd5,placed,-37.9,-133.5,,,,31753,5005.6,69.8
+port-10-m5-straps,2026-12-24,cd0df53,6_final,35.10,0.00,14.21,9,0,35591,6282,53.1
+port-11-signoff-only,2026-12-24,cd0df53,sign-off (slack electrical clocks),43.60,0.00,13.80,,,,,

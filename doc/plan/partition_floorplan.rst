@@ -136,15 +136,24 @@ Power grid
      - 0.018 um, 0.54 um
      - every row
    * - M5
-     - vertical straps, VSS and VDD 0.192 um apart
+     - vertical straps, VSS and VDD 0.288 um apart
+     - 0.216 um, 2.16 um
+     - the whole core
+   * - M5
+     - vertical straps over each macro, to reach its M4 supply pins
      - 0.12 um, 2.16 um
-     - the whole core, and over each macro to reach its M4 supply pins
+     - the macros
    * - M6
      - horizontal straps, VSS and VDD 0.384 um apart, all supply pins
      - 0.288 um, 4.32 um
      - outside the bands
 
-The M6 straps are the partition's supply pins, which the top's M7 straps land on.
+The M6 straps are the partition's supply pins, which the top's M7 straps land on. Under a band, the cells are fed
+by the M5 straps alone, over up to 13 um to the nearest M6 strap, so the M5 straps are made wide. With 0.12 um straps
+the routed partition's estimated static drop reached 0.88% of VDD in the middle band, against the partition's share
+of 0.75%, and with 0.216 um straps it is 0.51% (VSS 0.58%). The estimate assumes that every net toggles in 20% of
+the cycles and each SRAM takes 3 mW, since the workload's activity is not yet available. At 50% the drop is 0.60%
+(VSS 0.67%). The wider straps take about 5% of the M5 tracks.
 
 Taps, spares and scan
 ^^^^^^^^^^^^^^^^^^^^^

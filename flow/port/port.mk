@@ -124,3 +124,12 @@ runs/egr_port_routed.png: $(PORT_DIR)/6_final.def flow/port/picture.tcl
 port-picture: runs/egr_port_routed.png
 
 .PHONY: port-picture
+
+# static IR drop estimate at an assumed activity, while the workload has no result
+PORT_IR_ACTIVITY ?= 0.2
+port-ir-estimate: port-route
+	CHECK_DB=$(PORT_DIR)/6_final.odb CHECK_SPEF=$(PORT_DIR)/6_final.spef IR_ACTIVITY=$(PORT_IR_ACTIVITY) \
+	    $(call pnr,scripts/ir_estimate.tcl,$(PORT_DIR)/ir_estimate.log)
+	@grep -h "^ir_estimate:" $(PORT_DIR)/ir_estimate.log
+
+.PHONY: port-ir-estimate

@@ -19,9 +19,13 @@ set pin_layer_vertical M5
 set pin_layer_horizontal M4
 
 # supply straps; the offsets run from the core's lower left corner to the first
-# strap's centre, and each strap pair is VSS then VDD
+# strap's centre, and each strap pair is VSS then VDD. Under the M6 bands only
+# the M5 straps carry the current to the M6 straps, up to 13 um away, so they
+# are 0.216 um wide: at 0.12 um the estimated drop in the middle band was 0.88%
+# at 20% activity, against the partition's 0.75%.
 set m5_strap_offset 1.08
 set m5_strap_pitch 2.16
+set m5_strap_width 0.216
 set m6_strap_offset 1.08
 set m6_strap_pitch 4.32
 set m6_strap_width 0.288
