@@ -46,8 +46,10 @@ proc swap_scan_flops {} {
 
 # Chains by location: clk flops on chains 48 to 50, pclk flops on chain 51.
 # Flops are taken in three areas so that no scan wire crosses a partition: the
-# west column bottom to top, the spine west to east in columns 20 um wide
-# (up one, down the next), then the channels and the strip east to west.
+# west column top to bottom, the channels and the strip west to east in columns
+# 20 um wide (up one, down the next), then the spine east to west. The chains
+# so end among ordinary flops, at the spine's west end, and not in the strip,
+# where only spare flops stand.
 proc chain_order {flops} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -67,11 +69,11 @@ proc chain_order {flops} {
     dict lappend areas $area [list $bin $y [$inst getName] $inst]
   }
   set ordered {}
-  foreach area {column spine low} {
+  foreach area {column low spine} {
     set items [dict get $areas $area]
     set bins [lsort -integer -unique [lmap item $items { lindex $item 0 }]]
-    if {$area eq "low"} { set bins [lreverse $bins] }
-    set up 1
+    if {$area eq "spine"} { set bins [lreverse $bins] }
+    set up [expr {$area ne "column"}]
     foreach bin $bins {
       set members [lsort -integer -index 1 [lsort -index 2 [lsearch -all -inline -integer -index 0 $items $bin]]]
       if {!$up} { set members [lreverse $members] }
