@@ -55,7 +55,7 @@ detailed_placement
 # their flops spliced into the nearest chain. Legalizing can move cells away
 # from a group, so this is repeated until every cell is covered.
 set added 0
-for {set round 0} {$round < 3 && [llength [uncovered_cells]] > 0} {incr round} {
+for {set round 0} {$round < 5 && [llength [uncovered_cells]] > 0} {incr round} {
   incr added [cover_with_spares]
   foreach inst [$block getInsts] {
     if {[regexp {^spare[0-9]+_flop[01]$} [$inst getName]] && [[$inst findITerm SI] getNet] eq "NULL"} { splice_into_chain $inst }
