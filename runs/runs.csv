@@ -15,3 +15,5 @@ top-05-rtl-stages,2026-12-24,824ebd5,placed,62.9,0.0,,767,,32349,5076.0,69.8
 top-06-rtl-stages-pin-budgets,2026-12-24,824ebd5,placed,-37.9,-133.5,,,,31753,5005.6,69.8
 port-10-m5-straps,2026-12-24,cd0df53,6_final,35.10,0.00,14.21,9,0,35591,6282,53.1
 port-11-signoff-only,2026-12-24,cd0df53,sign-off (slack electrical clocks),43.60,0.00,13.80,,,,,
+top-07-repeaters-west,2026-12-24,5320641,placed,70.4,0.0,,800,,32995,5210.0,69.8
+top-08-repeaters-west-pin-budgets,2026-12-24,5320641,placed,-26.3,-249.8,,,,32748,5182.5,69.8

@@ -34,14 +34,16 @@ the whole spine.
 
 Later runs of the same flow give between 186 and about 1,800 overflowing edges, as small changes move the placement.
 On the partition's own abstract, whose bands are 26.1, 21.9 and 26.1 um, and with the RTL's credit and configuration
-stages, the route overflows on 767 edges (824ebd5).
+stages, the route overflows on 767 edges (824ebd5), and on 800 once the repeaters of ports 4 and 5 moved west (5320641).
 
 Timing on the global routes
 ---------------------------
 
 Timed on the global routes, the top is far worse than on the placement's estimates. On the stand-in views TNS was
 about -145,000 ps against -12,000 placed, and the links of ports 2 and 3 missed by up to 270 ps. On the partition's own
-views (824ebd5) the placement meets timing, and the global routes give WNS -243 ps and TNS -26,600 ps. A spine segment of 150 um between two repeaters of a
+views (824ebd5) the placement meets timing, and the global routes gave WNS -243 ps and TNS -26,600 ps, nearly all of it
+on the first leg of port 5's link. With the repeaters of ports 4 and 5 moved 90 um west and port 5's pins above port
+4's (5320641) they give WNS -106 ps and TNS -1,360 ps, on the links of port 3 and the first legs of ports 6 and 7. A spine segment of 150 um between two repeaters of a
 port 3 link read 53 fF and 211 ps, where the placement estimate gives about 27 fF and 90 ps. Its route guide hops
 between M4, M6 and M7 and wanders 18 um up and down the spine's west end, where the links that rise in the west column
 turn east beside all the others: the router keeps the overflow low by detours and vias.

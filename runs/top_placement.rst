@@ -101,14 +101,14 @@ The RTL then gained a credit register in the repeaters of ports 4 to 7 and a con
 partition, both ways, and the partition delivered its views (routed, with its clock tree). The flow fences each
 configuration stage over its partition's north edge, and plants chains to groups of sinks of nets such as the core
 reset. Placed on the partition's views every path meets. On the stand-in views, which spend the pin budgets exactly,
-three paths of the top's own miss by up to 38 ps, within 5% of the period (the plan, section Top budgets, has the
-figures by path):
+the links of port 3 and two paths of the top's own miss by up to 26 ps, within 5% of the period (the plan, section Top
+budgets, has the figures by path).
 
-::
-
-    g_link[6].u_edge.out_valid$_DFF_P_/D     required 828.98   arrival 866.84   slack -37.86
-    g_link[5].u_edge.out_valid$_DFF_P_/D     required 833.62   arrival 866.75   slack -33.13
-    g_link[3].u_edge.credit_out$_DFF_P_/D    required 838.65   arrival 849.91   slack -11.26
+The repeaters of ports 4 and 5 then moved 90 um further west of their partition, and port 5's pins above port 4's.
+Timed on the global routes, the first leg from the west column to the repeater of port 5 had missed by 243 ps on 272
+bits; after the move the worst path on the global routes misses by about 100 ps. The scan order was also changed so that
+the chains end among ordinary flops: a chain that ended in the MAC strip, where only spare flops stand, moved an
+ordinary flop to its end and left a scan wire of 670 um along the strip.
 
 .. list-table::
    :header-rows: 1
@@ -131,12 +131,18 @@ figures by path):
      - +63 ps
      - 0
      - 32,349
-   * - Both RTL stages, stand-in
-     - 824ebd5
+   * - Repeaters of ports 4 and 5 moved west, scan order
+     - 5320641
+     - partition's own
+     - +70 ps
+     - 0
+     - 32,995
+   * - The same, stand-in
+     - 5320641
      - stand-in at the pin budgets
-     - -38 ps
-     - -134 ps
-     - 31,753
+     - -26 ps
+     - -250 ps
+     - 32,748
 
 Not checked
 -----------

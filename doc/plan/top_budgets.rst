@@ -106,11 +106,11 @@ top keeps its own part, and once with the partition's own views:
      - Stand-in views
      - Partition's views
    * - Link pins to the west-column registers
-     - +252 ps
+     - +254 ps
      - +246 ps
    * - Credit registers to the credit pins
-     - +160 ps
-     - +163 ps
+     - +151 ps
+     - +177 ps
    * - MAC data, through the strip
      - +7 ps
      - +224 ps
@@ -118,40 +118,40 @@ top keeps its own part, and once with the partition's own views:
      - +27 ps
      - +143 ps
    * - Links into the partitions, ports 0 to 3
-     - +7 ps
-     - +242 ps
+     - -26 ps (61 endpoints of port 3)
+     - +250 ps
    * - Links into the partitions, ports 4 to 7
-     - +20 ps
-     - +295 ps
+     - +29 ps
+     - +282 ps
    * - West column to the repeaters of ports 4 to 7
-     - +67 ps
-     - +63 ps
+     - +49 ps
+     - +70 ps
    * - Configuration bus into the partitions
-     - +135 ps
-     - +499 ps
+     - +159 ps
+     - +463 ps
    * - Answers into the configuration stages
-     - +61 ps
-     - +279 ps
+     - +183 ps
+     - +340 ps
    * - Partition resets
-     - +165 ps
-     - +538 ps
+     - +144 ps
+     - +540 ps
    * - Core reset to the link registers
-     - -38 ps (3 endpoints)
-     - +233 ps
+     - -4 ps (2 endpoints)
+     - +190 ps
    * - Credit of port 3 into the west column
-     - -11 ps
-     - +239 ps
+     - -10 ps
+     - +326 ps
    * - Worst slack and TNS
-     - -38 ps, -134 ps
-     - +63 ps, 0
+     - -26 ps, -250 ps
+     - +70 ps, 0
 
-Against the exact budgets the top meets every partition pin. What misses are two of its own paths: the core reset,
-which reaches all eight link registers in the west column from the reset synchronizer, and the credit of port 3,
-which crosses 460 um without a repeater. Both lie within 5% of the period. With the partition's own views every path
-meets, because the partition spends much less than its budgets (its link pins, for example, leave the top 240 ps
-more). The partition's credit and configuration answers needed the repeater's credit register and the configuration
-stages that the RTL now has; before them, the credits of ports 4 to 7 missed by up to 384 ps and the answers by about
-200 ps.
+Against the exact budgets the top keeps its part on every partition pin but the links of port 3, which miss by up to
+26 ps over their 460 um without a repeater, and two of its own paths miss by up to 10 ps: the credit of port 3, over
+the same distance, and the core reset, which reaches all eight link registers in the west column from the reset
+synchronizer. All lie within 5% of the period. With the partition's own views every path meets, because the partition
+spends much less than its budgets (its link pins, for example, leave the top 250 ps more). The credits and the
+configuration answers needed the repeater's credit register and the configuration stages that the RTL now has; before
+them, the credits of ports 4 to 7 missed by up to 384 ps and the answers by about 200 ps.
 
 Hold
 ^^^^

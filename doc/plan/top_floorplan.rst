@@ -74,9 +74,9 @@ Pins
      - M5
      - within 60 um of the middle; ``clk`` exactly at the middle
 
-The west spans run, north to south, for ports 0, 1, 2, 3, 7, 4, 6 and 5. Ports 0 to 3 take the spans nearest the spine,
+The west spans run, north to south, for ports 0, 1, 2, 3, 7, 5, 6 and 4. Ports 0 to 3 take the spans nearest the spine,
 which their links run in without a repeater. Ports 6 and 7 take the spans nearest the reserved bands that their links
-cross the partitions in, and ports 4 and 5 the spans left.
+cross the partitions in, and ports 5 and 4 the spans left, the farther port the higher.
 
 Links and repeaters
 ^^^^^^^^^^^^^^^^^^^
@@ -117,7 +117,7 @@ Fences
      - west column, beside the port's pins
      - as above
    * - Repeaters, ports 4 and 5
-     - spine, 51 to 69 um west of the partition
+     - spine, 141 to 159 um west of the partition
      - the registers and clock gate ahead of the partition's link pins
    * - Repeaters, ports 6 and 7
      - channel west of the partition, at the lowest band for port 6 and the highest for port 7
@@ -129,7 +129,9 @@ Fences
      - the 4 um strip under the partitions
      - the port buffers of the MAC ports
 
-Members are found by connectivity, through up to three levels of logic from the pins. Cells that the placer or a repair
+Members are found by connectivity, through up to three levels of logic from the pins. The repeaters of ports 4 and 5
+stand 150 um west of their partition: the last leg then keeps the partition's pin budget, and the first leg, up the
+west column from port 5's pins and along the spine, is short enough not to detour in the spine's crowded west end. Cells that the placer or a repair
 puts inside a fence join it while its members fill at most 60% of it. The repeaters of ports 4 to 7 stand
 near their own partition, not halfway, because the partition leaves the top only 330 ps for the last leg to its pins,
 while the leg from the west column has a whole cycle.
