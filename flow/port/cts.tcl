@@ -90,7 +90,7 @@ foreach sram $srams {
     $pin connect $sram_net
     $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
     $buffer setPlacementStatus PLACED
-    puts "cts: [$sram getName] on a copy of [$best getName] ([$best getMaster] at [format %.1f [expr {$best_distance / 1000.0}]] um)"
+    puts "cts: [$sram getName] on a copy of [$best getName] ([[$best getMaster] getName] at [format %.1f [expr {$best_distance / 1000.0}]] um)"
 }
 global_connect
 detailed_placement

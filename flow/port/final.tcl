@@ -23,10 +23,11 @@ write_db $stage_dir/6_final.odb
 write_def $stage_dir/6_final.def
 write_verilog $stage_dir/6_final.v
 
-# checks of the routed layout
+# checks of the routed layout; the router's check leaves its report empty when clean
 set report_dir $stage_dir/reports
-check_antennas -report_file $report_dir/6_antenna.rpt
+if {[check_antennas -report_file $report_dir/6_antenna.rpt] > 0} { error "final: antenna violations, see 6_antenna.rpt" }
 layout_route_check $report_dir/6_route_drc.rpt
+if {[file size $report_dir/6_route_drc.rpt] > 0} { error "final: routing violations, see 6_route_drc.rpt" }
 report_design_area > $report_dir/6_area.rpt
 
 # parasitics, then the constraints again so that port delays count from the
