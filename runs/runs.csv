@@ -17,3 +17,4 @@ port-10-m5-straps,2026-12-24,cd0df53,6_final,35.10,0.00,14.21,9,0,35591,6282,53.
 port-11-signoff-only,2026-12-24,cd0df53,sign-off (slack electrical clocks),43.60,0.00,13.80,,,,,
 top-07-repeaters-west,2026-12-24,5320641,placed,70.4,0.0,,800,,32995,5210.0,69.8
 top-08-repeaters-west-pin-budgets,2026-12-24,5320641,placed,-26.3,-249.8,,,,32748,5182.5,69.8
+port-12-signoff-2,2026-12-24,cc35c45,sign-off (whole),43.60,0.00,13.80,,0,35591,6209,53.1
