@@ -8,6 +8,9 @@ set stage_dir $::env(STAGE_DIR)
 set view_dir $stage_dir/views
 file mkdir $view_dir
 
+# The constraints are read again once the parasitics are in, so that port
+# delays count from the extracted clock arrival, and the SPEF again after that,
+# since loads set after it are timed wrongly until it is read.
 read_db $stage_dir/6_final.odb
 set ::clock_tree_built 1
 read_sdc constraints/egr_port_views.sdc
