@@ -34,7 +34,7 @@ that figure, so that standard cells, taps and macros fill 52% of the core once t
      - 105.84 um x 211.68 um, 22,404 um2
 
 The die adds a margin of 0.54 um on each side, which keeps the outer rails' vias inside it, so the partition is
-106.92 um x 212.76 um. The placed partition fills 51.6% of the core.
+106.92 um x 212.76 um. The placed partition fills 51.6% of the core, and the routed one 53.1%.
 
 Two additions come after placement and are not in the 52%. The macros need about 50 ps of hold at every corner on
 their 552 inputs (128 data, 8 address, write and chip enable on each), and the scan paths need hold repair too, so the
