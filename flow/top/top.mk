@@ -88,8 +88,14 @@ runs/top_placed.png: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/picture.py
 top-clean:
 	rm -rf $(TOP_BUILD)
 
-# Global route of the placed top: congestion and timing on routed wires
+# Global route of the placed top, repair on the routed wires and a second route:
+# congestion and timing on routed wires
 top-route-check: $(TOP_BUILD)/routed_global.odb
-$(TOP_BUILD)/routed_global.odb: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/route_check.tcl $(TOP_FLOW)/repeaters.tcl
+TOP_ROUTE_INPUTS = $(TOP_BUILD)/placed.odb $(TOP_SDC) $(TOP_PORT_FILES) \
+  $(addprefix $(TOP_FLOW)/,setup.tcl fences.tcl spares.tcl repeaters.tcl route_check.tcl)
+$(TOP_BUILD)/route.sum: $(TOP_ROUTE_INPUTS) FORCE
+	$(call top_sum,$(TOP_THREADS))
+$(TOP_BUILD)/routed_global.odb: $(TOP_BUILD)/route.sum
 	$(TOP_PNR_CMD) $(TOP_FLOW)/route_check.tcl > $(TOP_BUILD)/route_check.log 2>&1 || (tail -30 $(TOP_BUILD)/route_check.log; exit 1)
-	@grep -E "^top route:|GRT-0096" -A10 $(TOP_BUILD)/route_check.log | grep -E "^top route|^Total"
+	@grep -E "^top route|^spare coverage" $(TOP_BUILD)/route_check.log
+	@grep -E "GRT-9038" $(TOP_BUILD)/route_check.log | tail -1
