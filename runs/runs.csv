@@ -18,3 +18,9 @@ port-11-signoff-only,2026-12-24,cd0df53,sign-off (slack electrical clocks),43.60
 top-07-repeaters-west,2026-12-24,5320641,placed,70.4,0.0,,800,,32995,5210.0,69.8
 top-08-repeaters-west-pin-budgets,2026-12-24,5320641,placed,-26.3,-249.8,,,,32748,5182.5,69.8
 port-12-signoff-2,2026-12-24,cc35c45,sign-off (whole),43.60,0.00,13.80,,0,35591,6209,53.1
+top-09-views-0037,2026-12-24,64f9e3e,placed,66.3,0.0,3.4,,,32835,5188.3,69.8
+top-10-global-route-repair,2026-12-24,64f9e3e,global route (2 repair rounds),-33.1,-116.0,3.3,896,,32997,5215.9,69.8
+top-11-try-spine-72.9,2026-12-24,5320641 + spine 72.9 um (not kept),global route (no repair),-109.2,-1373.0,3.3,734,,33488,5285.7,68.3
+top-12-try-m2-long-nets,2026-12-24,5320641 + long nets on M2-M7 (not kept),global route (no repair),-82.2,-774.8,4.1,96,,33532,5270.2,69.9
+top-13-try-m2-spine-nets,2026-12-24,5320641 + spine nets on M2-M7 (not kept),global route (no repair),-111.5,-844.6,4.0,140,,32935,5204.5,69.8
+top-14-try-step-110,2026-12-24,5320641 + repeaters every 110 um (not kept),global route (no repair),-80.3,-1726.3,3.6,312,,35875,5739.8,70.0

@@ -53,3 +53,55 @@ Three tries did not settle it. A spine of 80 um in place of 66 changed neither t
 gave TNS -104,000 ps on the global routes but 3,242 overflowing edges, and were not kept. Straps on M3 in place of M5
 made detailed placement fail in the repeater fences of ports 6 and 7, which stand in 8 um channels. The spine's west end
 is the first thing to mend before clock tree synthesis and routing.
+
+Four more tries on the route
+----------------------------
+
+On the partition views of 00:03 and the flow of 5320641 (global routes: 800 overflowing edges, WNS -106 ps), each in a
+scratch copy of the flow, placed and routed globally without repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Overflowing edges
+     - WNS on the global routes
+     - TNS
+   * - None (5320641)
+     - 772
+     - -106 ps
+     - -1,357 ps
+   * - Spine of 72.9 um
+     - 734
+     - -109 ps
+     - -1,373 ps
+   * - Long nets on M2 to M7 in place of M4 to M7
+     - 96
+     - -82 ps
+     - -775 ps
+   * - Only the nets wholly in the spine on M2 to M7
+     - 140
+     - -112 ps
+     - -845 ps
+   * - Repeaters every 110 um in place of 150 (2,900 more cells)
+     - 312
+     - -80 ps
+     - -1,726 ps
+
+None was kept. The taller spine changes nothing, as the 80 um one did before: the overflow is not short of tracks
+across the spine but local, where the links of port 3, whose registers stand lowest in the column beside the spine,
+turn east all at the same height. M2 removes most of the overflow, but a link on M2 is slower, and with all long nets
+allowed on M2 the placement's own estimate falls to -71 ps on port 7's first leg. Closer repeaters move the worst path
+from port 3 to the first legs of ports 6 and 7, which run in the bands with a buffer only in each channel.
+
+Repair on the global routes
+---------------------------
+
+``make top-route-check`` now repairs setup on the global routes: it routes, times on the routes, repairs (sizing and
+buffers, the new cells legalized in their fences), routes again, and does this twice, then saves
+``routed_global.odb`` and ``.def``. On the partition views of 00:37 (64f9e3e), the first routes give WNS -71 ps and
+TNS -899 ps; after the first round -45 and -147 ps, after the second -33 and -116 ps, with 162 buffers more and 896
+overflowing edges. Nine endpoints still miss: links of port 3 (-33, -29, -19 ps), the first legs of ports 6, 7, 5
+and 4 (-16 ps and less). That is within 5% of the period, as the placement's target asks, but the overflow is still
+there; the detailed router has yet to show whether the detours it forces stay as the global router drew them.
+

@@ -143,10 +143,17 @@ ordinary flop to its end and left a scan wire of 670 um along the strip.
      - -26 ps
      - -250 ps
      - 32,748
+   * - Partition's views of 00:37
+     - 64f9e3e
+     - partition's own
+     - +66 ps
+     - 0
+     - 32,835
 
 Not checked
 -----------
 
-Hold, which is repaired once the clock tree exists. Timing on routed wires: timing on the global routes is much worse
-than on the placement's estimates (see the record of the top's congestion). The FF corner, and the partition's own
-views.
+Hold, which is repaired once the clock tree exists (on ideal clocks it is +3.4 ps in func; in shift the removal of
+each reset at its own synchronizers misses by up to 10 ps, which hold repair pads). Timing on routed wires: on the
+global routes the links of port 3 and the first legs of ports 4 to 7 miss by up to 71 ps before, and 33 ps after,
+repair on those routes (see the record of the top's congestion). The FF corner.

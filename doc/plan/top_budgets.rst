@@ -153,6 +153,11 @@ spends much less than its budgets (its link pins, for example, leave the top 250
 configuration answers needed the repeater's credit register and the configuration stages that the RTL now has; before
 them, the credits of ports 4 to 7 missed by up to 384 ps and the answers by about 200 ps.
 
+The partition's column is for its views of 00:03 (placement of 5320641); its views of 00:37 give +66 ps and TNS 0
+(64f9e3e). Timed on the global routes, after the repair on those routes, the links of port 3 keep the least margin of
+all: they miss by up to 33 ps there, and the first legs of ports 4 to 7 by up to 16 ps, where the router's detours
+around the spine's west end lengthen them.
+
 Hold
 ^^^^
 
