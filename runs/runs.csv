@@ -24,3 +24,5 @@ top-11-try-spine-72.9,2026-12-24,5320641 + spine 72.9 um (not kept),global route
 top-12-try-m2-long-nets,2026-12-24,5320641 + long nets on M2-M7 (not kept),global route (no repair),-82.2,-774.8,4.1,96,,33532,5270.2,69.9
 top-13-try-m2-spine-nets,2026-12-24,5320641 + spine nets on M2-M7 (not kept),global route (no repair),-111.5,-844.6,4.0,140,,32935,5204.5,69.8
 top-14-try-step-110,2026-12-24,5320641 + repeaters every 110 um (not kept),global route (no repair),-80.3,-1726.3,3.6,312,,35875,5739.8,70.0
+port-13-sram-clock,2026-12-24,2f0efd8,6_final,35.25,0.00,13.67,15,0,34937,6237,52.9
+port-14-signoff-only,2026-12-24,2f0efd8,sign-off (slack electrical clocks),46.74,0.00,13.65,,,,,

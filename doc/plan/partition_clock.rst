@@ -15,11 +15,17 @@ SRAM clocks
 
 Left to itself, the tree builder puts the SRAMs on a short tree of their own, so they would be clocked well ahead of
 the registers that write and read them. Their clock pins are therefore taken off the clock while the tree is built.
-Each SRAM is then driven by a copy of the leaf buffer of the ungated register tree that lies nearest its clock pin,
-fed from the same net as that leaf, so it sees about the latency of the registers around it. At SS the registers'
-clock pins lie between 165.7 and 194.9 ps and the SRAMs' between 189.8 and 208.6 ps, so the latest SRAM comes about
-14 ps after the latest register, because each copy sits at its SRAM's pin, at the end of a longer wire than the
-leaf's.
+Each SRAM is then driven by a copy of the leaf buffer of the ungated register tree that lies nearest its clock pin.
+The copy stands at the SRAM's pin, 12 to 42 um from that leaf, and is fed one stage above it, from the net that
+drives the leaf's driver. At SS the registers' clock pins lie between 164.9 and 198.0 ps and the SRAMs' between
+150.7 and 177.3 ps.
+
+Fed from the leaf's own net, the copies clocked the SRAMs at 189.8 to 208.6 ps, up to 14 ps after the latest
+register, because of the long wire from the leaf to the pin. The SRAM inputs need about 50 ps of hold, so that late
+clock cost hold buffers: one stage up, no hold buffer is left on an SRAM input, the partition takes 1,887 hold
+buffers instead of 2,576, the read path from the SRAMs gains 30 ps and the write path into them keeps 94 ps of setup
+slack at SS. A copy placed beside its leaf
+instead of at the pin came still later (212.8 ps) and cost 9 ps of setup.
 
 Insertion delay
 ^^^^^^^^^^^^^^^
@@ -37,17 +43,17 @@ of the middle, the window of the registers on port paths.
      - Latest clock pin
      - Spread
    * - SS
-     - 165.7 ps
-     - 208.6 ps
-     - 42.9 ps
+     - 150.7 ps
+     - 198.0 ps
+     - 47.3 ps
    * - TT
-     - 131.7 ps
-     - 163.7 ps
-     - 32.0 ps
+     - 119.2 ps
+     - 157.4 ps
+     - 38.3 ps
    * - FF
-     - 113.3 ps
-     - 139.3 ps
-     - 26.1 ps
+     - 102.4 ps
+     - 136.5 ps
+     - 34.1 ps
 
 The top balances its registers to the partition's insertion delay as the timing views give it. The views are written
 one corner a session, from constraints without port drivers, since a driver on ``clk`` would count into every arc.
@@ -59,5 +65,6 @@ Once the tree is built, the constraints are read again on estimated wires, so th
 registers' mean clock arrival, as the sign-off does. Setup and hold are then repaired with the SS and FF corners
 loaded together, and again on the global routes and on the extracted wires. The hold repair aims at 12 ps beyond the
 8 ps of hold uncertainty. Hold inside a partition copy reads 4 to 6 ps worse in flat timing across the top than alone,
-and the rest covers the step from estimated to extracted wires. Most hold buffers go to the SRAM inputs, which need
-about 50 ps of hold at every corner, and to the scan links.
+and the rest covers the step from estimated to extracted wires. Most hold buffers go to the scan links, where a
+flop's output runs a few micrometres to its neighbour's scan input, and the rest to short functional paths and to the
+input pins, whose minimum delay is 0.

@@ -63,8 +63,10 @@ while {[llength $nets]} {
 }
 if {![llength $leaves]} { error "cts: no ungated leaf net found on the register tree" }
 
-# Each SRAM gets a copy of the leaf buffer nearest its clock pin, fed from the
-# same net, so that it sees the latency of the registers around it.
+# Each SRAM gets a copy of the leaf buffer nearest its clock pin, at the pin.
+# The copy is fed one stage above that leaf: fed beside the leaf, at the end of
+# the longer wire, it clocked the SRAM 14 ps after the latest register at SS,
+# and its inputs took a quarter more hold buffers.
 foreach sram $srams {
     set pin [$sram findITerm clk]
     lassign [$pin getAvgXY] found pin_x pin_y
@@ -85,7 +87,12 @@ foreach sram $srams {
     set buffer [odb::dbInst_create $block [$best getMaster] ${name}_buffer]
     set sram_net [odb::dbNet_create $block $name]
     $sram_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set feed [[$best findITerm A] getNet]
+    set driver [$feed getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set feed [[[$driver getInst] findITerm A] getNet]
+    }
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $sram_net
     $pin connect $sram_net
     $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
