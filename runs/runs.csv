@@ -13,8 +13,8 @@ port-08-routed,2026-12-23,245a143,6_final,28.49,0.00,10.31,4,0,34907,6208,52.8
 port-09-signoff-1,2026-12-23,245a143,sign-off (whole),36.70,0.00,9.95,,0,34907,6138,52.8
 top-05-rtl-stages,2026-12-24,824ebd5,placed,62.9,0.0,,767,,32349,5076.0,69.8
 top-06-rtl-stages-pin-budgets,2026-12-24,824ebd5,placed,-37.9,-133.5,,,,31753,5005.6,69.8
-port-10-m5-straps,2026-12-24,cd0df53,6_final,35.10,0.00,14.21,9,0,35591,6282,53.1
-port-11-signoff-only,2026-12-24,cd0df53,sign-off (slack electrical clocks),43.60,0.00,13.80,,,,,
+port-10-m5-straps,2026-12-24,cc35c45,6_final,35.10,0.00,14.21,9,0,35591,6282,53.1
+port-11-signoff-only,2026-12-24,cc35c45,sign-off (slack electrical clocks),43.60,0.00,13.80,,,,,
 top-07-repeaters-west,2026-12-24,5320641,placed,70.4,0.0,,800,,32995,5210.0,69.8
 top-08-repeaters-west-pin-budgets,2026-12-24,5320641,placed,-26.3,-249.8,,,,32748,5182.5,69.8
 port-12-signoff-2,2026-12-24,cc35c45,sign-off (whole),43.60,0.00,13.80,,0,35591,6209,53.1
@@ -24,5 +24,6 @@ top-11-try-spine-72.9,2026-12-24,5320641 + spine 72.9 um (not kept),global route
 top-12-try-m2-long-nets,2026-12-24,5320641 + long nets on M2-M7 (not kept),global route (no repair),-82.2,-774.8,4.1,96,,33532,5270.2,69.9
 top-13-try-m2-spine-nets,2026-12-24,5320641 + spine nets on M2-M7 (not kept),global route (no repair),-111.5,-844.6,4.0,140,,32935,5204.5,69.8
 top-14-try-step-110,2026-12-24,5320641 + repeaters every 110 um (not kept),global route (no repair),-80.3,-1726.3,3.6,312,,35875,5739.8,70.0
-port-13-sram-clock,2026-12-24,2f0efd8,6_final,35.25,0.00,13.67,15,0,34937,6237,52.9
-port-14-signoff-only,2026-12-24,2f0efd8,sign-off (slack electrical clocks),46.74,0.00,13.65,,,,,
+port-13-sram-clock,2026-12-24,a9caa50,6_final,35.25,0.00,13.67,15,0,34937,6237,52.9
+port-14-signoff-only,2026-12-24,a9caa50,sign-off (slack electrical clocks),46.74,0.00,13.65,,,,,
+top-15-cts-trial,2026-12-24,64f9e3e + tree builder (not kept),clock tree (trial),-336.8,-15228.7,-103.8,,,,,
