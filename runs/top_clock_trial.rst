@@ -47,6 +47,13 @@ the west column, the repeaters and the configuration stages come last (about 615
 within the limit (CTS-0912: 73 to 150 ps "on purpose"), while the timer finds 176 to 294 ps between registers. The
 worst paths are those from a late register in the top into a partition pin reached early.
 
+A fifth try took the partitions' clk pins off the clock for the build, as the partition's own flow does with its
+SRAMs, to see the top's registers alone. The builder then reports 471 to 528 ps and a skew of 57 ps, but the timer
+still finds the registers 124 ps apart (up to 287 ps rise to rise): the beats behind the repeaters' clock gates
+(``u_beat_gate``) are clocked at about 270 ps, the west column's link registers at about 555 ps, and the worst path
+(WNS -244 ps, hold -92 ps, paths into the partitions untimed) runs from a west-column register to a repeater. The
+branches behind clock gates are not balanced against the rest, whatever the builder reports.
+
 What the plan asks for instead is a trunk along the spine from the middle of the north edge with a drop to each
 partition's pin, each drop delayed so that the pin plus the partition's insertion delay (155 to 212 ps at SS) lands at
 the latency of the top's registers; the builder would then only make the leaves, under ``-clk_nets`` from the trunk's
