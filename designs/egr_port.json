@@ -43,8 +43,8 @@
       "rtl/egr_link_repeater.sv",
       "rtl/egr_cfg_stage.sv",
       "rtl/egr_top.sv",
-      "tb/egr_bench_pkg.sv",
       "tb/egr_ref_model.sv",
+      "tb/egr_bench_pkg.sv",
       "tb/egr_tm_model.sv",
       "tb/egr_mac_model.sv",
       "tb/egr_apb_master.sv",
@@ -55,7 +55,18 @@
     "seconds": 40,
     "instance": "dut.u_port7",
     "plusargs": [
-      "+test=smoke"
+      "+test=frames",
+      "+test=ready_patterns",
+      "+test=late_cells",
+      "+test=long_frame",
+      "+test=registers",
+      "+test=live_config",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_sweep",
+      "+test=workload",
+      "+test=latency",
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",

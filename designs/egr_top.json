@@ -55,8 +55,8 @@
   "bench": {
     "top": "egr_tb",
     "files": [
-      "tb/egr_bench_pkg.sv",
       "tb/egr_ref_model.sv",
+      "tb/egr_bench_pkg.sv",
       "tb/egr_tm_model.sv",
       "tb/egr_mac_model.sv",
       "tb/egr_apb_master.sv",
@@ -66,13 +66,25 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=frames",
+      "+test=ready_patterns",
+      "+test=late_cells",
+      "+test=long_frame",
+      "+test=registers",
+      "+test=live_config",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_sweep",
+      "+test=workload",
+      "+test=latency",
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/egr_ref_model.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "egr_port"
   ],
   "platform": "asap7",
   "flow": {
