@@ -497,7 +497,7 @@ module egr_tb;
     return !link_busy[port] && tx_queue[port].size() == 0 && expect_queue[port].size() == 0 && !mac_busy[port];
   endfunction
 
-  task automatic wait_port_idle(int port, int limit = 100000);
+  task automatic wait_port_idle(int port, int limit = 20000);
     int waited;
     waited = 0;
     @(negedge clk);
@@ -512,7 +512,7 @@ module egr_tb;
     end
   endtask
 
-  task automatic wait_all_idle(int limit = 100000);
+  task automatic wait_all_idle(int limit = 20000);
     for (int p = 0; p < PORTS; p++)
       wait_port_idle(p, limit);
   endtask
@@ -1086,12 +1086,15 @@ module egr_tb;
     bit [31:0] data;
     bit error;
     bit completed;
+    // A port that finishes a cut cell first would see this frame too late to be sure of dropping it
     for (int p = 0; p < PORTS; p++) begin
       egr_frame frame;
+      if (finish_cut_cell[p])
+        continue;
       frame = build_frame(p, 92, TAG_KEEP, 0, 0, -1, 1, 0);
       frame.ignore_credits = 1;
       frame.expect_drop = 1;
-      frame.gap_before[0] = p % 2;
+      frame.gap_before[0] = (p / 2) % 2;
       frame.note = "sent right after reset";
       tx_queue[p].push_front(frame);
     end
@@ -1254,6 +1257,8 @@ module egr_tb;
         else if (rate < lowest)
           lowest = rate;
       end
+    if (lowest > 1.0e8)
+      lowest = 0.0;
     $display("FIGURE line_rate_pct %0.1f", lowest);
   endtask
 
@@ -1463,7 +1468,7 @@ module egr_tb;
   initial begin
     int limit_us;
     if (!$value$plusargs("watchdog_us=%d", limit_us))
-      limit_us = 1000;
+      limit_us = 25;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: %0d us of simulated time", limit_us));
     for (int p = 0; p < PORTS; p++)

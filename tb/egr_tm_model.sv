@@ -131,32 +131,22 @@ module egr_tm_model #(
       if (!pulse && pulses_since_reset > 0 && pulses_since_reset < CREDITS)
         fail($sformatf("port %0d: initial credits broken off after %0d pulses", PORT, pulses_since_reset));
 
-      // The rest of a cell cut by the reset goes out at once, without first, and the port must drop it
-      if (remnant) begin
-        drive_beat();
-        sent = 1;
-        beat++;
-        if (beat % 8 == 0 || beat == frame.beats()) begin
-          frame = null;
-          remnant = 0;
-        end
-      end
-
       // Next beat
-      if (!sent && frame == null && tx_queue[PORT].size() > 0) begin
+      if (frame == null && tx_queue[PORT].size() > 0) begin
         frame = tx_queue[PORT].pop_front();
         beat = 0;
         gap_counted = 0;
       end
-      if (!sent && frame != null) begin
+      if (frame != null) begin
         if (!gap_counted) begin
           gap = frame.gap_before[beat];
           gap_counted = 1;
         end
         if (gap > 0) begin
           gap--;
-        end else if (frame.ignore_credits || beat % 8 != 0 || credits_held[PORT] > 0) begin
-          if (!frame.ignore_credits && beat % 8 == 0) begin
+        end else if (remnant || frame.ignore_credits || beat % 8 != 0 || credits_held[PORT] > 0) begin
+          // The rest of a cell cut by a reset goes out without credits and without first, and the port drops it
+          if (!remnant && !frame.ignore_credits && beat % 8 == 0) begin
             credits_held[PORT]--;
             cells_sent[PORT]++;
           end
@@ -166,8 +156,10 @@ module egr_tm_model #(
             expect_queue[PORT].push_back(frame);
           beat++;
           gap_counted = 0;
-          if (beat == frame.beats())
+          if (beat == frame.beats() || (remnant && beat % 8 == 0)) begin
             frame = null;
+            remnant = 0;
+          end
         end
       end
       if (!sent)
