@@ -11,7 +11,7 @@ include model/model.mk
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff-runs
 
-.PHONY: all ci ci-function ci-early signoff signoff-port signoff-top
+.PHONY: all ci ci-function ci-early top-early-synth signoff signoff-port signoff-top
 
 all: port-place top-place
 
@@ -22,7 +22,12 @@ ci-function:
 	$(SIGNOFF) run signoff/egr_port.toml --only lock,design,bench --out $(SIGNOFF_OUT)/egr_port.function
 	$(SIGNOFF) run signoff/egr_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/egr_top.function
 
-ci-early: port-early top-early
+# The top is not placed in CI, so its early check reads its synthesized netlist.
+ci-early: port-early top-early-synth
+
+top-early-synth: top-synth
+	$(SIGNOFF) run signoff/egr_top.toml --early $(TOP_BUILD)/synth.v -D port_views=$(TOP_PORT_VIEWS) \
+	    --out $(TOP_BUILD)/early_synth
 
 # Whole sign-off, one level at a time, partition first
 signoff: signoff-port signoff-top
