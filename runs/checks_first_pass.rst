@@ -116,7 +116,7 @@ their own sign-off once the top is routed.
 
 Four sessions take 40 s in all with 4 threads. The partition's parasitics are the flow's ``6_final.spef``, extracted
 without the via resistances that sign-off sets, and serve both corners. When the placed top's netlist was written,
-the tool renamed the nets of ``scan_out[49]`` to ``[51]``, whose estimated parasitics then fall on the ports' nets.
+the tool renamed the nets of ``scan_out[48]`` to ``[51]``, whose estimated parasitics then fall on the ports' nets.
 
 Bad inputs
 ----------
