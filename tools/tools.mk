@@ -4,6 +4,8 @@ THREADS ?= 8
 SYNTH := gatesyn
 PNR := laypnr
 SIM := poppy
+# Netlist simulation without the cells' specify blocks
+SIM_NETLIST := $(SIM) sim -nospecify
 EQUIV := eqcheck
 
 # A layout step: $(call pnr,SCRIPT,LOG). PNR_STEPS holds the steps that need
