@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/port/port.mk
 include flow/top/top.mk
 include model/model.mk
+include scripts/checks.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff-runs
@@ -16,11 +17,11 @@ SIGNOFF_OUT := build/signoff-runs
 all: port-place top-place
 
 # Checks on every landing, in this order so the cheap ones fail first
-ci: ci-function port-ci port-check-floorplan port-vt-share port-eqcheck ci-early
+ci: ci-function checks-xprop-rtl port-ci port-check-floorplan port-vt-share port-eqcheck ci-early
 
 ci-function:
-	$(SIGNOFF) run signoff/egr_port.toml --only lock,design,bench --out $(SIGNOFF_OUT)/egr_port.function
-	$(SIGNOFF) run signoff/egr_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/egr_top.function
+	$(SIGNOFF) run signoff/egr_port.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/egr_port.function
+	$(SIGNOFF) run signoff/egr_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/egr_top.function
 
 # The top is not placed in CI, so its early check reads its synthesized netlist.
 ci-early: port-early top-early-synth
@@ -29,8 +30,8 @@ top-early-synth: top-synth
 	$(SIGNOFF) run signoff/egr_top.toml --early $(TOP_BUILD)/synth.v -D port_views=$(TOP_PORT_VIEWS) \
 	    --out $(TOP_BUILD)/early_synth
 
-# Whole sign-off, one level at a time, partition first
-signoff: signoff-port signoff-top
+# Whole sign-off, one level at a time, partition first, then the project's own checks
+signoff: signoff-port signoff-top checks
 
 signoff-port: port-place
 	$(SIGNOFF) run signoff/egr_port.toml --out $(SIGNOFF_OUT)/egr_port

@@ -2,7 +2,7 @@
 
 CHECKS_DIR := build/checks
 CHECKS_THREADS := 4
-CHECKS_SIM := SIM_COMMAND="$(SIM) sim -nospecify"
+CHECKS_SIM := SIM_COMMAND="$(SIM_NETLIST)"
 CHECKS_PNR = PNR_STEPS=$(PNR_STEPS) $(PNR) -threads $(CHECKS_THREADS) -no_splash -exit $(1) > $(2) 2>&1; \
     status=$$?; grep -h "^flat_timing:" $(2) || tail -20 $(2); exit $$status
 
