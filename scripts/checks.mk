@@ -15,10 +15,14 @@ TOP_SCAN_CHAINS ?= build/egr_top/scan_chains.txt
 CHECKS_SRAM_MODEL := tb/models/fakeram_256x128.sv
 CHECKS_TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/egr_top.json"))["files"]))')
 
-.PHONY: checks checks-scan-shift checks-scan-shift-port checks-scan-shift-top checks-xprop checks-xprop-rtl \
+.PHONY: checks checks-stomp-mask checks-scan-shift checks-scan-shift-port checks-scan-shift-top checks-xprop checks-xprop-rtl \
     checks-xprop-port checks-flat-timing checks-flat-timing-placed checks-bad
 
-checks: checks-scan-shift checks-xprop checks-flat-timing
+checks: checks-scan-shift checks-xprop checks-flat-timing checks-stomp-mask
+
+# Kept stomp mask inverters, which the revision B signature rewires
+checks-stomp-mask:
+	python3 scripts/check_stomp_mask.py $(PORT_FINAL_NETLIST)
 
 # Scan shift through every chain
 checks-scan-shift: checks-scan-shift-port checks-scan-shift-top
@@ -77,6 +81,8 @@ checks-flat-timing-placed:
 CHECKS_BAD := $(CHECKS_DIR)/bad
 checks-bad:
 	@mkdir -p $(CHECKS_BAD)
+	python3 tests/cases/drop_stomp_inverter.py $(PORT_FINAL_NETLIST) $(CHECKS_BAD)/egr_port_inverter_cut.v
+	! python3 scripts/check_stomp_mask.py $(CHECKS_BAD)/egr_port_inverter_cut.v
 	tclsh tests/cases/scan_cut.tcl $(PORT_FINAL_NETLIST) $(PORT_SCAN_CHAINS) 2 700 SE $(CHECKS_BAD)/egr_port_se_cut.v
 	! $(CHECKS_SIM) tclsh scripts/scan_shift.tcl top=egr_port netlists=$(CHECKS_BAD)/egr_port_se_cut.v \
 	    chains=egr_port=$(PORT_SCAN_CHAINS) out=$(CHECKS_BAD)/scan_shift_se_cut
