@@ -24,9 +24,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # Both are static while the chip runs, so their own paths are not timed in
   # the flow, where they would otherwise meet the APB side as false crossings.
   set_false_path -from [get_ports {scan_en test_mode}]
-  # With test_mode free a reset also reaches the APB outputs through its
-  # synchronizer's bypass, a path of the shift mode, which times it there.
+  # With test_mode free a reset also reaches the APB outputs and the
+  # registers through its synchronizer's bypass, a path of the shift mode,
+  # which times it there.
   set_false_path -from [get_ports {rst_n presetn}] -to [all_outputs]
+  set_false_path -from [get_ports {rst_n presetn}] -to [all_registers -data_pins]
 }
 
 # Drivers and loads
