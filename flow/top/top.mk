@@ -29,7 +29,7 @@ define top_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-route-check top-early top-bumps top-picture top-clean FORCE
+.PHONY: top-synth top-floorplan top-place top-route-check top-cts top-early top-bumps top-picture top-clean FORCE
 FORCE:
 
 top-synth: $(TOP_BUILD)/synth.v
@@ -99,3 +99,16 @@ $(TOP_BUILD)/routed_global.odb: $(TOP_BUILD)/route.sum
 	$(TOP_PNR_CMD) $(TOP_FLOW)/route_check.tcl > $(TOP_BUILD)/route_check.log 2>&1 || (tail -30 $(TOP_BUILD)/route_check.log; exit 1)
 	@grep -E "^top route|^spare coverage" $(TOP_BUILD)/route_check.log
 	@grep -E "GRT-9038" $(TOP_BUILD)/route_check.log | tail -1
+
+# Clock tree: trunk, drops and delayed taps, leaves by the tree builder, then
+# setup and hold repair at SS and FF on the tree
+export TOP_PNR_STEPS
+top-cts: $(TOP_BUILD)/cts.odb
+TOP_CTS_INPUTS = $(TOP_BUILD)/placed.odb $(TOP_SDC) $(TOP_PORT_FILES) $(TOP_PNR_STEPS) \
+  $(addprefix $(TOP_FLOW)/,setup.tcl scan.tcl spares.tcl repeaters.tcl fences.tcl clock.tcl cts.tcl)
+$(TOP_BUILD)/cts.sum: $(TOP_CTS_INPUTS) FORCE
+	$(call top_sum,$(TOP_THREADS))
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sum
+	$(TOP_PNR_CMD) $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/cts.log 2>&1 || (tail -30 $(TOP_BUILD)/cts.log; exit 1)
+	@grep -E "^clock|^top cts" $(TOP_BUILD)/cts.log
+

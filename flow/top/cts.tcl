@@ -1,0 +1,336 @@
+# Top clock tree: a trunk along the spine with a drop to each partition's clk
+# pin, taps for the top's registers delayed to the partition's insertion
+# delay, leaves by the tree builder; then setup and hold repair at SS and FF
+
+source $::env(TOP_FLOW)/setup.tcl
+source $::env(TOP_FLOW)/scan.tcl
+source $::env(TOP_FLOW)/spares.tcl
+source $::env(TOP_FLOW)/repeaters.tcl
+source $::env(TOP_FLOW)/fences.tcl
+source $::env(TOP_FLOW)/clock.tcl
+source $::env(TOP_PNR_STEPS)
+read_stage placed
+read_constraints
+set_dont_use $dont_use
+set_opt_config -close_reachable 1 -area_per_period 20
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Floorplan figures
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend partitions [list [[$inst getBBox] xMin] $inst] }
+}
+set partitions [lmap pair [lsort -integer -index 0 $partitions] { lindex $pair 1 }]
+set spine_y [expr {[[[lindex $partitions 0] getBBox] yMax] / double($dbu)}]
+set row_y [expr {[[[lindex $partitions 0] getBBox] yMin] / double($dbu)}]
+set column_x [expr {[[[lindex $partitions 0] getBBox] xMin] / double($dbu)}]
+set core_box [$block getCoreArea]
+set core_x [expr {[$core_box xMin] / double($dbu)}]
+set centres [lmap inst $partitions { expr {[[$inst getBBox] xCenter] / double($dbu)} }]
+# Lanes down from the spine: the west column and the channels
+set lanes [list [expr {($core_x + $column_x) / 2}]]
+foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
+  lappend lanes [expr {([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2.0 / $dbu}]
+}
+
+# The builder stops on a dont_touch flop, so the spare flops are freed for the
+# tree and protected again after it.
+foreach inst [$block getInsts] {
+  if {[regexp {^spare[0-9]+_flop[01]$} [$inst getName]]} { $inst setDoNotTouch 0 }
+}
+
+# The clock gates on clk become LVT ICGx2, since the gated branches set the
+# insertion delay.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [clock_source [$inst findITerm CLK]] ne "clk"} continue
+  $inst swapMaster $gate_master
+  incr gates
+}
+puts "clock: $gates clock gates are ICGx2_ASAP7_75t_L"
+
+# Trunks
+# Two H-trees run along the spine from the root at the clock pin in the
+# middle of the north edge: the early one, 4 um above the partitions' north
+# edge, feeds the partitions' drops and the far taps below the spine; the late
+# one, 4 um higher, feeds the taps in the spine through a shared delay chain at
+# the root, which stands for the partition's own tree. Each drop is then short
+# and the taps need few pads of their own.
+set clock_net [[$block findBTerm clk] getNet]
+set sinks {}
+foreach iterm [$clock_net getITerms] { lappend sinks $iterm }
+foreach iterm $sinks { $iterm disconnect }
+set root_x [expr {[[[$block findBTerm clk] getBBox] xCenter] / double($dbu)}]
+set root_y [expr {$spine_y + 60.0}]
+set trunk_y [expr {$spine_y + 4.0}]
+set late_y [expr {$spine_y + 8.0}]
+set root_net [clock_buffer clock_root $trunk_master $clock_net $root_x $root_y]
+set trunk_nodes {}
+set leaves [clock_htree clock_trunk $root_net $root_x $centres $trunk_y]
+set early_nodes $trunk_nodes
+set leaf_nets {}
+foreach {x net} $leaves { lappend leaf_nets $net }
+set late_net [clock_buffer clock_late_start $trunk_master $root_net $root_x [expr {$root_y - 4.0}]]
+set clock_groups [dict create late [dict create leaf $root_net input [[$block findInst clock_late_start] findITerm A] \
+  pads {} pad_at [list $root_x [expr {$root_y - 2.0}]] tap $late_net]]
+set trunk_nodes {}
+clock_htree clock_late $late_net $root_x $centres $late_y
+set late_nodes $trunk_nodes
+set trunk_nodes [concat $early_nodes $late_nodes]
+
+# Arrival at each node of the early trunk, for the far taps' choice of node
+estimate_parasitics -placement
+set node_arrival {}
+foreach node $early_nodes {
+  set driver [[lindex $node 2] getFirstOutput]
+  dict set node_arrival [lindex $node 2] [get_property [get_pins "[[$driver getInst] getName]/Y"] arrival_max_rise]
+}
+
+# Groups: each partition's drop, each clock gate, and the registers on clk
+# near each leaf, in the spine and below it. A drop hangs on its leaf of the
+# early trunk, a group in the spine on its leaf of the late one. One below the
+# spine, whose way down a lane is long, hangs on the node of the early trunk
+# from which it comes earliest by the node's arrival and the way's length.
+# Each tap gets delay pads in front of it.
+set gate_count 0
+set link_lead 60.0
+proc nearest_node {nodes x level} {
+  set best ""
+  foreach node $nodes {
+    lassign $node node_level node_x net
+    if {$node_level != $level} continue
+    if {$best eq "" || abs($node_x - $x) < abs([lindex $best 1] - $x)} { set best $node }
+  }
+  return $best
+}
+set leaf_level [tcl::mathfunc::max {*}[lmap node $early_nodes { lindex $node 0 }]]
+set members {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  if {[$master isBlock]} {
+    dict lappend members drop[lsearch $partitions $inst] [list $iterm $x $y]
+  } elseif {[string match ICG* [$master getName]]} {
+    dict lappend members gate[incr gate_count] [list $iterm $x $y]
+  } else {
+    set area [expr {$y >= $spine_y ? "spine" : "below"}]
+    set leaf [nearest_node $early_nodes $x $leaf_level]
+    dict lappend members ${area}[lsearch $leaf_nets [lindex $leaf 2]] [list $iterm $x $y]
+  }
+}
+set tap_nets {}
+set gate_nets {}
+dict for {group list} $members {
+  set xs [lmap m $list { lindex $m 1 }]
+  set ys [lmap m $list { lindex $m 2 }]
+  set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set master $tap_master
+  if {[string match drop* $group]} {
+    set cy [expr {$spine_y + 1.0}]
+    set master $drop_master
+  } elseif {$cy < $spine_y} {
+    # Below the spine a tap takes the lane nearest its registers' middle.
+    set lane [lindex $lanes 0]
+    foreach x $lanes { if {abs($x - $cx) < abs($lane - $cx)} { set lane $x } }
+    if {[string match gate* $group]} { set lane $cx }
+    set cx $lane
+  }
+  if {[string match drop* $group]} {
+    set node [nearest_node $early_nodes $cx $leaf_level]
+    set tap [clock_buffer clock_${group}_tap $master [lindex $node 2] $cx $cy]
+    set tap_inst [$block findInst clock_${group}_tap]
+    set input [$tap_inst findITerm A]
+    set pad_at [list $cx [expr {$cy + 0.27}]]
+  } else {
+    set node [nearest_node $late_nodes $cx $leaf_level]
+    set y_from $late_y
+    if {$cy < $spine_y} {
+      set best 1e9
+      foreach candidate $early_nodes {
+        set cost [expr {[dict get $node_arrival [lindex $candidate 2]] + $relay_delay_per_um * (abs([lindex $candidate 1] - $cx) + $trunk_y - $cy)}]
+        if {$cost < $best} {
+          set best $cost
+          set node $candidate
+        }
+      }
+      set y_from $trunk_y
+    }
+    set from [list [lindex $node 1] [expr {$y_from + 2.0}]]
+    set start [clock_buffer clock_${group}_start $relay_master [lindex $node 2] {*}$from]
+    set feed [clock_relay_way clock_$group $start $from [list $cx $cy] $lanes]
+    set tap [clock_buffer clock_${group}_tap $master $feed $cx $cy]
+    set tap_inst [$block findInst clock_${group}_tap]
+    # Pads stand beside the tap in the spine, and beside the start below it,
+    # where the fences leave no room.
+    if {$cy < $spine_y} {
+      set input [[$block findInst clock_${group}_start] findITerm A]
+      set pad_at [list [lindex $from 0] [expr {[lindex $from 1] + 0.54}]]
+    } else {
+      set input [$tap_inst findITerm A]
+      set pad_at [list $cx [expr {$cy + 0.27}]]
+    }
+  }
+  foreach m $list { [lindex $m 0] connect $tap }
+  set late [expr {[lsearch -exact $late_nodes $node] >= 0}]
+  set lead 0.0
+  if {[string match gate* $group] && [string match {g_link*u_beat_gate*} [[[lindex $list 0 0] getInst] getName]]} { set lead $link_lead }
+  dict set clock_groups $group [dict create leaf [$input getNet] input $input pads {} pad_at $pad_at tap $tap late $late lead $lead \
+    node [lsearch -exact [expr {$late ? $late_nodes : $early_nodes}] $node]]
+  if {[string match gate* $group]} {
+    set gate [[lindex $list 0 0] getInst]
+    lappend gate_nets [[$gate findITerm GCLK] getNet]
+  } elseif {![string match drop* $group]} {
+    lappend tap_nets $tap
+  }
+}
+puts "clock: [llength $leaf_nets] trunk leaves, [dict size $clock_groups] groups ([llength $tap_nets] register taps, [llength $gate_nets] clock gates)"
+
+# pclk is left to the builder from its port, its clock gates' branches too.
+set pclk_nets [list [[$block findBTerm pclk] getNet]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [clock_source [$inst findITerm CLK]] eq "pclk"} {
+    lappend pclk_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+
+# Leaves
+estimate_parasitics -placement
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set names [lmap net [concat $tap_nets $gate_nets $pclk_nets] { $net getName }]
+layout_clock_tree 30 -clk_nets [get_nets $names] -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L
+puts "fences: [join_fences] cells joined"
+detailed_placement
+
+# Balance: every group is delayed to the latest, a partition counting its pin
+# and its own tree. Arrivals are read without derates. After the first look
+# the shared chain of the late trunk takes the median gap of its groups, and
+# every group then gets pads of its own, in up to three rounds, each with the
+# delay per pad that the last round showed. The best round is kept.
+set pad_delay 25.0
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+set best_spread 1e9
+for {set round 0} {$round <= 4} {incr round} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  estimate_parasitics -placement
+  set arrivals [clock_group_arrivals]
+  # The target is set once: cells that pads push aside would otherwise raise it round by round.
+  # The link registers of the west column are clocked early on purpose by
+  # link_lead: the link inputs' hold check sets the clock's mean against
+  # them, and over this tree's insertion the derates alone take about 50 ps
+  # from it at SS. Their own paths east to the repeaters and partitions gain
+  # as much in setup.
+  set timed [dict filter $arrivals key drop* gate* spine*]
+  dict for {group arrival} $timed { dict set timed $group [expr {$arrival + [dict get $clock_groups $group lead]}] }
+  if {$round == 0} { set target [tcl::mathfunc::max {*}[dict values $timed]] }
+  set spread [tcl::mathfunc::max {*}[lmap arrival [dict values $timed] { expr {abs($arrival - $target)} }]]
+  set counts [dict map {group entry} $clock_groups { llength [dict get $entry pads] }]
+  dict for {group arrival} $arrivals { puts [format "clock balance %d: %-8s %3d pads %6.1f ps" $round $group [dict get $counts $group] $arrival] }
+  puts [format "clock balance %d: target %.1f ps, groups %.1f to %.1f ps, late chain %d pads" $round $target \
+    [tcl::mathfunc::min {*}[dict values $timed]] [tcl::mathfunc::max {*}[dict values $timed]] [dict get $counts late]]
+  if {$round > 0} {
+    set seen {}
+    dict for {group arrival} $arrivals {
+      set added [expr {[dict get $counts $group] - [dict get $last_counts $group]}]
+      if {[dict get $clock_groups $group late]} { incr added [expr {[dict get $counts late] - [dict get $last_counts late]}] }
+      if {$added > 0} { lappend seen [expr {($arrival - [dict get $last_arrivals $group]) / $added}] }
+    }
+    if {[llength $seen]} { set pad_delay [lindex [lsort -real $seen] [expr {[llength $seen] / 2}]] }
+    puts [format "clock balance %d: %.1f ps per pad" $round $pad_delay]
+  }
+  if {$spread < $best_spread} {
+    set best_spread $spread
+    set best_counts $counts
+  }
+  if {$round == 4 || $spread < $pad_delay / 2} break
+  if {$round == 3} {
+    set counts $best_counts
+  } else {
+    if {$round == 0} {
+      set gaps [lsort -real [lmap group [dict keys $arrivals] { if {![dict get $clock_groups $group late]} continue; expr {$target - [dict get $arrivals $group] - [dict get $clock_groups $group lead]} }]]
+      set shift [expr {max(0, round([lindex $gaps [expr {[llength $gaps] / 2}]] / $pad_delay))}]
+      dict set counts late $shift
+      # A group on the late trunk that the shared chain would carry past the
+      # target moves to the same node of the early trunk.
+      dict for {group arrival} $arrivals {
+        if {![dict get $clock_groups $group late] || $target - $arrival - [dict get $clock_groups $group lead] > ($shift - 0.5) * $pad_delay} continue
+        set twin [lindex $early_nodes [dict get $clock_groups $group node] 2]
+        set input [dict get $clock_groups $group input]
+        if {[dict get $clock_groups $group leaf] eq [$input getNet]} {
+          $input disconnect
+          $input connect $twin
+        }
+        dict set clock_groups $group leaf $twin
+        dict set clock_groups $group late 0
+        puts "clock: $group moves to the early trunk"
+      }
+    }
+    set shift [expr {([dict get $counts late] - [llength [dict get $clock_groups late pads]]) * $pad_delay}]
+    dict for {group arrival} $arrivals {
+      set moved [expr {[dict get $clock_groups $group late] ? $shift : 0.0}]
+      dict set counts $group [expr {max(0, [dict get $counts $group] + round(($target - $arrival - [dict get $clock_groups $group lead] - $moved) / $pad_delay))}]
+    }
+  }
+  set last_arrivals $arrivals
+  set last_counts [dict map {group entry} $clock_groups { llength [dict get $entry pads] }]
+  dict for {group count} $counts { clock_set_pads $group $count }
+  puts "fences: [join_fences] cells joined"
+  detailed_placement
+}
+set pads 0
+dict for {group entry} $clock_groups {
+  incr pads [llength [dict get $entry pads]]
+  if {$group ne "late"} { puts [format "clock group %-8s %3d pads %6.1f ps, %.0f ps early on purpose" $group [llength [dict get $entry pads]] [dict get $arrivals $group] [dict get $entry lead]] }
+}
+puts "clock: $pads delay pads, [clock_hold_trunk] trunk, relay, tap and pad buffers held"
+
+# Port budgets count from the registers' mean clock arrival once the tree
+# stands, so the constraints are read again.
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts [format "top cts tree: wns %.1f tns %.1f hold %.1f" [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+# Setup, then hold, at SS and FF
+protect_spares
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+repair_timing -hold -hold_margin 12
+puts "fences: [join_fences] cells joined"
+detailed_placement
+global_connect
+check_placement
+estimate_parasitics -placement
+write_stage cts
+
+# Figures
+report_clock_latency -include_internal_latency -digits 1 -corner slow
+report_clock_latency -include_internal_latency -digits 1 -corner fast
+report_clock_skew -include_internal_latency -digits 1
+report_clock_skew -hold -include_internal_latency -digits 1
+report_checks -path_delay max -group_path_count 10 -format end > $::env(TOP_BUILD)/cts_setup_ends.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $::env(TOP_BUILD)/cts_setup.rpt
+report_checks -path_delay min -group_path_count 3 > $::env(TOP_BUILD)/cts_hold.rpt
+set cells 0
+set area 0
+set used 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set size [expr {[$master getWidth] * [$master getHeight] / double($dbu)**2}]
+  if {![$master isFiller]} { set used [expr {$used + $size}] }
+  if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  set area [expr {$area + $size}]
+}
+set core_area [expr {[$core_box dx] * double([$core_box dy]) / double($dbu)**2}]
+set slow_wns [sta::worst_slack -max]
+set fast_hold [sta::worst_slack -min]
+puts "top cts: cells $cells area [format %.1f $area] utilization [format %.1f [expr {100.0 * $used / $core_area}]] wns [format %.1f $slow_wns] tns [format %.1f [sta::total_negative_slack -max]] hold [format %.1f $fast_hold]"
