@@ -122,7 +122,7 @@ All partition logic runs on ``clk``.
        writing
    * - Buffer manager
      - ``egr_bufmgr``
-     - Free list, link list, bank bit and landed state per cell, descriptor queue, frame start, credit return
+     - Free list, link list across all cells, tail queue, landed-frame count, metadata by header cell, credit return
    * - Cell buffer
      - ``egr_cellbuf``
      - Two banks of two ``fakeram_256x128`` each, behind the wrapper ``egr_sram``
@@ -156,12 +156,18 @@ interleaved on one link. ``egr_link_rx`` registers the link at the north edge an
 Each cycle the buffer makes one access to both banks, and a pair write takes it. A beat is written alone only when the
 link is idle in the next cycle, so writes use at most one cycle in two.
 
-``egr_bufmgr`` takes a free cell from the free list when a cell's first beat arrives and links it behind the frame's
-previous cell. It marks a cell as landed when its last beat is written. A frame enters the descriptor queue as soon as
-its header cell (its first cell) has landed, and it may start at once. The buffer holds 64 cells, and a credit stands
-for one free cell. A cell is freed, and its credit returned, once its last beat has been read and the reader has moved
-off it to the next cell or frame. Freeing it earlier would let a later frame take the cell and clear its link entry
-before the reader had followed it. One read can free two cells (the last beat of one cell and the one-beat tail cell
+``egr_bufmgr`` takes a free cell from the free list when a cell's first beat arrives and links it behind the previous
+cell on the link, whichever frame that cell belongs to. The link list therefore runs through every cell in link order,
+and the reader follows it across frame boundaries. Each frame end is kept in a small tail queue as its stream position,
+byte count and error flag, and the frame's metadata is kept by its header cell. A frame counts as landed when the write
+that completes its header cell (its first cell) is done, and a count of landed frames not yet started takes the place
+of a descriptor queue. The frame may start at once. The buffer holds 64 cells, and a credit stands for one free cell.
+
+A cell is freed, and its credit returned, as soon as the read of its last beat has been performed. The protocol model
+showed that this deadlocks if the reader still has to look up the freed cell's successor, because a later frame can
+take the cell and clear its link entry first. The reader therefore never looks a successor up after the fact: it holds
+the next two cells in registers, and takes a successor straight from the allocation when that comes later. One read can
+free two cells (the last beat of one cell and the one-beat tail cell
 after it), so the credit return keeps a count of pulses to send and sends one a cycle. After a reset the same count
 sends the 64 initial credits on consecutive cycles, at the time the specification gives.
 
@@ -174,12 +180,13 @@ address.
 
 Beat ``b`` of cell ``c`` is stored at word ``4c + b[2:1]`` of the bank given by the parity of the beat's position in the
 link's whole beat stream. Beats therefore alternate between the banks across cell and frame boundaries, and any two
-consecutive beats of the stream lie in different banks. One bit per cell records the bank of its beat 0, and the bank
-of beat ``b`` is that bit XOR ``b[0]``. A cell takes words ``4c`` to ``4c + 3`` in both banks, so the 64 cells fill the
+consecutive beats of the stream lie in different banks. The plan kept one bit per cell for the bank of its beat 0. The
+reader reads in link order, so its own count of stream positions gives the bank of every beat, and no per-cell bit is
+stored. A cell takes words ``4c`` to ``4c + 3`` in both banks, so the 64 cells fill the
 256 words exactly.
 
 As an example, take a 3-beat frame A in cell 5 whose first beat is at stream position 10, followed at once by a
-3-beat frame B in cell 9. Cell 5 gets bank bit 0 and cell 9 bank bit 1.
+3-beat frame B in cell 9. Cell 5 starts in bank 0 and cell 9 in bank 1.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +235,7 @@ whole access.
 Read side
 ~~~~~~~~~
 
-``egr_reader`` follows the descriptor queue and the link list and reads the output stream two consecutive beats at a
+``egr_reader`` follows the landed-frame count and the link list and reads the output stream two consecutive beats at a
 time. The output stream holds every frame's beats in link order, so the two beats of a read pair also lie in different
 banks, and a pair may join a frame's last beat to the next frame's first once that frame is queued. A read carries one
 beat when the next beat is not yet written or its frame is not queued, so the end of a frame never waits for the next
