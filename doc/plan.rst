@@ -435,8 +435,7 @@ reservation takes three bands of about 20.2 um each. The figures in this section
 partition floorplan below gives the outline that the first synthesis set, with the band positions, and the track
 counts scale with its height.
 
-..
-   include:: plan/partition_floorplan.rst
+.. include:: plan/partition_floorplan.rst
 
 Top
 ~~~
@@ -491,8 +490,7 @@ the spine over the partition west of their own.
 Two links are therefore the most that the bands carry, and the other six use the spine. A taller partition only adds
 reserved tracks, so this choice holds at the final outline.
 
-..
-   include:: plan/top_floorplan.rst
+.. include:: plan/top_floorplan.rst
 
 Clock tree
 ~~~~~~~~~~
@@ -514,8 +512,7 @@ buffers only. The partition's own pin budgets follow from that.
 
 .. include:: plan/partition_budgets.rst
 
-..
-   include:: plan/top_budgets.rst
+.. include:: plan/top_budgets.rst
 
 Power
 -----
