@@ -6,7 +6,10 @@ floorplan, budgets across boundaries and corners, the clock and power plans, and
 below comes with the case that fails, and the plan was changed as the table says. No fix eases a requirement. A second
 review later worked six more cases through the plan and the specification, and those are in the second table.
 
-In the last column, a run that has not yet been run is marked as such.
+The last column gives the test that each case calls for, then the run or record that covers it and its result. Bench
+runs are those of the verification document, and all twelve passed in the sign-off bench check at both levels, which
+printed ``line_rate_pct`` 127.5 and ``latency_cycles`` 11. A case that nothing covers yet is marked as such, with the
+reason.
 
 Review of the plan
 ------------------
@@ -27,7 +30,7 @@ Review of the plan
        ending, when the MAC takes a mid-frame beat and no next beat is queued. Each beat carries its running CRC, so the
        stomped FCS covers exactly the bytes sent.
      - Bench case with the next cell late by 1, 4 and 12 cycles, ready high and paced. Only a real gap at the MAC may
-       stomp, and the stomped FCS is checked against the bytes sent. Not run yet.
+       stomp, and the stomped FCS is checked against the bytes sent. Run ``late_cells``, passed.
    * - **Lone beats across cell and frame boundaries.** With one address for both banks, the odd last beat of a tail
        cell took a whole access. Back-to-back 3-beat frames needed two writes in three cycles, reads fell to 0.67 beat
        per cycle (96-byte frames at 87% of line rate), and frames stripped to 65 bytes reached 95.6%.
@@ -36,7 +39,8 @@ Review of the plan
        bit per cell for the bank of beat 0, so a write can pair the last beat of one cell or frame with the first of the
        next. A beat is written alone only when the link idles.
      - Line-rate workload with back-to-back 65-byte frames, frames stripped to 65 bytes and bursts of 3-beat frames,
-       ``line_rate_pct`` at least 100. Not run yet.
+       ``line_rate_pct`` at least 100. Run ``workload``, passed with ``line_rate_pct`` 127.5 (65-byte frames kept or
+       stripped, the lowest segment).
    * - **A read moved by a write leaves a hole.** The reader issued a read only when the data register had room, so it
        never ran ahead. A write that took the read slot left the register empty for a cycle, and a fully stored
        9000-byte frame was stomped with ready held high.
@@ -44,38 +48,47 @@ Review of the plan
      - The SRAM data register and its skid form a two-pair queue, and the reader issues whenever an entry will be free,
        counting reads in flight.
      - Bench case reading a 9000-byte frame with ready high while new frames start on the link at every phase. No stomp
-       is allowed. Not run yet.
+       is allowed. Run ``long_frame``, passed.
    * - **Counter read not atomic.** The top can fetch a high word only with a second 32-bit read. A byte counter at
        0x1_FFFF_FFC0 that counts a frame between the two reads returns a value 4 GiB too high.
      - serious
      - ``egr_port_regs`` captures the high word in the cycle the low word is read. A read of another counter's low word
        replaces the capture.
      - Bench case reading a counter across a carry out of the low word, and one read interleaved with another counter's.
-       Not run yet.
+       The interleaved reads are in run ``live_config`` and every run's final counter check, passed. The carry is not
+       covered. Counters cannot be written, and the byte counter needs about 4.3 GB of frames to carry, so the high
+       words read zero in every run and the capture is checked only for consistency.
    * - **Beat FIFO of two.** With the registered stall a two-entry FIFO runs empty one cycle after ``mac_tready``
        returns, and the missing beat stomps the frame. Setting the depth from the cell count alone could pick two.
      - serious
      - The stall loop needs three entries, so the usable depth is 3 to 6. Within that range the first synthesis sets it
        by cell count, and the count is reported.
-     - Bench case toggling ready in every pattern of period up to 8 at the configured depth, with no stomp. Not run yet.
+     - Bench case toggling ready in every pattern of period up to 8 at the configured depth, with no stomp. Run
+       ``ready_patterns`` at depth 3, passed. The depth was set by the record of the beat FIFO depth.
    * - **Reserved M6 overfilled.** Links to ports 5 to 7 (867 wires) take 91% of the 948 reserved tracks of a 182 um
        partition, 156 wires over capacity after the global routing derate of 0.25.
      - serious
      - Only the links to ports 6 and 7 (578 wires, 61%) use the bands. The links to ports 0 to 5 run in the spine, which
        grows to about 66 um.
-     - Global route of the top with no overflow, and its congestion map in the run record. Not run yet.
+     - Global route of the top with no overflow, and its congestion map in the run record. Not covered. The top's
+       congestion record gives 896 overflowing edges after two rounds of repair on the global routes (commit 64f9e3e),
+       and 186 at best in earlier runs. The top is not yet routed in detail.
    * - **One wide M6 band starves its cells.** A single 61 um band leaves only M5 straps to feed the cells under it,
        about 10 mV (1.4%) of drop at mid-band against the partition's share.
      - serious
      - The reserved third is split into bands of at most 30 um, with M6 straps and supply pins between them. At 182 um
        that takes three bands. The IR split becomes 0.75% for a partition and 2.25% for the top.
-     - IR run of the partition at its share, with the drop map in the run record. Not run yet.
+     - IR run of the partition at its share, with the drop map in the run record. The estimate on the routed
+       partition in the record of the M5 straps gives 0.51% of VDD and 0.58% of VSS at 20% activity (0.60% and 0.67%
+       at 50%), inside 0.75%, once the M5 straps were widened. No sign-off IR figure is recorded yet, and the
+       estimate's activity is assumed, not taken from the workload.
    * - **Top IR with point sources.** At about 1.5 W/mm2, one source point per bump on a 50 um pitch puts about 2.5% of
        drop in the top alone, over its 2.25%.
      - serious
      - Each bump is modelled with supply points along the M9 straps under its footprint, and the M8 and M9 mesh is sized
        to the 2.25% share.
-     - IR run of the top at its share, with the partition and top drops added together. Not run yet.
+     - IR run of the top at its share, with the partition and top drops added together. Not covered. The top has no
+       routed layout yet, so no IR run of the top exists.
    * - **Spare coverage at the top.** A group of about 1.7 um2 covers at most about 450 um2 under the 15 um rule. The
        top's cells are spread over about 50,000 um2, so about 150 groups are needed, 13% of the top's cell area against
        2%. The kit has no mux cell.
@@ -84,31 +97,41 @@ Review of the plan
        2.5% of the block's cell area. A mux is an AO22 with an inverter and counts as two gates against each change's
        limit of 30.
      - Project script checking that every cell lies within 15 um of a group, with the spare area per level and for the
-       block. Not run yet.
+       block. The partition's floorplan check fails when a cell lies farther than 15 um from a group, and it passed
+       in the partition's CI runs. The top's placement adds groups in up to five rounds and prints the cells left
+       uncovered, but no run record gives that figure, and the spare area per level and for the block is not
+       recorded.
    * - **Reset synchronizers and scan.** No ASAP7 scan flop has a reset pin, so a reset synchronizer's second stage
        cannot be a scan flop and still assert asynchronously, against the rule that every flop but a first stage is
        scannable.
      - minor
      - Both stages of every reset synchronizer are non-scan flops, and in ``test_mode`` the synchronizer passes its reset
        pin straight through.
-     - Chain check script and the scan shift simulation through every chain. Not run yet.
+     - Chain check script and the scan shift simulation through every chain. The six chains of the routed partition
+       pass the scan shift check (record of the checks' first runs), and the partition's floorplan check, which fails
+       on a synchronizer stage made a scan flop, passed in CI. The top's chains are not covered, because the top has
+       no final netlist or chain list yet.
    * - **Two tags move IPv4 into beat 1.** With a tag inserted into a tagged frame, the TTL is at byte 30 and the
        checksum at bytes 32 and 33, outside the first beat.
      - minor
      - IPv4 is recognized only when the outgoing frame has at most one tag. A frame that leaves with two tags keeps its
        TTL and checksum.
-     - Bench cases with an insert into a tagged frame and a double-tagged frame kept as it is. Not run yet.
+     - Bench cases with an insert into a tagged frame and a double-tagged frame kept as it is. Run ``frames``,
+       passed.
    * - **Cell count drift.** About 550 macro inputs need hold buffers, and cell area grows from placement to routing,
        so a partition sized at the first synthesis grows past 25,000 cells and 52%.
      - minor
      - Utilization is counted after placement and reported again after routing, and the outline from the first
        synthesis allows for the hold buffers at the 552 macro inputs. Counts are reported against the estimate.
-     - Run table with cells and utilization at placement and at routing. Not run yet.
+     - Run table with cells and utilization at placement and at routing. The run table gives 31,382 cells at 51.2%
+       placed (``port-07-fifo-depth-3-ci``) and 34,937 cells at 52.9% routed (``port-13-sram-clock``). The partition's
+       routed sign-off counted 35,591 cells at 53.1% on the layout before it. The top has placement figures only.
    * - **Latency total.** The stage rows sum to 10 to 12 edges, not the 12 to 13 first stated.
      - minor
      - Total corrected. The pair write takes a second edge when the last beat waits for its partner, so the worst case
        is 13 edges at port 7, still within 14.
-     - Latency run printing ``latency_cycles`` for port 7, at most 14. Not run yet.
+     - Latency run printing ``latency_cycles`` for port 7, at most 14. Run ``latency``, passed with 11 (10 at ports 0
+       to 3).
 
 Second review
 -------------
@@ -129,7 +152,8 @@ Second review
        ``egr_mac_tx`` discards that frame's remaining beats up to and including its last, then carries on with the next
        frame.
      - Bench case with A's tail cell late and B queued behind it. Only A is stomped, and B arrives whole with a good
-       FCS. Not run yet.
+       FCS. Run ``late_cells``, passed. The protocol message model, whose reader reads a stomped frame to its tail,
+       runs without error, and its variant that sends a drop request instead loses a frame.
    * - **Credits after a reset.** A reset of ``rst_n`` alone while a port holds 20 cells loses those 20 credits, and a
        few such resets hang the port. If the traffic manager instead reloads 64 and sends in the first cycle after
        reset, the header beat reaches a partition that is still in reset and is lost.
@@ -138,7 +162,7 @@ Second review
        cycles, starting 5 to 10 cycles after ``rst_n`` rises, and ignores beats until the next ``link_first``. The
        partition reset passes through as many register stages as its link, so early beats always meet the reset.
      - Bench cases with ``rst_n`` pulsed alone in mid-traffic, a beat sent in the first cycle after reset, and the
-       credit count checked after each reset. Not run yet.
+       credit count checked after each reset. Runs ``reset_core`` and ``reset_sweep``, passed.
    * - **A common stall freezes empty stages.** A long frame's header cell is read, the link pauses and the MAC lowers
        ready with the FIFO nearly full. The stall holds every stage, the two rewrite and two FCS stages among them
        empty. When ready returns, the next beat must cross four empty stages and arrives too late, so a frame whose data
@@ -146,7 +170,8 @@ Second review
      - serious
      - Every stage from the reader's data register to the beat FIFO has its own valid bit and holds only when it is
        valid and stalled, so empty stages fill while the stall is raised.
-     - Bench case replaying that sequence at the configured depth, expecting no stomp. Not run yet.
+     - Bench case replaying that sequence at the configured depth, expecting no stomp. Run ``ready_patterns``,
+       passed.
    * - **Byte order of the stomp signature.** Revision B sends the FCS XOR 0x5354_4F4D, but nothing said how that
        value maps to the bytes on the wire. The all-ones mask of revision A is the same in either order, so no revision A
        test or silicon can show the error.
@@ -154,8 +179,10 @@ Second review
      - The specification defines the FCS value as the one sent least significant byte first, so the stomped bytes are
        the good ones XOR 4D 4F 54 53 in transmission order, and it gives a complete example frame. That reading still
        has to be confirmed against the customer's NIC definition.
-     - Revision B bench case on the specification's example frame, expecting its stated stomped FCS bytes. Not run yet,
-       and open until the NIC definition is confirmed.
+     - Revision B bench case on the specification's example frame, expecting its stated stomped FCS bytes. Not
+       covered, because revision B is not built. Only the revision A example is checked (run ``frames`` and the
+       model's check at the start of every run, passed). The case stays open until the NIC definition is
+       confirmed.
    * - **The signature ECO needs 32 gates.** Synthesis cancels the all-ones mask against the FCS's own final
        inversion, so the stomp registers' inputs keep no inverter to remove. Revision B then needs 16 new inverters at
        each of the two stomp registers, 32 against the limit of 30.
@@ -164,7 +191,10 @@ Second review
        and the FCS net through synthesis and layout. Revision B only rewires the 16 inputs where the new mask has a
        zero, with no spare gate.
      - Netlist check before RTL freeze that every stomp register input is driven by a kept inverter on the FCS net, and
-       the revision B ECO's gate count. Not run yet.
+       the revision B ECO's gate count. The stomp mask check (``scripts/check_stomp_mask.py``, target
+       ``checks-stomp-mask``) finds all 64 inverters kept in the routed partition, each driving only its stomp flop's
+       D pin. The revision B signature therefore rewires 16 D pins per stomp register with no spare gate. The ECO
+       itself is not yet made.
    * - **A 48-bit address changed in live traffic.** APB and the configuration bus write 32 bits at a time. Between
        the two writes of a DA entry in use, several 64-byte frames leave with an address that was never configured, each
        with a good FCS. The SA has the same fault.
@@ -172,4 +202,4 @@ Second review
      - A write to an ``_LO`` register goes to a staging register, and the ``_HI`` write commits all 48 bits in one
        cycle. The pipe samples the addresses once per frame, so a frame uses the whole old or the whole new value.
      - Bench case changing a DA entry and the SA while frames pass, checking that every frame carries exactly the old
-       or the new address. Not run yet.
+       or the new address. Runs ``live_config`` and ``random``, passed.
