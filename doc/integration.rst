@@ -226,7 +226,18 @@ reset synchronizer.
 Not yet delivered
 -----------------
 
-None of the hand-off views exists yet. The first full RTL and its trial netlist are being placed at both levels, on
-the designed floorplans. Scan stitching, clock trees, routing, the views above and sign-off come after that, and
-revision B after sign-off of revision A. Until then the figures in these notes are the plan's estimates. The partition
-pin order, the chain lengths and the Liberty models will be added here as they are delivered.
+The partition is routed, with its GDS, netlist, SPEF, constraints, LEF abstract and Liberty models at SS, TT and FF.
+The pin order stands in that abstract. It has six chains, five of 1,522 flops and one of 1,523, and its clock pins are
+reached 150.7 to 198.0 ps after its ``clk`` pin at SS, inside the 250 ps budget. Its last whole sign-off run, on the
+layout before the SRAM clock change, passed every layout, timing and deck check, with LVS clean and no DRC marker. The
+testbench did not build at the time, so the checks that need it stayed open. The bench now builds, and sign-off's
+bench, coverage and mutants checks pass at both levels. On the current layout only the slack, electrical and clock
+checks were run again, and they pass (setup +46.7 ps at SS, hold +13.6 ps at FF). Static IR drop has an estimate of
+0.51% of VDD and 0.56% of VSS at an assumed activity, against the partition's 0.75%, but no sign-off figure, so the
+partition is not yet signed off.
+
+The top is placed on the partition's views with every path met at SS on the placement's estimates, and its early
+sign-off checks pass. Its global routes still overflow and, after repair on those routes, miss by up to 33 ps. The
+top's clock tree and routing are in progress, so none of the hand-off views of ``egr_top`` exists yet, and its static
+IR drop, scan shift and timing on routed wires are not run. Revision B comes after sign-off of revision A. Until then,
+the top's figures in these notes are the plan's estimates.
