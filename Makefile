@@ -17,7 +17,7 @@ SIGNOFF_OUT := build/signoff-runs
 all: port-place top-place
 
 # Checks on every landing, in this order so the cheap ones fail first
-ci: ci-function checks-xprop-rtl port-ci port-check-floorplan port-vt-share port-eqcheck ci-early
+ci: ci-function checks-xprop-rtl port-ci port-check-floorplan port-vt-share port-equivalence ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/egr_port.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/egr_port.function

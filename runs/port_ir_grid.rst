@@ -48,7 +48,7 @@ The timing figures of the new layout are from ``signoff run signoff/egr_port.tom
 which passed all three checks (setup +230 ps at FF and +183 ps at TT, hold +38 ps at SS and +22 ps at TT, mean clock
 arrival 188 ps at SS, 16 ps of register skew, 7 ps of port skew, 31 ps of clock slew). The new grid moved the
 placement, so the tree and the hold buffers came out differently (362 clock buffers, 2,576 hold buffers, 35,591 cells and 53.1% after routing). The
-partition's CI checks (``port-ci``, ``port-check-floorplan``, ``port-vt-share``, ``port-eqcheck``) passed on it.
+partition's CI checks (``port-ci``, ``port-check-floorplan``, ``port-vt-share``, ``port-equivalence``) passed on it.
 
 The activity is an assumption. The sign-off's own figure, from the workload, is still missing, and the drop at the
 top adds to the partition's.

@@ -64,7 +64,7 @@ Commit cc2a43e and the early sign-off
 
 Run ``port-05-ci-flow`` took commit cc2a43e, whose RTL had changed in ``egr_fcs`` and ``egr_port_regs``, through the
 partition's CI targets from the top Makefile (``port-ci``, ``port-check-floorplan``, ``port-vt-share``,
-``port-eqcheck`` and ``port-early``), which all passed in 1 min 53 s.
+``port-equivalence`` and ``port-early``), which all passed in 1 min 53 s.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Top clock tree trial
 ====================
 
-A trial of laypnr's own tree builder on the placed top (64f9e3e, partition views of 00:37), in a scratch script outside
+A trial of the layout tool's own tree builder on the placed top (64f9e3e, partition views of 00:37), in a scratch script outside
 the flow: ``clock_tree_synthesis`` on the placement, legalized in the fences, constraints read again with the tree
 standing (port delays from the registers' mean arrival), timed on the placement's estimates at SS. Nothing of it is
 kept: the flow still stops at placement and global routing with ideal clocks.

@@ -35,8 +35,8 @@ port-ci: port-place-global
 	@grep -h "^ci:" $(PORT_DIR)/ci_checks.log
 
 # equivalence of the globally placed netlist, scan stitched, with the RTL
-port-eqcheck: port-place-global
-	$(call equivalence,$(PORT_DIR)/eqcheck,egr_port,$(PORT_DIR)/3_1_place_global.v,$(PORT_DIR)/synth/stages,\
+port-equivalence: port-place-global
+	$(call equivalence,$(PORT_DIR)/equivalence,egr_port,$(PORT_DIR)/3_1_place_global.v,$(PORT_DIR)/synth/stages,\
 	    $(PORT_DIR)/synth/files.f,scan_out,scan_en=0,clk,)
 
 # floorplan and scan targets, and the SLVT share; PORT_CHECK_STAGE picks the database
@@ -54,7 +54,7 @@ port-vt-share: port-place
 port-early: port-place
 	signoff run signoff/egr_port.toml --early $(PORT_DIR)/3_2_place_detail.def --out $(PORT_DIR)/signoff_early
 
-.PHONY: port-synth port-floorplan port-place-global port-place port-ci port-eqcheck port-check-floorplan port-vt-share port-early
+.PHONY: port-synth port-floorplan port-place-global port-place port-ci port-equivalence port-check-floorplan port-vt-share port-early
 
 # clock tree and repair at SS and FF
 PORT_LATE := $(PORT_COMMON) flow/port/corners.tcl flow/port/reports.tcl tools/pnr_steps.tcl
