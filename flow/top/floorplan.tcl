@@ -45,7 +45,11 @@ source $platform/openRoad/make_tracks.tcl
 set row_y [expr {$margin + $strip}]
 set spine_y [expr {$row_y + $port_height}]
 set x [expr {$margin + $column}]
+# Each partition's origin is snapped to 0.432 um, a multiple of both the M5
+# pitch and the site width, so that its pins lie on the top's M5 tracks; off
+# them the router finds no access to the pins.
 foreach inst $partitions {
+  set x [expr {ceil($x / 0.432 - 1e-6) * 0.432}]
   $inst setOrient R0
   $inst setLocation [um $x] [um $row_y]
   $inst setPlacementStatus FIRM
