@@ -33,8 +33,18 @@ proc repeater_way {a b} {
     return [list $a [list $xa $y] [list $xb $y] $b]
   }
   set low [expr {$in_row_a ? $ya : ($in_row_b ? $yb : ($ya + $yb) / 2)}]
-  if {$in_row_a || $in_row_b} {
+  if {$in_row_a && $xa < $column_x} {
+    # Rising in the west column, the links of ports 4 and 5 take the spine's
+    # lanes in turn over its whole height. Lanes that followed their pins'
+    # heights put them beside ports 2 and 3 in the spine's lowest 30 um,
+    # which overflowed where all four leave the column.
+    set lane [next_spine_lane]
+  } elseif {$in_row_a || $in_row_b} {
     set lane [expr {$spine_y + 2.0 + ($spine_top - $spine_y - 4.0) * ($low - $core_y) / ($spine_top - $core_y)}]
+  } elseif {$xa < $column_x} {
+    # From the column's part beside the spine, a link keeps the height of its
+    # register's fence, so that ports 0 to 3 lie in four bands of the spine.
+    set lane $ya
   } else {
     set lane $low
   }
@@ -46,6 +56,20 @@ proc repeater_way {a b} {
     return [list $a [list $xa $y] [list $rise $y] [list $rise $lane] [list $xb $lane] $b]
   }
   return [list $a [list $xa $lane] [list $xb $lane] $b]
+}
+
+# Lanes of the spine, 0.5 um apart over its height less 2 um at each edge,
+# handed out in a stride that spreads consecutive bits of a link over the
+# whole height
+proc next_spine_lane {} {
+  global spine_y spine_top spine_lane_next
+  set count [expr {int(($spine_top - $spine_y - 4.0) / 0.5) + 1}]
+  if {![info exists spine_lane_next]} { set spine_lane_next 0 }
+  set stride [expr {$count / 2 + 1}]
+  while {$count % $stride == 0 || $stride % $count == 0} { incr stride }
+  set lane [expr {$spine_y + 2.0 + 0.5 * (($spine_lane_next * $stride) % $count)}]
+  incr spine_lane_next
+  return $lane
 }
 
 # Tracks of the reserved M6 bands, handed out in turn so that the links that
