@@ -204,7 +204,9 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set names [lmap net [concat $tap_nets $gate_nets $pclk_nets] { $net getName }]
-layout_clock_tree 30 -clk_nets [get_nets $names] -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L
+# The builder would delay whole trees to spare hold cells (CTS-0957), which
+# undoes the balance below: the trees are left as short as they come.
+layout_clock_tree 30 -clk_nets [get_nets $names] -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -no_tree_balance
 puts "fences: [join_fences] cells joined"
 detailed_placement
 
