@@ -169,8 +169,15 @@ module egr_mac_model #(
     if (candidates.size() == 0)
       fail($sformatf("port %0d: no configuration for frame %0d", PORT, current.id));
 
+    // A frame starts only once its header cell has landed
     header_last = current.beats() < 8 ? current.beats() - 1 : 7;
-    if (current.capture[header_last] != NEVER) begin
+    if (current.capture[header_last] == NEVER || cycle <= current.capture[header_last])
+      fail($sformatf("port %0d frame %0d (%0d link bytes%s): first beat presented by edge %0d, before the header cell's last beat was captured%s",
+                     PORT, current.id, current.data.size(), current.note == "" ? "" : {", ", current.note}, cycle,
+                     current.capture[header_last] == NEVER ? "" : $sformatf(" at edge %0d", current.capture[header_last])));
+
+    // Latency figures come from header cells sent at one beat a cycle
+    if (current.capture[header_last] != NEVER && current.capture[header_last] - current.capture[0] == header_last) begin
       current.latency = int'(cycle - current.capture[header_last] + 1);
       latency_frames[PORT]++;
       if (current.latency > latency_max[PORT])

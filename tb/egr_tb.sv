@@ -1128,7 +1128,22 @@ module egr_tb;
       while (link_busy[p])
         @(negedge clk);
     wait_cycles(30);
+
+    // The last access to every port before the reset writes a value other than the reset value
+    for (int p = 0; p < PORTS; p++) begin
+      if (p % 4 == seed % 4)
+        write_register(port_address(p, OFFSET_SA_LO), $urandom() | 32'h1);
+      write_register(port_address(p, OFFSET_CTRL), 32'($urandom_range(0, 2)));
+    end
     core_reset_in_transfer(RST_MIN_NS, 1, 12);
+
+    // CTRL and the staging registers back at their reset values
+    for (int p = 0; p < PORTS; p++)
+      check_shadow(port_address(p, OFFSET_CTRL));
+    for (int p = seed % 4; p < PORTS; p += 4) begin
+      write_register(port_address(p, OFFSET_SA_HI), $urandom());
+      check_shadow(port_address(p, OFFSET_SA_LO));
+    end
     for (int p = 0; p < PORTS; p++)
       ready_mode[p] = p % 2 ? READY_RANDOM : READY_HIGH;
 
@@ -1181,7 +1196,8 @@ module egr_tb;
     stop_streams();
   endtask
 
-  // Each reset at its minimum length, alone or together, started in each clk cycle of an APB write
+  // Each reset at its minimum length, alone or together, started in each clk cycle of an APB write, to SCRATCH in
+  // even cycles and to a port's CTRL in odd ones
   task automatic test_reset_sweep();
     bit [31:0] data;
     bit error;
@@ -1191,20 +1207,38 @@ module egr_tb;
     int span;
     u_apb.transfer(1, ADDRESS_SCRATCH, 32'h1, 4'hF, data, error, completed, start_edge, end_edge);
     shadow.scratch = 1;
-    span = int'(end_edge - start_edge) + 4;
-    $display("bench: an APB write spans %0d clk cycles", end_edge - start_edge);
+    span = int'(end_edge - start_edge);
+    $display("bench: an APB write to SCRATCH spans %0d clk cycles", end_edge - start_edge);
+    u_apb.transfer(1, port_address(0, OFFSET_CTRL), 32'h3, 4'hF, data, error, completed, start_edge, end_edge);
+    $display("bench: an APB write to CTRL spans %0d clk cycles", end_edge - start_edge);
+    if (end_edge - start_edge > span)
+      span = int'(end_edge - start_edge);
+    span += 4;
     for (int p = 0; p < PORTS; p++)
       ready_mode[p] = READY_HIGH;
     start_ports("stream_short");
     for (int k = 0; k < span; k++) begin
       bit [31:0] old_value;
       bit [31:0] new_value;
+      bit [31:0] reset_value;
+      bit [15:0] address;
+      int port;
       int kind;
       kind = (k + seed) % 3;
-      old_value = shadow.scratch;
+      port = (k / 2) % PORTS;
       new_value = $urandom();
+      if (k % 2) begin
+        address = port_address(port, OFFSET_CTRL);
+        old_value = {30'd0, shadow.ctrl[port]};
+        new_value[1:0] = old_value[1:0] ^ 2'($urandom_range(1, 3));
+        reset_value = 32'h3;
+      end else begin
+        address = ADDRESS_SCRATCH;
+        old_value = shadow.scratch;
+        reset_value = 0;
+      end
       fork
-        apb_access(1, ADDRESS_SCRATCH, new_value, 4'hF, data, error, completed);
+        apb_access(1, address, new_value, 4'hF, data, error, completed);
         begin
           wait_cycles(k);
           #0.1;
@@ -1225,11 +1259,16 @@ module egr_tb;
       join
       if (kind != 1)
         wait_cycles(4 * 12);
-      read_register(ADDRESS_SCRATCH, data);
-      if (kind == 1 ? (data != old_value && data != new_value) : data != 0)
-        fail($sformatf("SCRATCH reads %08x after %s reset %0d cycles into a write", data,
+      if (k % 2)
+        new_value = {30'd0, new_value[1:0]};
+      read_register(address, data);
+      if (kind == 1 ? (data != old_value && data != new_value) : data != reset_value)
+        fail($sformatf("register %04x reads %08x after %s reset %0d cycles into a write", address, data,
                        kind == 0 ? "a core" : kind == 1 ? "an APB" : "a combined", k));
-      shadow.scratch = data;
+      if (k % 2)
+        shadow.ctrl[port] = data[1:0];
+      else
+        shadow.scratch = data;
     end
     stop_streams();
   endtask
@@ -1312,6 +1351,17 @@ module egr_tb;
       end
     send(build_frame(port, 8996, TAG_KEEP, 0, 0, -1, 1, 0));
     wait_port_idle(port);
+
+    // Idle link cycles inside the header cell, which the frame's start must wait for
+    for (int k = 0; k < 2; k++) begin
+      egr_frame frame;
+      frame = build_frame(port, k ? 1496 : 253, k ? TAG_INSERT : TAG_KEEP, 0, 0, -1, 1, 0);
+      frame.gap_before[k ? 1 : 5] = k ? 24 : 16;
+      frame.note = "gap inside the header cell";
+      send(frame);
+      wait_port_idle(port);
+      wait_cycles(20);
+    end
   endtask
 
   //--------------------------------------------------------------------------------------------------------------------
