@@ -27,3 +27,5 @@ top-14-try-step-110,2026-12-24,5320641 + repeaters every 110 um (not kept),globa
 port-13-sram-clock,2026-12-24,a9caa50,6_final,35.25,0.00,13.67,15,0,34937,6237,52.9
 port-14-signoff-only,2026-12-24,a9caa50,sign-off (slack electrical clocks),46.74,0.00,13.65,,,,,
 top-15-cts-trial,2026-12-24,64f9e3e + tree builder (not kept),clock tree (trial),-336.8,-15228.7,-103.8,,,,,
+port-15-signoff-4,2026-12-24,a9caa50,sign-off (whole),46.74,0.00,13.65,,0,34937,6164,52.9
+port-16-signoff-record,2026-12-24,a9caa50,sign-off (whole; PASS),46.74,0.00,13.65,,0,34937,6164,52.9
