@@ -437,6 +437,8 @@ counts scale with its height.
 
 .. include:: plan/partition_floorplan.rst
 
+.. include:: plan/partition_clock.rst
+
 Top
 ~~~
 
