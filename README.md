@@ -9,26 +9,30 @@ counter readout.
 
 ![Routed port partition](runs/egr_port_routed.png)
 
-The design is **not signed off**. The partition is routed and its layout, timing and deck checks pass; the top is
-placed. The table gives each target against the latest measured figure and the commit that produced it.
+The block is **not signed off**: the port partition passes its whole sign-off run, and the top is placed and has
+a clock tree, but is not yet routed. The table gives each target against the latest measured figure and the commit
+that produced it.
 
-| Target | Limit | Measured | Where | Commit |
+| Target | Limit | Measured | Record | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 0.8888 ns, slack >= 0 | partition +36.7 ps (sign-off, routed); top +61 ps (placed, ideal clock) | runs/port_signoff_1.rst, runs/top_placement.rst | ea0b1d0, 3d10360 |
-| Hold at FF | slack >= 0 | partition +9.9 ps (sign-off, routed); top not yet | runs/port_signoff_1.rst | ea0b1d0 |
-| SLVT share | at most 25% of cells | partition 7.4% | runs/port_signoff_1.rst | ea0b1d0 |
-| Partition outline | near 1:2 at 52% | 105.84 x 211.68 um core, 51.2% placed, 52.8% routed | runs/port_floorplan_sizing.rst | ea0b1d0 |
-| Partition cells (estimate 25,000) | ceiling 50,000 | 31,382 placed, 34,907 routed | runs/runs.csv | ea0b1d0 |
-| Top cells of its own (estimate 16,000) | ceiling 32,000 | about 30,000 placed | runs/runs.csv | 3d10360 |
-| Latency, header cell to port 7 | at most 14 cycles | 11 (RTL bench) | doc/verification.rst | see below |
-| Line rate, back-to-back 65-byte frames | at least 100% | 127.5% (RTL bench) | doc/verification.rst | see below |
-| Static IR drop | 0.75% partition, 2.25% top | not measured yet | | |
-| Spare groups | every cell within 15 um | partition 12.9 um farthest, 48 groups | runs/port_fifo_depth.rst | 2ec3a3e |
-| Channels between partitions | at most 10 um | 8 um | doc/plan/top_floorplan.rst | 3d10360 |
-| DRC and LVS, partition | no error beyond a stock block's | 0 router violations, DRC and LVS pass | runs/port_signoff_1.rst | ea0b1d0 |
-| Sign-off | SIGNOFF PASS at both levels | partition FAIL on the bench-dependent checks; top not run | signoff/pending | ea0b1d0 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/port_signoff_3.rst, runs/signoff.csv | a9caa50 |
+| Top sign-off | SIGNOFF PASS | not run; the top is not routed | runs/top_placement.rst | |
+| Core clock, setup at SS with 5% OCV | 0.8888 ns, slack >= 0 | partition +46.7 ps (sign-off); top +66 ps placed, +4.9 ps after its clock tree (estimated wires) | runs/port_signoff_3.rst, runs/runs.csv | a9caa50, 78df183 |
+| Hold at FF | slack >= 0 | partition +13.6 ps (sign-off); top -19 ps after its clock tree, before routing | runs/port_signoff_3.rst, runs/runs.csv | a9caa50, 78df183 |
+| SLVT share | at most 25% of cells | partition 3.8% | runs/port_signoff_3.rst | a9caa50 |
+| Partition outline | near 1:2 at 52% | 105.84 x 211.68 um core, 51.2% placed, 52.9% routed | runs/port_floorplan_sizing.rst | a9caa50 |
+| Partition cells (estimate 25,000) | ceiling 50,000 | 28,854 synthesized, 31,382 placed, 34,937 routed | runs/runs.csv | a9caa50 |
+| Top cells of its own (estimate 16,000) | ceiling 32,000 | 32,835 placed, spares and repeaters included | runs/top_placement.rst | 76b5225 |
+| Latency, header cell to port 7 | at most 14 cycles | 11 | sign-off bench, runs/signoff.csv | a9caa50 |
+| Line rate, back-to-back 65-byte frames | at least 100% | 127.5% | sign-off bench, runs/signoff.csv | a9caa50 |
+| Static IR drop | 0.75% partition, 2.25% top | partition 0.25% (sign-off, 37.5 mW workload); top not measured | runs/port_signoff_3.rst | a9caa50 |
+| Spare groups | every cell within 15 um | partition 48 groups, farthest cell 12.9 um; top 369 groups, all within 15 um | runs/port_fifo_depth.rst, runs/top_placement.rst | 2ec3a3e, 76b5225 |
+| Channels between partitions | at most 10 um | 8 um | doc/plan/top_floorplan.rst | 76b5225 |
+| DRC and LVS | no error beyond a stock block's | partition 0 DRC, 0 router markers, LVS clean; top not routed | runs/port_signoff_3.rst | a9caa50 |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 99.8% lines, 98.8% branches, 96.7% mutants; both levels pass in CI | runs/ci_function_checks.rst | a9caa50 |
 
-Open items, each with its figure and cause, are listed in `signoff/pending`.
+Open items are listed in `signoff/pending` when a sign-off run leaves any. The figures of the SRAM paths rest on the
+kit's typical-only SRAM model and are estimates.
 
 ## Layout of the repository
 
