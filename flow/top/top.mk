@@ -29,7 +29,7 @@ define top_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-route-check top-cts top-early top-bumps top-picture top-clean FORCE
+.PHONY: top-synth top-floorplan top-place top-route-check top-cts top-clock-check top-route top-gds top-early top-bumps top-picture top-picture-routed top-clean FORCE
 FORCE:
 
 top-synth: $(TOP_BUILD)/synth.v
@@ -112,3 +112,37 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sum
 	$(TOP_PNR_CMD) $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/cts.log 2>&1 || (tail -30 $(TOP_BUILD)/cts.log; exit 1)
 	@grep -E "^clock|^top cts" $(TOP_BUILD)/cts.log
 
+# Routing: global route and setup repair on it, detailed route with a time
+# limit, fill, and the final database, DEF, netlist and parasitics
+TOP_ROUTE_TIME_LIMIT ?= 1200
+export TOP_ROUTE_TIME_LIMIT
+top-route: $(TOP_BUILD)/final.odb
+TOP_FINAL_INPUTS = $(TOP_BUILD)/cts.odb $(TOP_SDC) $(TOP_PORT_FILES) $(TOP_PNR_STEPS) \
+  $(addprefix $(TOP_FLOW)/,setup.tcl spares.tcl repeaters.tcl fences.tcl route.tcl)
+$(TOP_BUILD)/final.sum: $(TOP_FINAL_INPUTS) FORCE
+	$(call top_sum,$(TOP_THREADS) $(TOP_ROUTE_TIME_LIMIT))
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum
+	$(TOP_PNR_CMD) $(TOP_FLOW)/route.tcl > $(TOP_BUILD)/route.log 2>&1 || (tail -30 $(TOP_BUILD)/route.log; exit 1)
+	@grep -E "^top route|^top final|^route:" $(TOP_BUILD)/route.log
+	@grep -E "GRT-9038" $(TOP_BUILD)/route.log | tail -1
+
+# GDS: the final DEF streamed by KLayout, with the partition's own GDS as the
+# egr_port cell
+top-gds: $(TOP_BUILD)/final.gds
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_FLOW)/gds.py $(TOP_PORT_HANDOFF)/egr_port.lef build/egr_port/6_final.gds
+	$(PYTHON_EXE) $(TOP_FLOW)/gds.py $(TOP_BUILD)/final.def $(TOP_PORT_VIEWS)/egr_port.lef build/egr_port/6_final.gds $@
+
+# Insertion delay and skew of the clk tree at SS and FF, one corner a session:
+# on the clock tree stage's estimates, or on the final layout's parasitics
+TOP_CHECK_STAGE ?= cts
+top-clock-check: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb
+	for corner in slow fast; do \
+	  CHECK_CORNER=$$corner CHECK_DB=$< $(if $(filter final,$(TOP_CHECK_STAGE)),CHECK_SPEF=$(TOP_BUILD)/final.spef) \
+	    $(TOP_PNR_CMD) $(TOP_FLOW)/clock_check.tcl > $(TOP_BUILD)/clock_check_$$corner.log 2>&1 || { tail -20 $(TOP_BUILD)/clock_check_$$corner.log; exit 1; }; \
+	  grep -h "^clock_check:" $(TOP_BUILD)/clock_check_$$corner.log; done
+
+# Picture of the routed top, drawn by OpenROAD (the layout tool draws none)
+top-picture-routed: runs/top_routed.png
+runs/top_routed.png: $(TOP_BUILD)/final.odb $(TOP_FLOW)/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/routed.def PICTURE_PNG=$@ \
+	  openroad -no_splash -exit $(TOP_FLOW)/picture_routed.tcl > $(TOP_BUILD)/picture_routed.log 2>&1 || { tail -20 $(TOP_BUILD)/picture_routed.log; exit 1; }
