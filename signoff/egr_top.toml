@@ -1,5 +1,8 @@
 include = "signoff/egr_top.limits.toml"
 design = "designs/egr_top.json"
+# The top's layout is read flat with eight partition copies (a DEF of about
+# 300 MB with its fill), so every tool gets three times its usual time-out.
+patience = 3
 
 [vars]
 # The partition's hand-off views; a stand-in's folder may be given with -D.
