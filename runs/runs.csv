@@ -29,3 +29,6 @@ port-14-signoff-only,2026-12-24,a9caa50,sign-off (slack electrical clocks),46.74
 top-15-cts-trial,2026-12-24,64f9e3e + tree builder (not kept),clock tree (trial),-336.8,-15228.7,-103.8,,,,,
 port-15-signoff-4,2026-12-24,a9caa50,sign-off (whole),46.74,0.00,13.65,,0,34937,6164,52.9
 port-16-signoff-record,2026-12-24,a9caa50,sign-off (whole; PASS),46.74,0.00,13.65,,0,34937,6164,52.9
+top-16-cts,2026-12-24,78df183,clock tree (estimated wires),4.90,0.00,-19.00,,,41770,6073.3,70.2
+top-17-route-global,2026-12-24,6ab6987,global route (repaired),-123.60,-2054.40,-68.00,262,,42407,6151.4,70.2
+top-18-final,2026-12-24,6ab6987,final (extracted),-15.30,-15.30,-65.90,262,197,42407,6151.4,70.2

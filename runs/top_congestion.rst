@@ -105,3 +105,51 @@ overflowing edges. Nine endpoints still miss: links of port 3 (-33, -29, -19 ps)
 and 4 (-16 ps and less). That is within 5% of the period, as the placement's target asks, but the overflow is still
 there; the detailed router has yet to show whether the detours it forces stay as the global router drew them.
 
+
+On the clock tree and routed in detail
+--------------------------------------
+
+``make top-route`` routes the top from the clock tree stage (global route, setup repair on the routes, a second global
+route, detailed route with a time limit of 1,200 s). Read on the map of the global routes (gcell edges with overflow
+summed in boxes of 20 by 10 um), the overflow of the first route from the tree lay on M6 (548 edges) and M4 (302), in
+the spine's west end where the links of ports 2 to 5 leave the west column (x 20 to 40 um, y 220 to 240 um), at the
+mouths of partition 0's bands and over partition 1's north edge. The lanes of the repeater chains were the cause. A
+link from the column's part beside the spine took the mean height of its two ends, and the links rising from ports 4
+and 5's pins a height that follows their pins', so that the links of ports 2 to 5, about 1,160 wires, all ran in the
+spine's lowest 30 um, and its upper half held none. The spine carries the links of six ports, about 1,750 wires, where
+M4 and M6 give about 27 tracks a micrometre after the derate, so it has no room to spare anywhere west of partition 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change (each on the one above)
+     - Overflowing edges
+     - WNS on the global routes
+   * - Route check before the tree (64f9e3e), long nets on M4 to M7
+     - 896
+     - -33 ps after repair
+   * - On the tree of e3854b4, the first leg of the chains out of the column also on M2
+     - 359
+     - -271 ps
+   * - On the snapped floorplan and the tree without the builder's balance, every chain out of the column in lanes
+       spread over the spine's whole height (not kept)
+     - 866
+     - -122 ps
+   * - Nets wholly in the column and the spine west of partition 3 on M2 to M7, first lanes
+     - 237
+     - -161 ps
+   * - The same, ports 0 to 3 at their fences' height and ports 4 and 5 spread (9d3d685)
+     - 266
+     - -124 ps
+   * - A tenth kept back in place of a quarter at the column's junction (not kept)
+     - 1,964
+     - -95 ps
+
+Spreading every chain over the spine's height moved the overflow east of the first leg, where the nets could no longer
+take M2, so M2 is now open to every net that lies wholly in the column and the spine west of partition 3, where ports
+0 to 2 still run. The remaining 262 edges lie at the column's junction with the spine (x 29 to 35 um, y 218 to 260 um,
+capacity 16 to 19 tracks an edge, usage 19 to 21), at the repeater fences of ports 4 and 6, and over partition 1's
+north edge. Two detailed routes of such global routes left no marker in the junction, where the wires run long and
+straight. A region adjustment there, meant to keep back less than the quarter, instead took capacity away on top of the
+layer adjustment, and was not kept. Global routing therefore still ends with overflow on 262 edges, and the detailed
+router is left to clear them.

@@ -223,8 +223,20 @@ its size, and the partitions' chains reach the ports through the RTL.
 Clock
 ^^^^^
 
-``clk`` enters at the middle of the north edge, and each partition's ``clk`` pin is at the middle of its north edge. The
-tree is to run as a trunk along the spine with a drop to each partition's pin, and to balance the top's registers to
-the partition's insertion delay of 250 ps. The tree is not built yet. Until it is, timing takes the top's registers as balanced to the
-partition's insertion delay, which the partition's views give as clock tree paths on their ``clk`` pin (155 to 212 ps
-at SS).
+``clk`` enters at the middle of the north edge, and each partition's ``clk`` pin is at the middle of its north edge. Two
+H-trees of ``BUFx16f`` run along the spine from a root at the clock pin, each node halving the row, so that every
+leaf stands over the middle of a partition with the same wire and the same six buffers behind it. The early H-tree runs
+4 um above the partitions and drops to each partition's pin. The late one runs 4 um higher, behind a shared chain of
+delay pads at the root, and feeds the taps of the top's registers in the spine. A tap below the spine (the west
+column's lower part, the channels and the MAC strip) hangs on the node of the early H-tree from which it comes first,
+with relays every 100 um down its lane. Every clock gate has a tap of its own, and the registers on ``clk`` near each
+leaf one tap in the spine and one below it. The tree builder makes only the leaves under the taps and the clock gates.
+
+Each tap then gets pads of its own until the mean arrival of its registers matches the partitions' registers, which
+count as the pin's arrival plus the mean of the clock tree paths that the partition's views give on ``clk`` (about
+180 ps at SS). The link registers of the west column are clocked 60 ps early on purpose. The link inputs' hold check
+takes the clock's mean against them, and the 5% derates alone take about 50 ps from it over an insertion delay of
+600 ps. Their own paths east gain as much in setup. ``pclk`` is left to the tree builder from its port.
+
+The insertion delay is set by the far taps, the beat gates of the west column's lower part, 740 um of wire from the
+clock pin. ``make top-clock-check`` gives insertion delay and skew at SS and FF.
