@@ -57,6 +57,9 @@ A frame ends in one of three ways, and the scoreboard accepts an ending only whe
   whose beats all arrived at one beat a cycle while ready stayed high and the previous frame had ended. The frame
   behind it must come out whole.
 
+A frame's first beat must be presented after the edge that captured its header cell's last beat (the frame's last
+beat when it is one cell or shorter), as the latency table of the plan counts it.
+
 Where an underrun is forced (a source of beat ``j+1`` captured after the MAC took beat ``j``), delivering beat ``j+1``
 fails. The AXI4-Stream rules are checked on every cycle: the beat is held while ``tready`` is low, ``tvalid`` stays high
 from a frame's first beat to its ``tlast`` beat, ``tkeep`` is all ones except on the last beat and contiguous from bit
@@ -77,7 +80,7 @@ Runs
 
 The runs take their names from their plusargs. Cycles and times are those of one local run in Verilator 5.046
 (``--binary --timing``, one thread) at ``+period_ns=0.8888``. The design simulates at about 2,300 ``clk`` cycles per
-second, so the runs are sized to about 79,000 cycles and 31 seconds together. ``+seed=N`` changes the random data, gaps and ready
+second, so the runs are sized to about 72,000 cycles and 32 seconds together. ``+seed=N`` changes the random data, gaps and ready
 patterns of every run, ``+watchdog_us=N`` the watchdog (25 us of simulated time by default), and ``+trace_port=N``
 prints every MAC cycle of one port.
 
@@ -137,8 +140,10 @@ prints every MAC cycle of one port.
        phase on the first or second ``pclk`` edge after the release (must end with ``apb_pslverr``), and a link frame
        sent without credits in the first or second cycle after the release (must be dropped). On odd ports the
        traffic manager finishes the cut cell after the release. Credits re-established after every reset, registers
-       back at their reset values.
-     - 4,600
+       back at their reset values. Before the first reset the last access to every port writes ``CTRL`` with a value
+       other than 0x3 (and ``SA_LO`` on two ports), and afterwards every ``CTRL`` must read 0x3 and an ``SA_HI``
+       write on those two ports must commit a zero low word.
+     - 5,800
      - 2.2
    * - ``+test=reset_apb``
      - ``presetn`` alone at its minimum length first (``rst_n`` follows), then six times in mid-traffic with a transfer
@@ -148,10 +153,11 @@ prints every MAC cycle of one port.
      - 2.0
    * - ``+test=reset_sweep``
      - ``rst_n`` alone, ``presetn`` alone, or both together, each at its minimum length, started in every ``clk``
-       cycle of an APB write to ``SCRATCH`` (52 cycles, plus 4). The kind rotates with the cycle, so each kind falls on
-       every third cycle. Afterwards ``SCRATCH`` reads zero, or the old or new value after ``presetn`` alone.
-     - 10,000
-     - 4.6
+       cycle of an APB write (62 cycles, plus 4), to ``SCRATCH`` in even cycles and to ``CTRL`` of port
+       (cycle / 2) mod 8 in odd ones. The kind rotates with the cycle, so each kind falls on every third cycle.
+       Afterwards the register reads its reset value, or the old or new value after ``presetn`` alone.
+     - 12,200
+     - 5.7
    * - ``+test=workload``
      - Back-to-back 65-byte frames, frames stripped to 65 bytes, bursts of ten 3-beat frames, and a mix, ready high on
        every port. Prints ``FIGURE line_rate_pct``, the lowest rate over ports and segments.
@@ -159,7 +165,9 @@ prints every MAC cycle of one port.
      - 1.5
    * - ``+test=latency``
      - Single frames of 60 to 8996 link bytes with keep, insert and strip into an empty buffer, ready high. Fails above
-       14 cycles at any port and prints ``FIGURE latency_cycles`` for port 7.
+       14 cycles at any port and prints ``FIGURE latency_cycles`` for port 7. Then a frame of 8 beats and one of 47
+       beats with 16 and 24 idle link cycles inside the header cell, which must not start before that cell's last
+       beat is captured (they are left out of the latency figures).
      - 3,400
      - 1.3
    * - ``+test=random``
@@ -254,15 +262,50 @@ Where the specification leaves a detail open, the bench takes the reading below.
   answered it cannot be seen at the ports, so either ending is accepted.
 - A write to ``ID`` is ignored, and its ``apb_pslverr`` is not checked, since the specification gives an error only for
   ``apb_pstrb``.
+- A frame starts only once its header cell has landed. The specification counts the latency from the edge that
+  captures the header cell's last beat, and revision B's ``START_THRESHOLD`` moves the start from the first cell to
+  the second. Starting earlier would stay within the underrun bounds, since a late beat then has to stomp, so only
+  this reading makes a port that starts too early fail.
 
-Not covered
------------
+Known weaknesses
+----------------
 
 A counter's carry out of its low word cannot be reached. Counters are cleared only by ``rst_n`` and cannot be written,
 and the byte counter needs about 4.3 GB of frames, hundreds of millions of cycles. The high words therefore read zero in
 every run, and the atomic read is checked only for consistency. Each reset kind is started on every third cycle of an
 APB write rather than on every cycle, to keep the runs within their time. Revision B (the stomp signature and
 ``START_THRESHOLD``) is not built, so no run covers it.
+
+The sign-off's mutant check left survivors that no run can catch, for the reasons below. Each changes nothing that
+the ports show within the bench's reach, or only what the specification leaves open, so no check was added for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 55
+
+   * - Mutant
+     - Why no run sees it
+   * - Bit 39 of port 7's ``ERROR`` counter stuck at 0
+     - The counter would have to reach 2\ :sup:`39` frames. As above, every high word reads zero.
+   * - The counter holding register loads on every register read, not only on a counter's ``_LO`` read (partition)
+     - An extra load captures a counter's high word, which is zero in every run, so every ``_HI`` read still returns
+       zero. Only a counter past 2\ :sup:`32` would show the difference.
+   * - Port 0's beat FIFO: bit 1 of the write pointer stuck at 0 in the pointer increment
+     - The FIFO holds three beats, so the pointer only takes the values 0 to 2, and at 2 it wraps to 0 without the
+       increment. Bit 1 of the increment's input is therefore always 0, and no input can change an output.
+   * - The clock gate of the register block's configuration bus registers always enabled (top)
+     - The extra loads take the address and data of global register accesses into the bus registers. The
+       configuration bus carries these only with ``cfg_req``, which is raised for a port access alone and after the
+       registers were loaded for it, so no partition takes the extra values.
+   * - The handshake reset lost for the access start alone (``start`` in the ``clk`` half of the APB handshake)
+     - While either reset holds the handshake, the start may still pulse for the request that the reset abandoned,
+       until the synchronized request falls. Under ``rst_n`` the register block is in reset and ignores it. Under
+       ``presetn`` alone it starts the abandoned transfer once more or for the first time, and the specification
+       leaves open whether that write takes effect. Writes are idempotent and reads change nothing that can be seen
+       (a counter capture takes a high word of zero), so every outcome is one the specification allows.
+   * - ``scan_en`` stuck at 0 in ``scan_en | test_mode``, the partition's clock gate test enable
+     - It differs only when ``scan_en`` is high and ``test_mode`` low. In functional operation both are low and in
+       scan shift both are high, so the bench, which holds both low, cannot reach it.
 
 Results
 -------
@@ -273,6 +316,42 @@ segment at every port, against 159.1 for the 3-beat bursts) and ``latency_cycles
 4 to 7). An earlier version of the registers' reset handling let an APB write caught by ``rst_n`` end without
 ``apb_pslverr`` on the second ``pclk`` edge after the fall, in the ``reset_sweep`` run. The specification now allows
 this when the ``clk`` side had already answered, and the bench follows it.
+
+Two survivors of the sign-off's mutant check are now caught, and a stronger form of a third. Each was put alone into a scratch copy of the RTL, and
+every run of the bench was run on it (seed 1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 40
+
+   * - Mutant
+     - Failing runs
+     - First failure
+   * - The reset of the ``clk`` half of the APB handshake lost for its whole state (top, a stronger form of the
+       survivor below)
+     - ``reset_core``, ``reset_sweep``
+     - The first read after a ``rst_n`` that fell while an access waited on the ``clk`` side gets no
+       ``apb_pready`` within 12 cycles, and neither does any later transfer.
+   * - The configuration write strobe no longer needs the request, port 7 only (partition)
+     - ``reset_core``, ``reset_sweep``
+     - Port 7's last write is repeated after the reset, so its ``CTRL`` reads 0x1 instead of 0x3 and the next
+       frames carry the written configuration.
+   * - The count of landed frames not yet started resets to 16, port 7 only (partition)
+     - ``latency``, ``live_config``, ``reset_core``, ``reset_apb``, ``random``
+     - Port 7 presents the first beat of a frame with idle link cycles inside its header cell before that cell's last
+       beat is captured.
+
+The bench on the unchanged RTL passes every run with seed 1, with seeds 2 and 3 in the runs ``random``,
+``late_cells``, ``latency``, ``reset_core``, ``reset_sweep``, ``reset_apb`` and ``long_frame``, and from the all-ones
+and random start states (``+verilator+rand+reset+1`` and ``2``) in the runs ``frames``, ``reset_core``,
+``reset_sweep`` and ``latency``. The survivor with the register block's bus clock gate always enabled was run the same
+way and passes every run, as the reason under Known weaknesses says it must.
+
+The sign-off's function checks (design, bench, coverage and mutants) then passed with this bench, and its mutant check
+left four survivors: the bus clock gate, the counter bit, the beat FIFO pointer and the handshake reset of ``start``
+alone. The scratch copy for the last one had lost the reset of the whole handshake state, which the bench now
+catches, while the sign-off's mutant keeps it for everything but ``start``. Its reason under Known weaknesses was
+worked out from the mutated statement and was not shown by a run of its own.
 
 A check that fails on a bad input
 ---------------------------------
