@@ -240,6 +240,10 @@ beat or a stomped ending. Bytes whose ``tkeep`` bit is low are zero. ``tvalid`` 
 one beat per cycle while ``tready`` is high, and can start a new frame every third cycle, which covers 200GbE line rate for
 every frame size.
 
+A frame starts when its header cell (its first cell, or the whole frame if it has only one) has been captured at the
+link ports in full: its first beat is presented on the MAC port only after the edge that captures the header cell's
+last beat.
+
 Latency. Counted in ``clk`` edges from the one that captures a header cell's last beat at the link ports to the one that
 first presents the frame's first beat on the MAC port, with the buffer otherwise empty and the MAC ready, the latency is
 at most 14 at every port.
