@@ -107,11 +107,18 @@ proc stitch_chain {flops in_port out_port} {
   set old [$out getNet]
   $out disconnect
   $out connect $previous
-  if {$old ne "NULL" && [llength [$old getITerms]] + [llength [$old getBTerms]] == 1} {
-    foreach iterm [$old getITerms] {
-      set driver [$iterm getInst]
-      if {[string match TIE* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
-    }
+  # The tie and buffer that held the port low go with its old net. Left in
+  # place, that net keeps the port's name, and the written netlist and DEF
+  # then give the port two drivers, the tie and the chain's last flop, whose
+  # functional loads read the fight.
+  while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
+    set driver [[lindex [$old getITerms] 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(TIE|BUF)} $master]} break
+    set input [expr {[string match BUF* $master] ? [[$driver findITerm A] getNet] : "NULL"}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old $input
   }
 }
 
