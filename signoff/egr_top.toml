@@ -82,12 +82,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flip-flops are swapped for scan flops after the floorplan and its four chains are stitched after global placement; the RTL leaves those chains open"
 
-# Spare groups
-[[allow]]
-what = "constant_output"
-names = ["spare*"]
-reason = "spare gates for metal-only changes, their inputs tied low through their group's tie cell until a change uses them"
-
 # Supply points of the assumed bumps, 50 um apart for each rail, five points a
 # bump along the M9 strap under its 16 um pad. Written by flow/top/bumps.tcl
 # from the floorplan (make top-bumps); the table below is its output.
