@@ -32,3 +32,5 @@ port-16-signoff-record,2026-12-24,a9caa50,sign-off (whole; PASS),46.74,0.00,13.6
 top-16-cts,2026-12-24,78df183,clock tree (estimated wires),4.90,0.00,-19.00,,,41770,6073.3,70.2
 top-17-route-global,2026-12-24,6ab6987,global route (repaired),-123.60,-2054.40,-68.00,262,,42407,6151.4,70.2
 top-18-final,2026-12-24,6ab6987,final (extracted),-15.30,-15.30,-65.90,262,197,42407,6151.4,70.2
+top-19-cts,2026-12-24,9ad3c4e,clock tree (estimated wires),-9.00,-9.00,-26.10,,,43305,6183.9,70.2
+top-20-final,2026-12-24,9ad3c4e,final (extracted),-11.30,-11.30,-49.70,229,247,43318,6187.7,70.2

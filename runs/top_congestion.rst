@@ -151,5 +151,6 @@ take M2, so M2 is now open to every net that lies wholly in the column and the s
 capacity 16 to 19 tracks an edge, usage 19 to 21), at the repeater fences of ports 4 and 6, and over partition 1's
 north edge. Two detailed routes of such global routes left no marker in the junction, where the wires run long and
 straight. A region adjustment there, meant to keep back less than the quarter, instead took capacity away on top of the
-layer adjustment, and was not kept. Global routing therefore still ends with overflow on 262 edges, and the detailed
-router is left to clear them.
+layer adjustment, and was not kept. Global routing therefore still ends with overflow, on 262 edges at 9d3d685 and on 229 with the scan stitch
+of 9ad3c4e, and the detailed router is left to clear them. At the junction it did: none of the 247 markers of the final route lies
+there.
