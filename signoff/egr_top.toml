@@ -75,6 +75,13 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "in test mode every reset synchronizer passes its pin straight through, and the tester holds both resets released while it shifts"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+modes = ["func"]
+reason = "the partitions' chain inputs, straight from the scan ports: with scan_en low no flop takes them in the functional mode, so the functional constraints time them for hold only"
+
 # Scan, added by the layout
 [[inserted]]
 hold = { scan_en = 0 }
