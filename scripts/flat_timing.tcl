@@ -77,8 +77,18 @@ close $handle
 set copies [lsort -dictionary $copies]
 if {[llength $copies] != 8} { fail "[llength $copies] partition copies in the top netlist, not 8" }
 
-# Constraints of the mode as sign-off holds them
+# Parasitics: the top's, then each copy's under its instance
+read_spef $top_spef
+foreach copy $copies {
+    read_spef -path $copy $::env(FLAT_PORT_SPEF)
+}
+
+# Constraints of the mode as sign-off holds them. On the routed top the port
+# delays count from the registers' mean clock arrival, as in sign-off, so the
+# constraints are read with the tree built and the parasitics already in.
+set top_clock_ideal [expr {[info exists ::env(FLAT_TOP_CLOCK)] && $::env(FLAT_TOP_CLOCK) eq "ideal"}]
 set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built [expr {!$top_clock_ideal}]
 read_sdc constraints/egr_top_$mode.sdc
 
 # Clocks
@@ -86,7 +96,6 @@ read_sdc constraints/egr_top_$mode.sdc
 # own registers get an ideal clock at the middle of the partitions' insertion
 # delay, which is what the top's tree is balanced to. Each partition's tree is
 # propagated from its root under a clock of its own with the same edges.
-set top_clock_ideal [expr {[info exists ::env(FLAT_TOP_CLOCK)] && $::env(FLAT_TOP_CLOCK) eq "ideal"}]
 if {$top_clock_ideal} {
     set roots {}
     foreach copy $copies {
@@ -101,12 +110,6 @@ if {$top_clock_ideal} {
     set_propagated_clock [get_clocks clk_partition]
 } else {
     set_propagated_clock [all_clocks]
-}
-
-# Parasitics: the top's, then each copy's under its instance
-read_spef $top_spef
-foreach copy $copies {
-    read_spef -path $copy $::env(FLAT_PORT_SPEF)
 }
 
 # the top's ideal latency, once the partitions' trees are timed
