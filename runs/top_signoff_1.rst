@@ -54,6 +54,21 @@ Checks that finished when this record was written (the report is ``build/signoff
      - FAIL
      - M4.W.3 (48,713), M4.AUX.3 (14,438), M4.S.1 (14,120), M4.S.2 (46), V6.S.1-2-3 (4), on 557 of 2,784 windows
 
+   * - electrical
+     - FAIL
+     - slew over 320 ps at 8 pins at SS (worst ``_13518_/B``, 492 ps); ``port_buffers``: ``scan_out[51]``
+   * - slack
+     - FAIL
+     - setup -528 ps at SS (96 endpoints), rst_n to ``g_link[*].u_edge.out_valid``; hold -47.7 ps at FF (550
+       endpoints), ``mac*_tready`` into the partitions; removal -126 ps at SS in the shift mode, rst_n to the core
+       reset synchronizer
+   * - corners
+     - PASS
+     -
+
+Routing, power, IR drop, the clock, constraint and exception checks, levels, goals and record were still running
+when this was written.
+
 Diagnosis
 ---------
 
@@ -70,3 +85,12 @@ The router's other markers come from the partition's abstract and from its pins:
 0.084 um strip along its south edge where the ``mac_*`` pins lie (144 markers), and the M6 obstruction that the route
 puts along each north edge shows as 64 markers while it stands. The unread APB inputs and the configuration stages'
 reset structure belong to the RTL.
+
+The worst setup path runs from ``rst_n`` through the asynchronous clear of the core reset synchronizer to the link
+registers' ``out_valid``. Its input delay counts from the clock's mean arrival, about 650 ps on this tree, inside the
+one-period bound of ``set_max_delay -ignore_clock_latency``. The flow's functional constraints (980859a) take the
+resets' paths to register data pins out of timing on the belief that sign-off's case analysis removes them; it does
+not, since the path runs through the synchronizer's clear and not its test bypass. That false path hides a real path
+from the flow's repair and must be replaced by a reset input delay that does not carry the tree's latency. The hold
+misses at FF are the ``mac*_tready`` inputs into the partitions, which the partition's views check against their
+longest clock tree path, 14 to 25 ps above the mean that the tree is balanced to.
