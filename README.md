@@ -9,26 +9,29 @@ counter readout.
 
 ![Routed port partition](runs/egr_port_routed.png)
 
-The block is **not signed off**: the port partition passes its whole sign-off run, and the top is placed and has
-a clock tree, but is not yet routed. The table gives each target against the latest measured figure and the commit
+The RTL is frozen at commit 13274b7. A later RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
+
+The block is **not signed off**: the port partition passes its whole sign-off run, and the top is routed and has had a
+first whole sign-off run, which fails on the items listed in `signoff/pending`. The table gives each target against the latest measured figure and the commit
 that produced it.
 
 | Target | Limit | Measured | Record | Commit |
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/port_signoff_3.rst, runs/signoff.csv | a9caa50 |
-| Top sign-off | SIGNOFF PASS | not run; the top is not routed | runs/top_placement.rst | |
-| Core clock, setup at SS with 5% OCV | 0.8888 ns, slack >= 0 | partition +46.7 ps (sign-off); top +66 ps placed, +4.9 ps after its clock tree (estimated wires) | runs/port_signoff_3.rst, runs/runs.csv | a9caa50, 78df183 |
-| Hold at FF | slack >= 0 | partition +13.6 ps (sign-off); top -19 ps after its clock tree, before routing | runs/port_signoff_3.rst, runs/runs.csv | a9caa50, 78df183 |
+| Top sign-off | SIGNOFF PASS | FAIL: structure, crossings, LVS (one supply short), DRC (M4 landings of the grid's via stacks), slack and electrical; equivalence, bench, coverage, mutants and gate-level runs pass | runs/top_signoff_1.rst, signoff/pending | 72eea0e |
+| Core clock, setup at SS with 5% OCV | 0.8888 ns, slack >= 0 | partition +46.7 ps (sign-off); top +66 ps placed, -49.5 ps routed (one corner a session); flat -543 ps on a reset path, -53 ps in the clock group | runs/port_signoff_3.rst, runs/top_signoff_1.rst, runs/checks_flat_timing.rst | a9caa50, 72eea0e |
+| Hold at FF | slack >= 0 | partition +13.6 ps (sign-off); top -49.1 ps routed | runs/port_signoff_3.rst, runs/top_signoff_1.rst | a9caa50, 72eea0e |
 | SLVT share | at most 25% of cells | partition 3.8% | runs/port_signoff_3.rst | a9caa50 |
 | Partition outline | near 1:2 at 52% | 105.84 x 211.68 um core, 51.2% placed, 52.9% routed | runs/port_floorplan_sizing.rst | a9caa50 |
 | Partition cells (estimate 25,000) | ceiling 50,000 | 28,854 synthesized, 31,382 placed, 34,937 routed | runs/runs.csv | a9caa50 |
-| Top cells of its own (estimate 16,000) | ceiling 32,000 | 32,835 placed, spares and repeaters included | runs/top_placement.rst | 76b5225 |
+| Top cells of its own (estimate 16,000) | ceiling 32,000 | 32,835 placed, 43,318 routed with 9,247 hold buffers, spares and repeaters included | runs/top_placement.rst | 76b5225 |
 | Latency, header cell to port 7 | at most 14 cycles | 11 | sign-off bench, runs/signoff.csv | a9caa50 |
 | Line rate, back-to-back 65-byte frames | at least 100% | 127.5% | sign-off bench, runs/signoff.csv | a9caa50 |
 | Static IR drop | 0.75% partition, 2.25% top | partition 0.25% (sign-off, 37.5 mW workload); top not measured | runs/port_signoff_3.rst | a9caa50 |
 | Spare groups | every cell within 15 um | partition 48 groups, farthest cell 12.9 um; top 369 groups, all within 15 um | runs/port_fifo_depth.rst, runs/top_placement.rst | 2ec3a3e, 76b5225 |
 | Channels between partitions | at most 10 um | 8 um | doc/plan/top_floorplan.rst | 76b5225 |
-| DRC and LVS | no error beyond a stock block's | partition 0 DRC, 0 router markers, LVS clean; top not routed | runs/port_signoff_3.rst | a9caa50 |
+| DRC and LVS | no error beyond a stock block's | partition 0 DRC, 0 router markers, LVS clean; top 247 router markers, DRC and LVS fail | runs/port_signoff_3.rst | a9caa50 |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 99.8% lines, 98.8% branches, 96.7% mutants; both levels pass in CI | runs/ci_function_checks.rst | a9caa50 |
 
 Open items are listed in `signoff/pending` when a sign-off run leaves any. The figures of the SRAM paths rest on the
