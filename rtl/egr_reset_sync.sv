@@ -21,6 +21,19 @@ module egr_reset_sync (
     end
   end
 
-  assign sync_rst_n = test_mode ? async_rst_n : release_stage;
+  // Test-mode bypass
+  // The bypass is a cell of its own, so that with test_mode held low its
+  // output is a constant and the reset pin reaches no register's data input.
+  // Left to synthesis, the bypass merged into the reset logic downstream,
+  // where the pin stayed on timing paths to the data inputs.
+  logic bypass;
+
+  AND2x2_ASAP7_75t_R u_bypass (
+    .A (test_mode),
+    .B (async_rst_n),
+    .Y (bypass)
+  );
+
+  assign sync_rst_n = bypass | (release_stage & !test_mode);
 
 endmodule
