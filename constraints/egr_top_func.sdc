@@ -25,8 +25,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # the flow, where they would otherwise meet the APB side as false crossings.
   set_false_path -from [get_ports {scan_en test_mode}]
   # With test_mode free a reset also reaches the APB outputs and the
-  # registers through its synchronizer's bypass, a path of the shift mode,
-  # which times it there.
+  # registers through its synchronizer's bypass. That path exists only in
+  # test mode, where the tester holds both resets static while it shifts.
   set_false_path -from [get_ports {rst_n presetn}] -to [all_outputs]
   set_false_path -from [get_ports {rst_n presetn}] -to [all_registers -data_pins]
 }

@@ -20,6 +20,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 1 [get_ports scan_en]
   # reset synchronizers are bypassed and clock gates are open
   set_case_analysis 1 [get_ports test_mode]
+  # The tester holds both resets released while it shifts and changes them
+  # only with the clocks stopped, so they carry no timed edge in this mode.
+  set_case_analysis 1 [get_ports {rst_n presetn}]
 } else {
   # Both are static while the chip runs, so their own paths are not timed in
   # the flow, where they would otherwise meet the APB side as false crossings.

@@ -42,6 +42,12 @@ lib = { slow = "$port_views/egr_port_slow.lib", typical = "$port_views/egr_port_
 [[macro]]
 name = "fakeram_256x128"
 
+# APB inputs that the slave does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]"]
+reason = "registers are 32 bits wide at byte addresses, so apb_paddr[1:0] is ignored, as is apb_pprot; the slave's own state machine enters the access phase on the cycle after the setup phase, so apb_penable carries nothing that it does not already know"
+
 # Clock crossings and asynchronous inputs
 [[crossing]]
 scheme = "synchroniser"
@@ -68,12 +74,6 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets assert asynchronously and are released through a two-stage synchronizer in each clock domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in test mode every reset synchronizer passes its pin straight through, and the tester holds both resets released while it shifts"
 
 [[crossing]]
 scheme = "static"
