@@ -26,3 +26,14 @@ proc layout_routed_repair {setup_margin hold_margin} {
 proc layout_route_check {report} {
     detailed_route -check_only -output_drc $report
 }
+
+# Mends the markers that repair rounds left on a routed design, opens among
+# them; returns the count left
+proc layout_finish_route {} {
+    finish_route
+}
+
+# Faults of the wiring by metal alone; returns their count
+proc layout_check_wiring {} {
+    check_wiring
+}
