@@ -25,3 +25,46 @@ add_pdn_connect -grid macro -layers {M4 M5}
 add_pdn_connect -grid macro -layers {M5 M6}
 
 pdngen
+
+# The SRAM's M4 supply pins are 0.096 um tall, and the vias onto them take
+# that height for their M4 landing, an even multiple of the M4 width, which
+# the rule deck forbids. Those landings are cut to 0.072 um, inside the pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tall [expr {round(0.096 * $dbu)}]
+set cut [expr {round(0.012 * $dbu)}]
+set replaced {}
+foreach via [$block getVias] {
+  set boxes [$via getBoxes]
+  set m4 [lsearch -all -inline -exact [lmap box $boxes { [$box getTechLayer] getName }] M4]
+  if {[llength $m4] != 1} continue
+  set landing [lindex $boxes [lsearch -exact [lmap box $boxes { [$box getTechLayer] getName }] M4]]
+  if {[$landing getDY] != $tall} continue
+  set short [odb::dbVia_create $block [$via getName]_m4cut]
+  foreach box $boxes {
+    set y1 [$box yMin]
+    set y2 [$box yMax]
+    if {$box eq $landing} {
+      incr y1 $cut
+      incr y2 -$cut
+    }
+    odb::dbBox_create $short [$box getTechLayer] [$box xMin] $y1 [$box xMax] $y2
+  }
+  dict set replaced $via $short
+}
+set swapped 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || ![dict exists $replaced [$sbox getBlockVia]]} continue
+      lassign [$sbox getViaXY] x y
+      set shape [$sbox getWireShapeType]
+      set short [dict get $replaced [$sbox getBlockVia]]
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire $short $x $y $shape
+      incr swapped
+    }
+  }
+}
+puts "pdn: $swapped vias onto the SRAM pins with M4 landings of 0.072 um"
