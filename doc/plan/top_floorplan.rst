@@ -151,7 +151,7 @@ Power grid
      - rails
      - the top's rows
    * - M5
-     - 0.12 um
+     - 0.216 um
      - 5.4 um, nets 2.7 um apart
      - the top's areas, so that each 8.1 um channel holds straps of both nets
    * - M6
@@ -171,7 +171,9 @@ Power grid
      - 50 um for each net, 25 um apart
      - under the bump columns
 
-The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 one of 0.114 um, which the rule
+The M5 straps are as wide as the partition's, so that the via stacks from the M2 rails take the same wide M4 landing.
+With 0.12 um straps the stacks' M3 and M4 landings differed in width, which broke the M4 width, jog and spacing rules
+and left one supply short where the GDS had M4 that the database lacked. The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 one of 0.114 um, which the rule
 deck's via spacing asks for. While the grid is built, the reserved bands are covered by routing obstructions across the
 whole core width, so that no M6 strap of the top enters them, and the covers are removed afterwards.
 

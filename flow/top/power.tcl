@@ -21,8 +21,11 @@ foreach band $bands {
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# M5 every 2.7 um, so that each 8.1 um channel holds straps of both nets
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
+# M5 every 2.7 um, so that each 8.1 um channel holds straps of both nets.
+# Straps of 0.216 um take the wide M4 landing in the stack from M2, as in the
+# partition; at 0.12 um the stack's narrower M3 and M4 landings broke the M4
+# width, jog and spacing rules.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 12.0 -offset 3.0
