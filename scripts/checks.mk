@@ -89,6 +89,10 @@ checks-bad:
 	tclsh tests/cases/scan_cut.tcl $(PORT_FINAL_NETLIST) $(PORT_SCAN_CHAINS) 3 900 SI $(CHECKS_BAD)/egr_port_si_cut.v
 	! $(CHECKS_SIM) tclsh scripts/scan_shift.tcl top=egr_port netlists=$(CHECKS_BAD)/egr_port_si_cut.v \
 	    chains=egr_port=$(PORT_SCAN_CHAINS) out=$(CHECKS_BAD)/scan_shift_si_cut
+	tclsh tests/cases/scan_cut.tcl $(TOP_FINAL_NETLIST) $(TOP_SCAN_CHAINS) 49 800 SI $(CHECKS_BAD)/egr_top_si_cut.v
+	! $(CHECKS_SIM) tclsh scripts/scan_shift.tcl top=egr_top netlists="$(CHECKS_BAD)/egr_top_si_cut.v $(PORT_FINAL_NETLIST)" \
+	    chains="egr_top=$(TOP_SCAN_CHAINS) egr_port=$(PORT_SCAN_CHAINS)" clocks="clk pclk" \
+	    high="rst_n presetn scan_en test_mode" sram=$(CHECKS_SRAM_MODEL) out=$(CHECKS_BAD)/scan_shift_top_si_cut
 	sed '/if (!rst_n) begin/{n;/out_valid *<= *1.b0;/d}' rtl/egr_mac_tx.sv > $(CHECKS_BAD)/egr_mac_tx.sv
 	! cmp -s rtl/egr_mac_tx.sv $(CHECKS_BAD)/egr_mac_tx.sv
 	! $(CHECKS_SIM) tclsh scripts/xprop.tcl bench=xprop_top_tb \

@@ -72,6 +72,7 @@ check_placement
 puts "spare groups added for coverage: $added"
 puts "spare coverage: [llength [uncovered_cells]] cells farther than $spare_reach um from a group, [llength [spare_centres]] groups"
 write_stage placed
+write_scan_chains $::env(TOP_BUILD)/scan_chains.txt
 
 # Figures
 report_design_area

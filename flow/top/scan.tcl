@@ -103,22 +103,23 @@ proc stitch_chain {flops in_port out_port} {
       [$inst findITerm QN] connect $previous
     }
   }
-  set out [$block findBTerm $out_port]
-  set old [$out getNet]
-  $out disconnect
-  $out connect $previous
-  # The tie and buffer that held the port low go with its old net. Left in
-  # place, that net keeps the port's name, and the written netlist and DEF
-  # then give the port two drivers, the tie and the chain's last flop, whose
-  # functional loads read the fight.
-  while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
-    set driver [[lindex [$old getITerms] 0] getInst]
-    set master [[$driver getMaster] getName]
-    if {![regexp {^(TIE|BUF)} $master]} break
-    set input [expr {[string match BUF* $master] ? [[$driver findITerm A] getNet] : "NULL"}]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $old
-    set old $input
+  # The port buffer that held the port low takes the end of the chain, and the
+  # tie in front of it goes.
+  set port_net [[$block findBTerm $out_port] getNet]
+  set buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffer [$iterm getInst] }
+  }
+  if {$buffer eq ""} { error "scan: $out_port has no port buffer to take the end of its chain" }
+  set tie_net [[$buffer findITerm A] getNet]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
   }
 }
 
@@ -199,4 +200,54 @@ proc splice_into_chain {flop} {
     $next setDoNotTouch $held
   }
   [$flop findITerm SI] connect $previous
+}
+
+# Chain lists as the layout holds them: each chain followed from its scan
+# input through buffers to the next scan input, and on to its scan output
+proc chain_next {net out_port} {
+  set front [list $net]
+  set port_seen 0
+  for {set level 0} {$level < 12 && [llength $front]} {incr level} {
+    set deeper {}
+    foreach net $front {
+      foreach bterm [$net getBTerms] { if {[$bterm getName] eq $out_port} { set port_seen 1 } }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} { return $inst }
+        if {[regexp {^(BUF|HB)} $master]} { lappend deeper [[$inst findITerm Y] getNet] }
+      }
+    }
+    set front $deeper
+  }
+  return [expr {$port_seen ? "port" : ""}]
+}
+
+proc write_scan_chains {path} {
+  set block [ord::get_db_block]
+  set file [open $path w]
+  set listed 0
+  for {set chain 48} {$chain <= 51} {incr chain} {
+    set out_port "scan_out\[$chain\]"
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    while 1 {
+      set next [chain_next $net $out_port]
+      if {$next eq "port"} break
+      if {$next eq ""} { error "scan: chain $chain ends after $length flops without reaching $out_port" }
+      puts $file "$chain [$next getName]"
+      incr length
+      if {$length > 100000} { error "scan: chain $chain does not end" }
+      set net [[$next findITerm QN] getNet]
+    }
+    puts "scan chain $chain: $length flops listed"
+    incr listed $length
+  }
+  close $file
+  set flops 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops }
+  }
+  if {$listed != $flops} { error "scan: $listed flops on the chains, $flops scan flops in the top" }
 }
