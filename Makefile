@@ -14,7 +14,7 @@ SIGNOFF_OUT := build/signoff-runs
 
 .PHONY: all ci ci-function ci-early top-early-synth signoff signoff-port signoff-top
 
-all: port-gds port-views top-place
+all: port-gds port-views top-gds
 
 # Checks on every landing, in this order so the cheap ones fail first
 ci: ci-function checks-xprop-rtl port-ci port-check-floorplan port-vt-share port-equivalence ci-early
@@ -36,5 +36,5 @@ signoff: signoff-port signoff-top checks
 signoff-port: port-gds port-views
 	$(SIGNOFF) run signoff/egr_port.toml --out $(SIGNOFF_OUT)/egr_port
 
-signoff-top: signoff-port top-place
+signoff-top: signoff-port top-gds
 	$(SIGNOFF) run signoff/egr_top.toml --out $(SIGNOFF_OUT)/egr_top

@@ -1,11 +1,12 @@
-# Top routing: global route with setup and hold repair on the routes, detailed
-# route with a time limit, fill, and the final database and DEF
+# Top routing: global route with setup repair on the routes, detailed route
+# with a time limit, and repair on extracted wires
 
 source $::env(TOP_FLOW)/setup.tcl
 source $::env(TOP_FLOW)/spares.tcl
 source $::env(TOP_FLOW)/repeaters.tcl
 source $::env(TOP_FLOW)/fences.tcl
 source $::env(TOP_PNR_STEPS)
+source $::env(TOP_FLOW)/shorts.tcl
 read_stage cts
 set ::clock_tree_built 1
 read_constraints
@@ -60,9 +61,9 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set core_box [$block getCoreArea]
 
 # Global route, then setup repair on the routes, the new cells legalized in
-# their fences and routed again. Hold is left as the clock tree stage
-# repaired it: its misses come from the tree's skew, which more hold buffers
-# would not mend.
+# their fences and routed again. Slew, wire length and hold are left to the
+# repair on extracted wires, since global routing's estimates of the long
+# links ran about 100 ps over their extracted delay.
 global_route -allow_congestion
 estimate_parasitics -global_routing
 puts [format "top route 0: wns %.1f tns %.1f hold %.1f" [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
@@ -94,79 +95,15 @@ foreach inst [$block getInsts] {
 # for reading.
 layout_detailed_route $::env(TOP_ROUTE_TIME_LIMIT) -output_drc $report_dir/route_drc.rpt
 
-# Shorts between nets: the nets within 3 um of each are routed again once.
-set text [read [open $report_dir/route_drc.rpt]]
-set boxes {}
-foreach {all x1 y1 x2 y2} [regexp -all -inline {violation type: Short\s*\n\s*srcs: net:\S+ net:\S+\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
-  lappend boxes [lmap value [list [expr {$x1 - 3}] [expr {$y1 - 3}] [expr {$x2 + 3}] [expr {$y2 + 3}]] { expr {round($value * $dbu)} }]
-}
-if {[llength $boxes]} {
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set bbox [[$net getWire] getBBox]
-    if {$bbox eq "NULL"} continue
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2
-      if {[$bbox xMin] <= $x2 && [$bbox xMax] >= $x1 && [$bbox yMin] <= $y2 && [$bbox yMax] >= $y1} {
-        lappend nets $net
-        break
-      }
-    }
-  }
-  puts "route: [llength $boxes] shorts, [llength $nets] nets routed again"
-  global_route -start_incremental
-  foreach net $nets { odb::dbWire_destroy [$net getWire] }
-  global_route -end_incremental
-  layout_detailed_route $::env(TOP_ROUTE_TIME_LIMIT) -output_drc $report_dir/route_drc.rpt
+reroute_shorts $report_dir/route_drc.rpt
+
+# Repair on extracted wires, rerouting what changes, then the shorts that
+# its routing left
+layout_routed_repair 5 10
+for {set round 0} {$round < 3} {incr round} {
+  layout_route_check $report_dir/route_drc.rpt
+  if {[reroute_shorts $report_dir/route_drc.rpt] == 0} break
 }
 foreach cover $edge_covers { odb::dbObstruction_destroy $cover }
 global_connect
 write_stage routed
-
-# Fill: plain fillers only, since decaps added after routing can break spacing
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement
-
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
-write_db $::env(TOP_BUILD)/final.odb
-write_def $::env(TOP_BUILD)/final.def
-write_verilog $::env(TOP_BUILD)/final.v
-
-# Timing on extracted wires, port delays from the extracted clock arrival.
-# Extraction refuses a layout with a short, which the routed check then names;
-# the database and DEF stand either way.
-set extracted [expr {![catch { extract_parasitics -ext_model_file $platform/rcx_patterns.rules } message]}]
-if {$extracted} {
-  write_spef $::env(TOP_BUILD)/final.spef
-  read_sdc $::env(TOP_SDC)
-  set_propagated_clock [all_clocks]
-  read_spef $::env(TOP_BUILD)/final.spef
-  report_checks -path_delay max -group_path_count 10 -format end > $report_dir/final_setup_ends.rpt
-  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $report_dir/final_setup.rpt
-  report_checks -path_delay min -group_path_count 3 > $report_dir/final_hold.rpt
-  report_clock_latency -include_internal_latency -digits 1 -corner slow
-  report_clock_latency -include_internal_latency -digits 1 -corner fast
-} else {
-  puts "top final: no extraction ($message)"
-}
-
-# Figures
-set cells 0
-set area 0
-set used 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set size [expr {[$master getWidth] * [$master getHeight] / double($dbu)**2}]
-  if {![$master isFiller]} { set used [expr {$used + $size}] }
-  if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
-  incr cells
-  set area [expr {$area + $size}]
-}
-set core_area [expr {[$core_box dx] * double([$core_box dy]) / double($dbu)**2}]
-set markers [expr {[file exists $report_dir/route_drc.rpt] ? [llength [regexp -all -inline {violation type} [read [open $report_dir/route_drc.rpt]]]] : -1}]
-set timing [expr {$extracted ? [format "wns %.1f tns %.1f hold %.1f" [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]] : "not timed"}]
-puts "top final: cells $cells area [format %.1f $area] utilization [format %.1f [expr {100.0 * $used / $core_area}]] $timing router markers $markers"
-if {!$extracted} { error "route: the routed top could not be extracted: $message" }

@@ -113,18 +113,26 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sum
 	@grep -E "^clock|^top cts" $(TOP_BUILD)/cts.log
 
 # Routing: global route and setup repair on it, detailed route with a time
-# limit, fill, and the final database, DEF, netlist and parasitics
+# limit and repair on extracted wires; then the ECO stage for the last misses,
+# fill, and the final database, DEF, netlist and parasitics
 TOP_ROUTE_TIME_LIMIT ?= 1200
 export TOP_ROUTE_TIME_LIMIT
 top-route: $(TOP_BUILD)/final.odb
-TOP_FINAL_INPUTS = $(TOP_BUILD)/cts.odb $(TOP_SDC) $(TOP_PORT_FILES) $(TOP_PNR_STEPS) \
-  $(addprefix $(TOP_FLOW)/,setup.tcl spares.tcl repeaters.tcl fences.tcl route.tcl)
+TOP_ROUTED_INPUTS = $(TOP_BUILD)/cts.odb $(TOP_SDC) $(TOP_PORT_FILES) $(TOP_PNR_STEPS) \
+  $(addprefix $(TOP_FLOW)/,setup.tcl spares.tcl repeaters.tcl fences.tcl shorts.tcl route.tcl)
+$(TOP_BUILD)/routed.sum: $(TOP_ROUTED_INPUTS) FORCE
+	$(call top_sum,$(TOP_THREADS) $(TOP_ROUTE_TIME_LIMIT))
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.sum
+	$(TOP_PNR_CMD) $(TOP_FLOW)/route.tcl > $(TOP_BUILD)/route.log 2>&1 || (tail -30 $(TOP_BUILD)/route.log; exit 1)
+	@grep -E "^top route|^route:" $(TOP_BUILD)/route.log
+	@grep -E "GRT-9038" $(TOP_BUILD)/route.log | tail -1
+TOP_FINAL_INPUTS = $(TOP_BUILD)/routed.odb $(TOP_SDC) $(TOP_PORT_FILES) $(TOP_PNR_STEPS) \
+  $(addprefix $(TOP_FLOW)/,setup.tcl spares.tcl repeaters.tcl fences.tcl shorts.tcl eco.tcl)
 $(TOP_BUILD)/final.sum: $(TOP_FINAL_INPUTS) FORCE
 	$(call top_sum,$(TOP_THREADS) $(TOP_ROUTE_TIME_LIMIT))
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum
-	$(TOP_PNR_CMD) $(TOP_FLOW)/route.tcl > $(TOP_BUILD)/route.log 2>&1 || (tail -30 $(TOP_BUILD)/route.log; exit 1)
-	@grep -E "^top route|^top final|^route:" $(TOP_BUILD)/route.log
-	@grep -E "GRT-9038" $(TOP_BUILD)/route.log | tail -1
+	$(TOP_PNR_CMD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 || (tail -30 $(TOP_BUILD)/eco.log; exit 1)
+	@grep -E "^top final|^eco:|^route:" $(TOP_BUILD)/eco.log
 
 # GDS: the final DEF streamed by KLayout, with the partition's own GDS as the
 # egr_port cell
