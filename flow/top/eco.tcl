@@ -7,7 +7,7 @@ source $::env(TOP_FLOW)/spares.tcl
 source $::env(TOP_FLOW)/repeaters.tcl
 source $::env(TOP_FLOW)/fences.tcl
 source $::env(TOP_PNR_STEPS)
-source $::env(TOP_FLOW)/shorts.tcl
+source $::env(TOP_FLOW)/route_steps.tcl
 read_stage routed
 set ::clock_tree_built 1
 read_constraints
@@ -22,21 +22,16 @@ file mkdir $report_dir
 set_routing_layers -signal M2-M7 -clock M4-M7
 puts "eco: [hold_long_nets_high] nets held to M4 to M7"
 
-# M6 closed along the partitions' north edges, as in the detailed route
-set edge_covers {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set top [expr {[$box yMax] / double($dbu)}]
-  lappend edge_covers [create_obstruction -layer M6 -region [list [expr {[$box xMin] / double($dbu)}] [expr {$top - 0.12}] \
-    [expr {[$box xMax] / double($dbu)}] [expr {$top + 0.10}]]]
-}
+# Partition edges closed as in the detailed route
+set edge_covers [cover_partition_edges]
 
-# A planted chain whose last wire runs well past a repeater step to a sink
-# is let go, so that the repair can buffer that wire. A chain to the
-# west column's link registers ended at the spine, 240 um from its sinks,
-# which broke the slew limit by half.
-set released 0
+# The last wire of a planted chain is let go where it runs farther than
+# 180 um to a sink, or 60 um to a clock gate's enable, so that the repair can
+# buffer it. A chain to the west column's link registers ended at the spine,
+# 240 um from its sinks, which broke the slew limit by half, and the chain to
+# port 7's repeater reached its clock gate's enable over 133 um with a 138 ps
+# slew, which cost 40 ps of that gate's setup.
+set released_nets {}
 foreach net [$block getNets] {
   if {![$net isDoNotTouch] || ![string match repeater*_net [$net getName]]} continue
   set driver ""
@@ -48,15 +43,16 @@ foreach net [$block getNets] {
   set dx [[$driver getBBox] xCenter]
   set dy [[$driver getBBox] yCenter]
   foreach sink $sinks {
-    if {abs([[$sink getBBox] xCenter] - $dx) + abs([[$sink getBBox] yCenter] - $dy) > 1.2 * $::repeater_step * $dbu} {
+    set reach [expr {[string match ICG* [[[$sink getInst] getMaster] getName]] ? 60 : 180}]
+    if {abs([[$sink getBBox] xCenter] - $dx) + abs([[$sink getBBox] yCenter] - $dy) > $reach * $dbu} {
       $net setDoNotTouch 0
       [$driver getInst] setDoNotTouch 0
-      incr released
+      lappend released_nets $net
       break
     }
   }
 }
-puts "eco: $released planted chains let go for the repair"
+puts "eco: [llength $released_nets] planted chains let go for the repair"
 
 # Repair, then the shorts that its routing left
 layout_routed_repair 5 10
@@ -64,11 +60,45 @@ for {set round 0} {$round < 3} {incr round} {
   layout_route_check $report_dir/route_drc.rpt
   if {[reroute_shorts $report_dir/route_drc.rpt] == 0} break
 }
-foreach cover $edge_covers { odb::dbObstruction_destroy $cover }
+
+# Loads still near the slew limit on a chain that was let go: a buffer beside
+# them, since the repair undoes a round that loses setup anywhere, also one
+# that mended these. Slews are read on the repair's parasitics, in ps.
+set mended {}
+foreach net $released_nets {
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [sta::db_to_sta_pin $iterm]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew < 280} continue
+    lappend loads $pin
+    lappend xs [expr {[[$iterm getBBox] xCenter] / double($dbu)}]
+    lappend ys [expr {[[$iterm getBBox] yCenter] / double($dbu)}]
+  }
+  if {[llength $loads] == 0} continue
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+    -buffer_name slew_mend -net_name slew_mend
+  lappend mended $net
+}
+if {[llength $mended]} {
+  detailed_placement
+  global_route -start_incremental
+  foreach net $mended { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
+  global_route -end_incremental
+  layout_detailed_route $::env(TOP_ROUTE_TIME_LIMIT) -output_drc $report_dir/route_drc.rpt
+}
+puts "eco: [llength $mended] buffers for loads near the slew limit"
 
 # Markers that the rounds left, opens among them, which stop extraction
 puts "eco: [layout_finish_route] router markers left"
+foreach cover $edge_covers { odb::dbObstruction_destroy $cover }
 puts "eco: [layout_check_wiring] wiring faults"
+layout_route_check $report_dir/route_drc.rpt
 global_connect
 write_stage routed_eco
 

@@ -6,7 +6,7 @@ source $::env(TOP_FLOW)/spares.tcl
 source $::env(TOP_FLOW)/repeaters.tcl
 source $::env(TOP_FLOW)/fences.tcl
 source $::env(TOP_PNR_STEPS)
-source $::env(TOP_FLOW)/shorts.tcl
+source $::env(TOP_FLOW)/route_steps.tcl
 read_stage cts
 set ::clock_tree_built 1
 read_constraints
@@ -78,18 +78,7 @@ puts [format "top route 1: wns %.1f tns %.1f hold %.1f" [sta::worst_slack -max] 
 write_stage routed_global
 
 # Detailed route
-# An M6 track runs along each partition's north edge over the tops of its M5
-# pins, 0.096 um apart, and a wire there shorted with another net's via onto a
-# configuration pin. M6 is closed along those edges while routing; the pins
-# are reached on M5 from above.
-set edge_covers {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set top [expr {[$box yMax] / double($dbu)}]
-  lappend edge_covers [create_obstruction -layer M6 -region [list [expr {[$box xMin] / double($dbu)}] [expr {$top - 0.12}] \
-    [expr {[$box xMax] / double($dbu)}] [expr {$top + 0.10}]]]
-}
+set edge_covers [cover_partition_edges]
 
 # The time limit stops a route that does not converge, with its markers kept
 # for reading.

@@ -119,7 +119,7 @@ TOP_ROUTE_TIME_LIMIT ?= 1200
 export TOP_ROUTE_TIME_LIMIT
 top-route: $(TOP_BUILD)/final.odb
 TOP_ROUTED_INPUTS = $(TOP_BUILD)/cts.odb $(TOP_SDC) $(TOP_PORT_FILES) $(TOP_PNR_STEPS) \
-  $(addprefix $(TOP_FLOW)/,setup.tcl spares.tcl repeaters.tcl fences.tcl shorts.tcl route.tcl)
+  $(addprefix $(TOP_FLOW)/,setup.tcl spares.tcl repeaters.tcl fences.tcl route_steps.tcl route.tcl)
 $(TOP_BUILD)/routed.sum: $(TOP_ROUTED_INPUTS) FORCE
 	$(call top_sum,$(TOP_THREADS) $(TOP_ROUTE_TIME_LIMIT))
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.sum
@@ -127,7 +127,7 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.sum
 	@grep -E "^top route|^route:" $(TOP_BUILD)/route.log
 	@grep -E "GRT-9038" $(TOP_BUILD)/route.log | tail -1
 TOP_FINAL_INPUTS = $(TOP_BUILD)/routed.odb $(TOP_SDC) $(TOP_PORT_FILES) $(TOP_PNR_STEPS) \
-  $(addprefix $(TOP_FLOW)/,setup.tcl spares.tcl repeaters.tcl fences.tcl shorts.tcl eco.tcl)
+  $(addprefix $(TOP_FLOW)/,setup.tcl spares.tcl repeaters.tcl fences.tcl route_steps.tcl eco.tcl)
 $(TOP_BUILD)/final.sum: $(TOP_FINAL_INPUTS) FORCE
 	$(call top_sum,$(TOP_THREADS) $(TOP_ROUTE_TIME_LIMIT))
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum
