@@ -37,3 +37,10 @@ proc layout_finish_route {} {
 proc layout_check_wiring {} {
     check_wiring
 }
+
+# Clock tree leaves brought under a slew at the register clock pins, on a
+# routed design: rerouted and extracted
+proc layout_repair_clock_slew {max_slew} {
+    repair_clock_tree -max_slew $max_slew \
+        -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+}
