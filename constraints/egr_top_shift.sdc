@@ -65,9 +65,8 @@ set_output_delay {*}$apb -min 0 $apb_out
 # The two shift clocks come from separate tester channels with no fixed phase.
 # Chains stay within one clock, and the functional paths between the clocks'
 # registers pass the handshake or a synchronizer, so each direction keeps the
-# functional bound of one core clock period. A reset reaches the other clock's
-# synchronizer as a tester input; its recovery is timed against that input's
-# own clock, and its removal is not checked (below).
+# functional bound of one core clock period. The resets are held static in
+# this mode (above).
 # pclk to clk: request, held address and write data
 set_max_delay 888.8 -ignore_clock_latency -from [all_registers -clock pclk] -to [all_registers -clock clk]
 # pclk to clk: no hold check between unrelated edges
@@ -76,8 +75,3 @@ set_false_path -hold -from [all_registers -clock pclk] -to [all_registers -clock
 set_max_delay 888.8 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock pclk]
 # clk to pclk: no hold check between unrelated edges
 set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock pclk]
-# presetn to the clk synchronizers and rst_n to the pclk one: no removal check
-# between unrelated tester edges; the tester changes a reset only while both
-# clocks are stopped, and the check within a reset's own clock stays
-set_false_path -hold -from [get_ports presetn] -to [all_registers -clock clk]
-set_false_path -hold -from [get_ports rst_n] -to [all_registers -clock pclk]
