@@ -34,3 +34,10 @@ top-17-route-global,2026-12-24,6ab6987,global route (repaired),-123.60,-2054.40,
 top-18-final,2026-12-24,6ab6987,final (extracted),-15.30,-15.30,-65.90,262,197,42407,6151.4,70.2
 top-19-cts,2026-12-24,9ad3c4e,clock tree (estimated wires),-9.00,-9.00,-26.10,,,43305,6183.9,70.2
 top-20-final,2026-12-24,9ad3c4e,final (extracted),-11.30,-11.30,-49.70,229,247,43318,6187.7,70.2
+top-21-try-trunk-60um,2026-12-24,e853a62 + trunk and relays every 60 um (not kept),clock tree (estimated wires),-82.2,-152.9,-51.1,,,44592,6314.3,70.2
+top-22-try-gr-slew-hold-repair,2026-12-24,e853a62 + slew and hold repair at global route (not kept),routed (extracted; no final extraction: 2 shorts),-122.0,,6.0,,220,51880,6873.4,70.4
+top-23-try-6-threads,2026-12-24,e853a62 + repair on extracted wires at 6 threads (not kept),final (extracted),-96.4,,-12.4,,250,50949,6887.8,70.5
+top-24-try-m5-0.12,2026-12-24,e853a62 + M5 straps of 0.12 um at 6 threads (not kept),final (extracted),-63.1,-430.8,-16.0,,0,47164,6589.9,70.3
+top-25-repair-4-threads,2026-12-24,e853a62 + repair on extracted wires at 4 threads,final (extracted),-11.0,-39.2,-27.8,,233,46203,6475.4,70.3
+top-26-try-trunk-60um-route,2026-12-24,e853a62 + trunk every 60 um at 8 threads (not kept),final (extracted),-128.1,-2757.9,-36.5,,184,52320,6928.6,70.5
+top-27-eco,2026-12-24,949d426,final after ECO (extracted; MAC ready hold not repaired),-17.9,-21.5,-3.8,216,145,46818,6496.7,70.3

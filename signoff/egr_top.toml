@@ -36,6 +36,7 @@ load_ff = 10
 name = "egr_port"
 lef = "$port_views/egr_port.lef"
 gds = "build/egr_port/6_final.gds"
+report = "build/signoff-runs/egr_port/report.json"
 lib = { slow = "$port_views/egr_port_slow.lib", typical = "$port_views/egr_port_typical.lib", fast = "$port_views/egr_port_fast.lib" }
 
 # The cell buffer's SRAM, inside every partition
