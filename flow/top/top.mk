@@ -140,11 +140,11 @@ top-gds: $(TOP_BUILD)/final.gds
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_FLOW)/gds.py $(TOP_PORT_HANDOFF)/egr_port.lef build/egr_port/6_final.gds
 	$(PYTHON_EXE) $(TOP_FLOW)/gds.py $(TOP_BUILD)/final.def $(TOP_PORT_VIEWS)/egr_port.lef build/egr_port/6_final.gds $@
 
-# Insertion delay and skew of the clk tree at SS and FF, one corner a session:
+# Insertion delay and skew of the clk tree at SS, TT and FF, one corner a session:
 # on the clock tree stage's estimates, or on the final layout's parasitics
 TOP_CHECK_STAGE ?= cts
 top-clock-check: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  CHECK_CORNER=$$corner CHECK_DB=$< $(if $(filter final,$(TOP_CHECK_STAGE)),CHECK_SPEF=$(TOP_BUILD)/final.spef) \
 	    $(TOP_PNR_CMD) $(TOP_FLOW)/clock_check.tcl > $(TOP_BUILD)/clock_check_$$corner.log 2>&1 || { tail -20 $(TOP_BUILD)/clock_check_$$corner.log; exit 1; }; \
 	  grep -h "^clock_check:" $(TOP_BUILD)/clock_check_$$corner.log; done
