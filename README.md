@@ -12,26 +12,30 @@ counter readout.
 The RTL is frozen at commit 13274b7. A later RTL change needs a reason from a report, a review or a failing test,
 named in its commit.
 
-The block is **not signed off**: the port partition passes its whole sign-off run, and the top is routed and has had a
-first whole sign-off run, which fails on the items listed in `signoff/pending`. The table gives each target against the latest measured figure and the commit
-that produced it.
+The block is **not signed off**: the port partition passes its whole sign-off run, and the top's third whole sign-off
+run passes 21 checks and fails on the items listed in `signoff/pending` (pin shorts at the partitions' north edges,
+the partitions' M5 obstruction at their MAC pins, setup at port 6's repeater gate, hold from the MAC ready inputs,
+clock slew and IR drop). The table gives each target against the latest measured figure and the commit that produced
+it.
 
 | Target | Limit | Measured | Record | Commit |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/port_signoff_3.rst, runs/signoff.csv | a9caa50 |
-| Top sign-off | SIGNOFF PASS | FAIL: structure, crossings, LVS (one supply short), DRC (M4 landings of the grid's via stacks), slack and electrical; equivalence, bench, coverage, mutants and gate-level runs pass | runs/top_signoff_1.rst, signoff/pending | 72eea0e |
-| Core clock, setup at SS with 5% OCV | 0.8888 ns, slack >= 0 | partition +46.7 ps (sign-off); top +66 ps placed, -49.5 ps routed (one corner a session); flat -543 ps on a reset path, -53 ps in the clock group | runs/port_signoff_3.rst, runs/top_signoff_1.rst, runs/checks_flat_timing.rst | a9caa50, 72eea0e |
-| Hold at FF | slack >= 0 | partition +13.6 ps (sign-off); top -49.1 ps routed | runs/port_signoff_3.rst, runs/top_signoff_1.rst | a9caa50, 72eea0e |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/port_signoff_3.rst, runs/signoff.csv | 43f49f2 |
+| Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass; lvs, drc, routing, slack, clocks and ir fail | runs/top_signoff_3.rst, signoff/pending | 48cb64e |
+| Core clock, setup at SS with 5% OCV | 0.8888 ns, slack >= 0 | partition +46.7 ps; top -80.7 ps (4 endpoints, port 6's repeater gate enable); flat -32.6 ps | runs/top_signoff_3.rst | 43f49f2, 48cb64e |
+| Hold at FF | slack >= 0 | partition +13.6 ps; top -61.6 ps, only from mac0_tready to mac4_tready; flat -39.8 ps | runs/top_signoff_3.rst, runs/top_signoff_2.rst | 43f49f2, 48cb64e |
+| Clock slew at TT | at most 60 ps | partition passes; top 105.4 ps at 604 of 5,131 clock pins | runs/top_signoff_3.rst | 48cb64e |
 | SLVT share | at most 25% of cells | partition 3.8% | runs/port_signoff_3.rst | a9caa50 |
 | Partition outline | near 1:2 at 52% | 105.84 x 211.68 um core, 51.2% placed, 52.9% routed | runs/port_floorplan_sizing.rst | a9caa50 |
-| Partition cells (estimate 25,000) | ceiling 50,000 | 28,854 synthesized, 31,382 placed, 34,937 routed | runs/runs.csv | a9caa50 |
-| Top cells of its own (estimate 16,000) | ceiling 32,000 | 32,835 placed, 43,318 routed with 9,247 hold buffers, spares and repeaters included | runs/top_placement.rst | 76b5225 |
-| Latency, header cell to port 7 | at most 14 cycles | 11 | sign-off bench, runs/signoff.csv | a9caa50 |
-| Line rate, back-to-back 65-byte frames | at least 100% | 127.5% | sign-off bench, runs/signoff.csv | a9caa50 |
-| Static IR drop | 0.75% partition, 2.25% top | partition 0.25% (sign-off, 37.5 mW workload); top not measured | runs/port_signoff_3.rst | a9caa50 |
+| Partition cells (estimate 25,000) | ceiling 50,000 | 28,854 synthesized, 31,382 placed, 34,937 routed | runs/runs.csv | 43f49f2 |
+| Top cells of its own (estimate 16,000) | ceiling 32,000 | 33,299 placed, 46,633 routed, spares, repeaters and hold buffers included | runs/runs.csv | 48cb64e |
+| Latency, header cell to port 7 | at most 14 cycles | 11 | sign-off bench, runs/signoff.csv | 48cb64e |
+| Line rate, back-to-back 65-byte frames | at least 100% | 127.5% | sign-off bench, runs/signoff.csv | 48cb64e |
+| Static IR drop | 0.75% partition, 2.25% top | partition 0.25% (37.5 mW); top VSS 3.64%, VDD 2.47% (345 mW) | runs/top_signoff_3.rst | 43f49f2, 48cb64e |
 | Spare groups | every cell within 15 um | partition 48 groups, farthest cell 12.9 um; top 369 groups, all within 15 um | runs/port_fifo_depth.rst, runs/top_placement.rst | 2ec3a3e, 76b5225 |
 | Channels between partitions | at most 10 um | 8 um | doc/plan/top_floorplan.rst | 76b5225 |
-| DRC and LVS | no error beyond a stock block's | partition 0 DRC, 0 router markers, LVS clean; top 247 router markers, DRC and LVS fail | runs/port_signoff_3.rst | a9caa50 |
+| DRC and LVS | no error beyond a stock block's | partition 0 DRC, LVS clean; top 13 DRC markers and 4 LVS shorts, all at the partitions' north-edge pins | runs/top_signoff_3.rst | 43f49f2, 48cb64e |
+| Scan shift through every chain | no broken chain | partition 6 chains, top 52 chains intact | runs/top_signoff_3.rst | 48cb64e |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 99.8% lines, 98.8% branches, 96.7% mutants; both levels pass in CI | runs/ci_function_checks.rst | a9caa50 |
 
 Open items are listed in `signoff/pending` when a sign-off run leaves any. The figures of the SRAM paths rest on the
@@ -64,6 +68,7 @@ result, and `make` rebuilds them from the committed files.
 |---|---|
 | `make ci` | the test command: bench and design checks of both levels, the partition flow through global placement with its checks, equivalence of that netlist with the RTL, and the early sign-off check of both levels |
 | `make port-place`, `make port-gds port-views` | the partition to placement, then to GDS and its hand-off views |
-| `make top-place` | the top to placement, on the partition's views |
+| `make top-place`, `make top-gds` | the top to placement, then through routing, the ECO stage and GDS, on the partition's views |
+| `make checks` | the project's own checks on the final netlists: scan shift, four-state reset, flat timing, stomp mask |
 | `make signoff` | the whole sign-off run of the partition, then of the top |
 | `make model` | the protocol models (outside CI; needs the Debian package `rumur`) |
