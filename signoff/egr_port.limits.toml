@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 3.0
+
+# Outline at RTL freeze: 106.92 x 212.76 um, near 1:2, sized for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22750

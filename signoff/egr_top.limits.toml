@@ -69,3 +69,9 @@ min = 100
 [[goal]]
 figure = "bench_latency_cycles"    # header cell's last beat at the block edge to first beat at port 7
 max = 14
+
+# Outline at RTL freeze: eight partitions in one row with channels of at most
+# 10 um, the west column, the spine and the MAC strip (965.6 x 285.1 um)
+[[goal]]
+figure = "die_area_um2"
+max = 275310
