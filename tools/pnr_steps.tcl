@@ -44,3 +44,9 @@ proc layout_repair_clock_slew {max_slew} {
     repair_clock_tree -max_slew $max_slew \
         -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
 }
+
+# Detailed route of a metal-only ECO on a routed design: antennas are mended
+# with metal bridges, never with a diode or repeater, so that no cell is added
+proc layout_eco_route {time_limit args} {
+    detailed_route {*}$args -droute_time_limit $time_limit -bridge_antennas
+}
