@@ -8,6 +8,7 @@ include flow/port/port.mk
 include flow/top/top.mk
 include model/model.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff-runs
