@@ -59,13 +59,17 @@ if {[dict size $registers] != 2 || $rewired != 32} {
 set signature_nets [llength $::eco_touched_nets]
 set signature_spares [llength $::eco_used_spares]
 puts "eco_revb: signature touches $signature_nets nets and uses $signature_spares spare cells"
+set spare_record [open $stage_dir/eco_spares.txt w]
+puts $spare_record [concat signature $::eco_used_spares]
 
 # Start threshold, where its edit is present
 if {[file exists flow/port/eco_threshold.tcl]} {
     source flow/port/eco_threshold.tcl
     puts "eco_revb: threshold touches [expr {[llength $::eco_touched_nets] - $signature_nets}] nets\
         and uses [expr {[llength $::eco_used_spares] - $signature_spares}] spare cells"
+    puts $spare_record [concat threshold [lrange $::eco_used_spares $signature_spares end]]
 }
+close $spare_record
 
 # Touched nets routed again from scratch
 set touched {}
