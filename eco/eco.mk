@@ -65,4 +65,52 @@ top-revb-gds: port-revb-gds port-revb-views
 	    $(PYTHON_EXE) $(TOP_FLOW)/gds.py $(TOP_BUILD)/final.def $(REVB_PORT_DIR)/views/egr_port.lef \
 	        $(REVB_PORT_DIR)/6_final.gds $(REVB_TOP_DIR)/final.gds
 
-.PHONY: top-revb-gds
+# The top's netlist of the patched RTL, with the revision B partition as a black
+# box, as the top of revision A is synthesized; run in a second make for the
+# same reason as the partition's
+REVB_TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVB_DIR)/designs/egr_top.json"))["files"]))' 2>/dev/null)
+REVB_TOP_NETLIST := $(REVB_DIR)/synth/egr_top.v
+
+top-revb-synth: revb-rtl port-revb-views
+	$(MAKE) --no-print-directory synth-revb-top
+
+synth-revb-top:
+	$(PORT_STAGE) $(REVB_DIR)/synth/egr_top.sha256 $(REVB_TOP_RTL) $(TOP_SDC) $(REVB_PORT_DIR)/views/egr_port_slow.lib \
+	    tools/top_synth.tcl -- \
+	    sh -c '$(TOP_SYNTH_CMD) $(REVB_TOP_NETLIST) $(TOP_SDC) $(REVB_PORT_DIR)/views/egr_port_slow.lib $(REVB_TOP_RTL) \
+	        > $(REVB_DIR)/synth/egr_top.log 2>&1 || { tail -20 $(REVB_DIR)/synth/egr_top.log; exit 1; }'
+
+.PHONY: top-revb-gds top-revb-synth synth-revb-top
+
+# Whole sign-off of revision B, one level at a time, partition first
+signoff-port-revb: revb
+	$(SIGNOFF) run signoff/egr_port_revb.toml --out $(SIGNOFF_OUT)/egr_port_revb
+
+signoff-top-revb: signoff-port-revb top-revb-gds top-revb-synth
+	$(SIGNOFF) run signoff/egr_top_revb.toml --out $(SIGNOFF_OUT)/egr_top_revb
+
+.PHONY: signoff-port-revb signoff-top-revb
+
+# Checks of revision B against revision A: spare cells used by each change,
+# and a layout XOR of both levels that must find nothing below M1
+REVB_CHECKS_DIR := build/checks/revb
+checks-revb: checks-revb-spares checks-revb-xor
+
+checks-revb-spares:
+	python3 scripts/spare_use.py $(PORT_DIR)/6_final.v $(REVB_PORT_DIR)/6_final.v $(REVB_PORT_DIR)/eco_spares.txt
+
+checks-revb-xor:
+	$(PYTHON_EXE) scripts/layout_xor.py $(PORT_DIR)/6_final.gds $(REVB_PORT_DIR)/6_final.gds egr_port
+	$(PYTHON_EXE) scripts/layout_xor.py $(TOP_BUILD)/final.gds $(REVB_TOP_DIR)/final.gds egr_top
+
+# Each check against a bad input: it must fail
+checks-revb-bad:
+	@mkdir -p $(REVB_CHECKS_DIR)
+	python3 tests/cases/spare_overuse.py $(PORT_DIR)/6_final.v $(REVB_CHECKS_DIR)/egr_port_spare_overuse.v \
+	    $(REVB_CHECKS_DIR)/spare_overuse.txt
+	! python3 scripts/spare_use.py $(PORT_DIR)/6_final.v $(REVB_CHECKS_DIR)/egr_port_spare_overuse.v \
+	    $(REVB_CHECKS_DIR)/spare_overuse.txt
+	$(PYTHON_EXE) tests/cases/base_layer_edit.py $(REVB_PORT_DIR)/6_final.gds $(REVB_CHECKS_DIR)/egr_port_base_edit.gds egr_port
+	! $(PYTHON_EXE) scripts/layout_xor.py $(PORT_DIR)/6_final.gds $(REVB_CHECKS_DIR)/egr_port_base_edit.gds egr_port
+
+.PHONY: checks-revb checks-revb-spares checks-revb-xor checks-revb-bad
