@@ -10,12 +10,12 @@ def = "build/egr_port_revb/6_final.def"
 gds = "build/egr_port_revb/6_final.gds"
 
 # Revision B is a metal-only ECO on revision A's routed database, so every
-# cell, the clock tree, the pins and the outline stay, and only wiring from M1 up may change.
+# cell, the clock tree, the pins and the outline stay. The ECO routes on M1 to
+# M6 as revision A did, and the listed layers above that must not change.
 [frozen]
 start = "build/egr_port/6_final.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9",
-    "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 
 [[mode]]
 name = "func"

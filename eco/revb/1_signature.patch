@@ -1,27 +1,3 @@
-diff --git a/designs/egr_port.json b/designs/egr_port.json
-index 5380bf4..4914940 100644
---- a/designs/egr_port.json
-+++ b/designs/egr_port.json
-@@ -56,6 +56,7 @@
-     "instance": "dut.u_port7",
-     "plusargs": [
-       "+test=frames",
-+      "+test=signature",
-       "+test=ready_patterns",
-       "+test=late_cells",
-       "+test=long_frame",
-diff --git a/designs/egr_top.json b/designs/egr_top.json
-index 3d74eb2..ce08161 100644
---- a/designs/egr_top.json
-+++ b/designs/egr_top.json
-@@ -67,6 +67,7 @@
-     "seconds": 40,
-     "plusargs": [
-       "+test=frames",
-+      "+test=signature",
-       "+test=ready_patterns",
-       "+test=late_cells",
-       "+test=long_frame",
 diff --git a/rtl/egr_stomp_mask.sv b/rtl/egr_stomp_mask.sv
 index e688973..605499f 100644
 --- a/rtl/egr_stomp_mask.sv
@@ -124,24 +100,29 @@ index 13927d5..0293136 100644
    localparam int MIN_CONTENT = 60;
  
 diff --git a/tb/egr_tb.sv b/tb/egr_tb.sv
-index 22cc2b8..a36815c 100644
+index 22cc2b8..a4775e9 100644
 --- a/tb/egr_tb.sv
 +++ b/tb/egr_tb.sv
-@@ -581,6 +581,7 @@ module egr_tb;
-   task automatic run_port(string which, int port);
-     case (which)
-       "frames": frames_port(port);
-+      "signature": signature_port(port);
-       "patterns": patterns_port(port);
-       "late": late_port(port);
-       "long": long_port(port);
-@@ -743,6 +744,83 @@ module egr_tb;
+@@ -738,11 +738,70 @@ module egr_tb;
+         frame.err = e;
+         frame.note = "example frame of the specification";
+         send(frame);
++        wait_port_idle(port);
+       end
++      check_ending(port, 60, 32'hA330_B8E3, "example frame with an ingress error");
++
++      // The header cell goes out whole, then link beat 8 is 80 cycles late, so exactly 256 bytes precede the ending.
++      frame = counting_frame(port, 300, "counting frame, late after its header cell");
++      frame.gap_before[8] = 80;
++      send(frame);
++      wait_port_idle(port);
++      check_ending(port, 256, 32'h3EC3_517A, frame.note);
+     end
      wait_port_idle(port);
    endtask
  
 +  //--------------------------------------------------------------------------------------------------------------------
-+  // Stomp signature, byte for byte: the specification's example frame with an ingress error, and an underrun on a
-+  // frame that carries on counting past the example's 60 bytes and whose second cell is late
++  // Stomped endings seen byte for byte
 +
 +  byte unsigned mac_bytes [PORTS][$];
 +  byte unsigned ended_frame [PORTS][$];
@@ -157,12 +138,6 @@ index 22cc2b8..a36815c 100644
 +          mac_bytes[p].delete();
 +        end
 +      end
-+
-+  task automatic test_signature();
-+    bit [1:0] ctrl [PORTS];
-+    all_ctrl(ctrl, 2'b00);
-+    run_with_config("signature", 1, ctrl);
-+  endtask
 +
 +  function automatic egr_frame counting_frame(int port, int length, string note);
 +    egr_frame frame;
@@ -196,30 +171,10 @@ index 22cc2b8..a36815c 100644
 +      $display("bench: port %0d %s ends with %08x", port, what, seen);
 +  endfunction
 +
-+  task automatic signature_port(int port);
-+    egr_frame frame;
-+    ready_mode[port] = READY_HIGH;
-+    while (!config_done)
-+      @(negedge clk);
-+
-+    frame = counting_frame(port, 60, "example frame with an ingress error");
-+    frame.err = 1;
-+    send(frame);
-+    wait_port_idle(port);
-+    check_ending(port, 60, 32'hA330_B8E3, frame.note);
-+
-+    // The header cell goes out whole, then link beat 8 is 80 cycles late, so exactly 256 bytes precede the ending.
-+    frame = counting_frame(port, 300, "counting frame underrun after its header cell");
-+    frame.gap_before[8] = 80;
-+    send(frame);
-+    wait_port_idle(port);
-+    check_ending(port, 256, 32'h3EC3_517A, frame.note);
-+  endtask
-+
    //--------------------------------------------------------------------------------------------------------------------
    // MAC ready in every pattern of period 1 to 8, then a stall with empty stages
  
-@@ -1403,7 +1481,7 @@ module egr_tb;
+@@ -1403,7 +1462,7 @@ module egr_tb;
      if (result.bytes.size() != 64 || result.fcs != 32'hB0EC_7FEE
          || {result.bytes[60], result.bytes[61], result.bytes[62], result.bytes[63]} != 32'hEE7F_ECB0)
        fail($sformatf("reference model: example frame FCS %08x", result.fcs));
@@ -228,11 +183,3 @@ index 22cc2b8..a36815c 100644
        fail("reference model: example frame stomped FCS");
      checksum = ~ones_add(~16'hB861, 16'hFEFF);
      if (checksum != 16'hB961)
-@@ -1478,6 +1556,7 @@ module egr_tb;
-   task automatic run_test();
-     case (test_name)
-       "frames": test_frames();
-+      "signature": test_signature();
-       "ready_patterns": test_ready_patterns();
-       "late_cells": test_late_cells();
-       "long_frame": test_long_frame();
