@@ -13,13 +13,9 @@ synth = "build/revb/synth/egr_top.v"
 def = "build/egr_top/final.def"
 gds = "build/egr_top_revb/final.gds"
 
-# Revision B is a metal-only ECO on revision A's routed database, so every
-# cell, the clock tree, the pins and the outline stay. The ECO routes on M1 to
-# M6 as revision A did, and the listed layers above that must not change.
-[frozen]
-start = "build/egr_top/final.def"
-keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+# The top's own layout is revision A's routed DEF unchanged, and only the
+# partition inside it changes, so the frozen comparison belongs to the
+# partition's configuration; sign-off refuses a start that equals the layout.
 
 [[mode]]
 name = "func"

@@ -38,6 +38,10 @@ it.
 | Scan shift through every chain | no broken chain | partition 6 chains, top 52 chains intact | runs/top_signoff_3.rst | 48cb64e |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 99.8% lines, 98.8% branches, 96.7% mutants; both levels pass in CI | runs/ci_function_checks.rst | a9caa50 |
 
+Revision B is built from revision A's routed partition by a metal-only ECO, as the Egress pipe plan describes in its section Revision B. The
+stomp signature needs no spare gate, and its partition passes every sign-off group that was run on it
+(runs/port_revb_eco.rst). The start threshold is not in it yet.
+
 Open items are listed in `signoff/pending` when a sign-off run leaves any. The figures of the SRAM paths rest on the
 kit's typical-only SRAM model and are estimates.
 
@@ -72,3 +76,7 @@ result, and `make` rebuilds them from the committed files.
 | `make checks` | the project's own checks on the final netlists: scan shift, four-state reset, flat timing, stomp mask |
 | `make signoff` | the whole sign-off run of the partition, then of the top |
 | `make model` | the protocol models (outside CI; needs the Debian package `rumur`) |
+| `make revb` | revision B: the frozen tree copied and patched by `eco/revb/*.patch` into `build/revb`, its synthesis, and the metal-only ECO on revision A's routed partition with its GDS and views in `build/egr_port_revb` |
+| `make top-revb-gds` | revision A's routed top with the revision B partition merged into its GDS |
+| `make checks-revb` | spare cells used by each revision B change, and the layout XOR of both levels against revision A |
+| `make signoff-port-revb`, `make signoff-top-revb` | the whole sign-off runs of revision B |
