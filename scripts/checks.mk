@@ -16,7 +16,7 @@ CHECKS_SRAM_MODEL := tb/models/fakeram_256x128.sv
 CHECKS_TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/egr_top.json"))["files"]))')
 
 .PHONY: checks checks-stomp-mask checks-scan-shift checks-scan-shift-port checks-scan-shift-top checks-xprop checks-xprop-rtl \
-    checks-xprop-port checks-flat-timing checks-flat-timing-placed checks-bad
+    checks-xprop-port checks-flat-timing checks-flat-timing-placed checks-bad checks-bad-abstract
 
 checks: checks-scan-shift checks-xprop checks-flat-timing checks-stomp-mask
 
@@ -79,7 +79,7 @@ checks-flat-timing-placed:
 
 # Each check against a bad input: it must fail
 CHECKS_BAD := $(CHECKS_DIR)/bad
-checks-bad:
+checks-bad: checks-bad-abstract
 	@mkdir -p $(CHECKS_BAD)
 	python3 tests/cases/drop_stomp_inverter.py $(PORT_FINAL_NETLIST) $(CHECKS_BAD)/egr_port_inverter_cut.v
 	! python3 scripts/check_stomp_mask.py $(CHECKS_BAD)/egr_port_inverter_cut.v
@@ -100,3 +100,10 @@ checks-bad:
 	    out=$(CHECKS_BAD)/xprop_no_reset
 	@mkdir -p $(CHECKS_BAD)/flat_missing
 	! ( mode=func; corner=slow; $(call flat_run,$(CHECKS_BAD)/flat_missing,FLAT_TOP_NETLIST=$(CHECKS_BAD)/no_such_top.v FLAT_TOP_SPEF=$(CHECKS_BAD)/no_such_top.spef) )
+
+# The abstract's check on copies with M4 partly open and a signal pin covered
+checks-bad-abstract:
+	@mkdir -p $(CHECKS_BAD)
+	tclsh tests/cases/abstract_faults.tcl build/egr_port/views/egr_port.lef $(CHECKS_BAD)
+	! tclsh scripts/check_abstract.tcl $(CHECKS_BAD)/egr_port_m4_open.lef
+	! tclsh scripts/check_abstract.tcl $(CHECKS_BAD)/egr_port_m5_pin_covered.lef
