@@ -77,11 +77,8 @@ estimate_parasitics -global_routing
 puts [format "top route 1: wns %.1f tns %.1f hold %.1f" [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 write_stage routed_global
 
-# Detailed route
-set edge_covers [cover_partition_edges]
-
-# The time limit stops a route that does not converge, with its markers kept
-# for reading.
+# Detailed route. The time limit stops a route that does not converge, with
+# its markers kept for reading.
 layout_detailed_route $::env(TOP_ROUTE_TIME_LIMIT) -output_drc $report_dir/route_drc.rpt
 
 reroute_shorts $report_dir/route_drc.rpt
@@ -93,6 +90,5 @@ for {set round 0} {$round < 3} {incr round} {
   layout_route_check $report_dir/route_drc.rpt
   if {[reroute_shorts $report_dir/route_drc.rpt] == 0} break
 }
-foreach cover $edge_covers { odb::dbObstruction_destroy $cover }
 global_connect
 write_stage routed

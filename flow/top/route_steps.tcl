@@ -1,28 +1,5 @@
 # Procs shared by the routing and ECO stages
 
-# Covers over the partitions' north edges while routing. An M6 track runs
-# along each edge over the tops of the M5 pins, 0.096 um apart, and a wire
-# there shorted with another net's via onto a configuration pin. Below the
-# pins M4 runs inside the partition, and a via landing there on M4 touched
-# the partition's own wire to the neighbouring pin. Both layers are closed
-# along the edges, so the pins are reached on M5 from above. Returns the
-# covers, which are removed after routing.
-proc cover_partition_edges {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set covers {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set left [expr {[$box xMin] / double($dbu)}]
-    set right [expr {[$box xMax] / double($dbu)}]
-    set top [expr {[$box yMax] / double($dbu)}]
-    lappend covers [create_obstruction -layer M6 -region [list $left [expr {$top - 0.12}] $right [expr {$top + 0.10}]]]
-    lappend covers [create_obstruction -layer M4 -region [list $left [expr {$top - 0.12}] $right $top]]
-  }
-  return $covers
-}
-
 # Shorts between nets: the nets within 3 um of each are routed again.
 # Returns the number of shorts found in the report.
 proc reroute_shorts {report} {
