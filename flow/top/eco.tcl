@@ -22,9 +22,6 @@ file mkdir $report_dir
 set_routing_layers -signal M2-M7 -clock M4-M7
 puts "eco: [hold_long_nets_high] nets held to M4 to M7"
 
-# Partition edges closed as in the detailed route
-set edge_covers [cover_partition_edges]
-
 # The last wire of a planted chain is let go where it runs farther than
 # 180 um to a sink, or 60 um to a clock gate's enable, so that the repair can
 # buffer it. A chain to the west column's link registers ended at the spine,
@@ -70,7 +67,7 @@ foreach net $released_nets {
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
+    if {[$iterm isOutputSignal] || [[$iterm getInst] isDoNotTouch]} continue
     set pin [sta::db_to_sta_pin $iterm]
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew < 280} continue
@@ -96,7 +93,6 @@ puts "eco: [llength $mended] buffers for loads near the slew limit"
 
 # Markers that the rounds left, opens among them, which stop extraction
 puts "eco: [layout_finish_route] router markers left"
-foreach cover $edge_covers { odb::dbObstruction_destroy $cover }
 puts "eco: [layout_check_wiring] wiring faults"
 layout_route_check $report_dir/route_drc.rpt
 global_connect
