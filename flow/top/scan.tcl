@@ -157,10 +157,13 @@ proc splice_into_chain {flop} {
   foreach inst [$block getInsts] {
     if {$inst eq $flop || ![string match SDFH* [[$inst getMaster] getName]]} continue
     set out [[$inst findITerm QN] getNet]
-    if {$out eq "NULL" || [llength [$out getBTerms]] || [[$inst findITerm SI] getNet] eq "NULL"} continue
+    if {$out eq "NULL" || [[$inst findITerm SI] getNet] eq "NULL"} continue
     lassign [$inst getLocation] ix iy
     set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if {$distance < $best_distance && [clock_source [$inst findITerm CLK]] eq $source} {
+    if {$distance >= $best_distance || [clock_source [$inst findITerm CLK]] ne $source} continue
+    # A chain's last flop reaches its scan output through the port buffer, so
+    # it is known by having no scan input after it.
+    if {[chain_next $out ""] ne ""} {
       set best $inst
       set best_distance $distance
     }
