@@ -152,54 +152,59 @@ proc splice_into_chain {flop} {
   set block [ord::get_db_block]
   set source [clock_source [$flop findITerm CLK]]
   lassign [$flop getLocation] x y
-  set best ""
-  set best_distance 1e18
+  set candidates {}
   foreach inst [$block getInsts] {
     if {$inst eq $flop || ![string match SDFH* [[$inst getMaster] getName]]} continue
     set out [[$inst findITerm QN] getNet]
     if {$out eq "NULL" || [llength [$out getBTerms]] || [[$inst findITerm SI] getNet] eq "NULL"} continue
+    if {[clock_source [$inst findITerm CLK]] ne $source} continue
     lassign [$inst getLocation] ix iy
-    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if {$distance < $best_distance && [clock_source [$inst findITerm CLK]] eq $source} {
-      set best $inst
-      set best_distance $distance
-    }
+    lappend candidates [list [expr {abs($ix - $x) + abs($iy - $y)}] $inst]
   }
-  set previous [[$best findITerm QN] getNet]
+
+  # The nearest flop that has a next scan input: a chain's last flop, whose
+  # output reaches the scan port only through buffers, is passed over, or the
+  # spliced flop would end the chain.
+  set previous ""
+  set next_si ""
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set previous [[[lindex $candidate 1] findITerm QN] getNet]
+    set next_si [next_scan_input $previous]
+    if {$next_si ne ""} break
+  }
+  if {$next_si eq ""} { error "scan: no chain to splice [$flop getName] into" }
+
   set out [[$flop findITerm QN] getNet]
   if {$out eq "NULL"} {
     set out [odb::dbNet_create $block [$flop getName]_scan]
     [$flop findITerm QN] connect $out
   }
-  # The next flop's scan input may sit behind buffers that a repair added.
-  set front [list $previous]
-  set next_si ""
-  for {set level 0} {$level < 8 && $next_si eq "" && [llength $front]} {incr level} {
+  set next [$next_si getInst]
+  set held [$next isDoNotTouch]
+  $next setDoNotTouch 0
+  $next_si disconnect
+  $next_si connect $out
+  $next setDoNotTouch $held
+  [$flop findITerm SI] connect $previous
+}
+
+# The next flop's scan input may sit behind buffers that a repair added.
+proc next_scan_input {net} {
+  set front [list $net]
+  for {set level 0} {$level < 8 && [llength $front]} {incr level} {
     set deeper {}
     foreach net $front {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI" && [$inst findITerm SE] ne "NULL"} {
-          set next_si $iterm
-          break
-        }
+        if {[[$iterm getMTerm] getName] eq "SI" && [$inst findITerm SE] ne "NULL"} { return $iterm }
         if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
           lappend deeper [[$inst findITerm Y] getNet]
         }
       }
-      if {$next_si ne ""} break
     }
     set front $deeper
   }
-  if {$next_si ne ""} {
-    set next [$next_si getInst]
-    set held [$next isDoNotTouch]
-    $next setDoNotTouch 0
-    $next_si disconnect
-    $next_si connect $out
-    $next setDoNotTouch $held
-  }
-  [$flop findITerm SI] connect $previous
+  return ""
 }
 
 # Chain lists as the layout holds them: each chain followed from its scan
