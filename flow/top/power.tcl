@@ -26,11 +26,67 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # partition; at 0.12 um the stack's narrower M3 and M4 landings broke the M4
 # width, jog and spacing rules.
 add_pdn_stripe -grid core -layer M5 -width 0.216 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
+
+# Channel M5
+# A channel's rows span only 4.3 um between its end caps, which the 2.7 um
+# lattice crosses once or twice, so that a repeater fence in a band (no M6
+# there) hung on a single strap of one net over 13 um and more. Every free
+# place on a 0.675 um lattice inside the rows gets a strap of its own, both
+# nets in turn, and covers keep these straps out of the spine's tracks.
+set channel_covers {}
+for {set i 0} {$i < [llength $partitions] - 1} {incr i} {
+  set west [expr {[[[lindex $partitions $i] getBBox] xMax] / double($dbu)}]
+  set east [expr {[[[lindex $partitions [expr {$i + 1}]] getBBox] xMin] / double($dbu)}]
+  set low $east
+  set high $west
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_low [expr {[$box xMin] / double($dbu)}]
+    set row_high [expr {[$box xMax] / double($dbu)}]
+    if {$row_low >= $west && $row_high <= $east} {
+      set low [expr {min($low, $row_low)}]
+      set high [expr {max($high, $row_high)}]
+    }
+  }
+  set straps {}
+  for {set m [expr {int(ceil(($low + 0.2 - $margin - 1.35) / 0.675))}]} {$margin + 1.35 + 0.675 * $m <= $high - 0.2} {incr m} {
+    if {$m % 4 == 0} continue
+    set x [expr {$margin + 1.35 + 0.675 * $m}]
+    set net [expr {($m % 8) in {2 5 7} ? "VDD" : "VSS"}]
+    add_pdn_stripe -grid core -layer M5 -width 0.216 -pitch $core_width -offset [expr {$x - $margin}] -number_of_straps 1 -nets $net
+    lappend channel_covers [create_obstruction -layer M5 -region [list [expr {$x - 0.108}] $spine_y [expr {$x + 0.108}] [expr {2 * $margin + $core_height}]]]
+    lappend straps "$net [format %.3f $x]"
+  }
+  puts "channel M5 east of [[lindex $partitions $i] getName]: [join $straps {, }]"
+}
+
+# M6 in the partition row on the partitions' own supply pin rows, every second
+# pair, so that the straps in the channels and the west column line up with the
+# pins; every 10.8 um in the MAC strip and the spine
+set port_master [[lindex $partitions 0] getMaster]
+set pin_low {}
+foreach name {VSS VDD} {
+  foreach mpin [[$port_master findMTerm $name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M6"} { dict lappend pin_low $name [expr {[$box yMin] / double($dbu)}] }
+    }
+  }
+}
+set vss_low [tcl::mathfunc::min {*}[dict get $pin_low VSS]]
+set vdd_low [tcl::mathfunc::min {*}[dict get $pin_low VDD]]
+set first_row [expr {$row_y + $vss_low + 0.144 - $margin}]
+set pairs [expr {int(($spine_y - $margin - $first_row - 0.5) / 8.64) + 1}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7 -number_of_straps 1
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 8.64 -spacing [expr {$vdd_low - $vss_low - 0.288}] \
+  -offset $first_row -starts_with GROUND -number_of_straps $pairs
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset [expr {2.7 + 10.8 * ceil(($spine_y - $margin - 2.7) / 10.8)}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 12.0 -offset 3.0
-# M9 follows the bumps: one strap of each net every 50 um, 25 um apart
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 50.0 -spacing 23.4 -offset [expr {25.0 - $margin - 0.8}]
+# M8 and M9 carry no signals, so they are laid as dense as their spacing allows.
+# At one M9 strap of each net every 50 um, under the bumps alone, the west
+# column's ground came from the strap at x = 49.2 um over 15 to 48 um of M8.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 6.0 -offset 3.0
+# M9 every 10 um; the bumps stand on every fifth strap of each net
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.0 -offset [expr {25.0 - $margin - 0.8 - 20.0}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -45,4 +101,4 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
-foreach cover $band_covers { odb::dbObstruction_destroy $cover }
+foreach cover [concat $band_covers $channel_covers] { odb::dbObstruction_destroy $cover }
