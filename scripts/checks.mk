@@ -100,3 +100,4 @@ checks-bad:
 	    out=$(CHECKS_BAD)/xprop_no_reset
 	@mkdir -p $(CHECKS_BAD)/flat_missing
 	! ( mode=func; corner=slow; $(call flat_run,$(CHECKS_BAD)/flat_missing,FLAT_TOP_NETLIST=$(CHECKS_BAD)/no_such_top.v FLAT_TOP_SPEF=$(CHECKS_BAD)/no_such_top.spef) )
+	! $(MAKE) --no-print-directory top-ir-estimate TOP_IR_BUMPS=tests/cases/top_bumps_east.toml TOP_IR_OUT=$(CHECKS_BAD)/ir_one_bump

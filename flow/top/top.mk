@@ -154,3 +154,18 @@ top-picture-routed: runs/top_routed.png
 runs/top_routed.png: $(TOP_BUILD)/final.odb $(TOP_FLOW)/picture_routed.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/routed.def PICTURE_PNG=$@ \
 	  openroad -no_splash -exit $(TOP_FLOW)/picture_routed.tcl > $(TOP_BUILD)/picture_routed.log 2>&1 || { tail -20 $(TOP_BUILD)/picture_routed.log; exit 1; }
+
+# Static IR drop estimate at TT, fed at the sign-off's bump points: on the placed
+# top by default, to judge a grid before routing. Each partition counts at its
+# own run's power, every other net toggles in a fifth of the cycles.
+TOP_IR_STAGE ?= placed
+TOP_IR_BUMPS ?= signoff/egr_top.toml
+TOP_IR_ACTIVITY ?= 0.2
+TOP_IR_PARTITION_W ?= 0.0375
+TOP_IR_OUT ?= $(TOP_BUILD)/ir_estimate
+.PHONY: top-ir-estimate
+top-ir-estimate: $(TOP_BUILD)/$(TOP_IR_STAGE).odb
+	@mkdir -p $(TOP_IR_OUT)
+	CHECK_DB=$< IR_BUMPS=$(TOP_IR_BUMPS) IR_ACTIVITY=$(TOP_IR_ACTIVITY) IR_PARTITION_W=$(TOP_IR_PARTITION_W) \
+	    IR_OUT=$(TOP_IR_OUT) $(TOP_PNR_CMD) scripts/top_ir_estimate.tcl > $(TOP_IR_OUT)/estimate.log 2>&1; \
+	    status=$$?; grep -h "^top_ir_estimate:" $(TOP_IR_OUT)/estimate.log || tail -20 $(TOP_IR_OUT)/estimate.log; exit $$status
