@@ -44,3 +44,4 @@ top-27-eco,2026-12-24,949d426,final after ECO (extracted; MAC ready hold not rep
 top-28-signoff-3,2026-12-24,48cb64e,final after ECO (sign-off SS setup and FF hold),-80.7,,-61.6,216,190,46633,6481.7,70.3
 top-29-abstract-wide-covers,2026-12-24,e9bf6a5 without the M5 design rule width (not kept),routed (ECO stopped at RSZ-3017),,,,20,11009,,,
 top-30-abstract-covers,2026-12-24,54adbc7,final after ECO (extracted),5.6,0.0,7.7,875,0,46045,6513.0,70.3
+top-31-ir-grid,2026-12-24,363c7a8,final after ECO (flow figures; sign-off ir VDD 1.80% VSS 2.01%),-103.4,-8583.6,6.0,284,152,50301,6812.3,70.4
