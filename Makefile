@@ -8,6 +8,7 @@ include flow/port/port.mk
 include flow/top/top.mk
 include model/model.mk
 include scripts/checks.mk
+include tests/unit/unit.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff-runs
@@ -17,7 +18,7 @@ SIGNOFF_OUT := build/signoff-runs
 all: port-gds port-views top-gds
 
 # Checks on every landing, in this order so the cheap ones fail first
-ci: ci-function checks-xprop-rtl port-ci port-check-floorplan port-vt-share port-equivalence ci-early
+ci: ci-function checks-xprop-rtl unit unit-bad port-ci port-check-floorplan port-vt-share port-equivalence ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/egr_port.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/egr_port.function
