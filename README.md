@@ -28,7 +28,7 @@ it.
 | SLVT share | at most 25% of cells | partition 3.8% | runs/port_signoff_3.rst | a9caa50 |
 | Partition outline | near 1:2 at 52% | 105.84 x 211.68 um core, 51.2% placed, 52.9% routed | runs/port_floorplan_sizing.rst | a9caa50 |
 | Partition cells (estimate 25,000) | ceiling 50,000 | 28,854 synthesized, 31,382 placed, 34,937 routed | runs/runs.csv | 43f49f2 |
-| Top cells of its own (estimate 16,000) | ceiling 32,000 | 33,299 placed, 46,633 routed, spares, repeaters and hold buffers included | runs/runs.csv | 48cb64e |
+| Top cells of its own (estimate 16,000) | synthesized logic at most 48,000 (1.5 times the limits' 32,000) | 8,859 synthesized (8,853 judged by the size check), 33,299 placed, 46,633 routed | runs/top_cell_count.rst, runs/runs.csv (top-28-signoff-3) | 48cb64e |
 | Latency, header cell to port 7 | at most 14 cycles | 11 | sign-off bench, runs/signoff.csv | 48cb64e |
 | Line rate, back-to-back 65-byte frames | at least 100% | 127.5% | sign-off bench, runs/signoff.csv | 48cb64e |
 | Static IR drop | 0.75% partition, 2.25% top | partition 0.25% (37.5 mW); top VSS 3.64%, VDD 2.47% (345 mW) | runs/top_signoff_3.rst | 43f49f2, 48cb64e |
@@ -37,6 +37,13 @@ it.
 | DRC and LVS | no error beyond a stock block's | partition 0 DRC, LVS clean; top 13 DRC markers and 4 LVS shorts, all at the partitions' north-edge pins | runs/top_signoff_3.rst | 43f49f2, 48cb64e |
 | Scan shift through every chain | no broken chain | partition 6 chains, top 52 chains intact | runs/top_signoff_3.rst | 48cb64e |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 99.8% lines, 98.8% branches, 96.7% mutants; both levels pass in CI | runs/ci_function_checks.rst | a9caa50 |
+
+The top's own logic is 8,859 cells as synthesized, and that netlist is all that the sign-off's size check judges
+(8,853 cells without buffers and ties, against 1.5 times the 32,000 of the limits). The layout places more than four
+times as many cells around it. Of the 46,633 cells of the routed top of 48cb64e's flow, 12,705 are repeaters on the
+long nets to the partitions, 11,395 hold buffers, 5,640 spare cells in 376 groups, 4,784 port buffers, 2,577 repair
+buffers and 668 clock tree buffers, and 8,864 are the synthesized logic, five tie cells included. No check judges the
+placed or routed count. The run record of the top's cell count gives the count at each stage.
 
 Open items are listed in `signoff/pending` when a sign-off run leaves any. The figures of the SRAM paths rest on the
 kit's typical-only SRAM model and are estimates.
