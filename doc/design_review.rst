@@ -55,9 +55,10 @@ Review of the plan
      - ``egr_port_regs`` captures the high word in the cycle the low word is read. A read of another counter's low word
        replaces the capture.
      - Bench case reading a counter across a carry out of the low word, and one read interleaved with another counter's.
-       The interleaved reads are in run ``live_config`` and every run's final counter check, passed. The carry is not
-       covered. Counters cannot be written, and the byte counter needs about 4.3 GB of frames to carry, so the high
-       words read zero in every run and the capture is checked only for consistency.
+       The interleaved reads are in run ``live_config`` and every run's final counter check, passed. The bench cannot
+       reach a carry (the byte counter needs about 4.3 GB of frames), so the carry is covered by the counter carry unit
+       testbench (``make unit``), which preloads each counter just short of it and reads all 64 bits in each of ten
+       cycles around it, passed. That bench stands outside the sign-off's mutant check.
    * - **Beat FIFO of two.** With the registered stall a two-entry FIFO runs empty one cycle after ``mac_tready``
        returns, and the missing beat stomps the frame. Setting the depth from the cell count alone could pick two.
      - serious
@@ -70,25 +71,28 @@ Review of the plan
      - serious
      - Only the links to ports 6 and 7 (578 wires, 61%) use the bands. The links to ports 0 to 5 run in the spine, which
        grows to about 66 um.
-     - Global route of the top with no overflow, and its congestion map in the run record. Not covered. The top's
+     - Global route of the top with no overflow, and its congestion map in the run record. Not met. The top's
        congestion record gives 896 overflowing edges after two rounds of repair on the global routes (commit 64f9e3e),
-       and 186 at best in earlier runs. The top is not yet routed in detail.
+       and 186 at best in earlier runs. The routed top of 48cb64e's flow, judged by the third whole sign-off run, left
+       216 overflowing global-route edges and 190 router markers.
    * - **One wide M6 band starves its cells.** A single 61 um band leaves only M5 straps to feed the cells under it,
        about 10 mV (1.4%) of drop at mid-band against the partition's share.
      - serious
      - The reserved third is split into bands of at most 30 um, with M6 straps and supply pins between them. At 182 um
        that takes three bands. The IR split becomes 0.75% for a partition and 2.25% for the top.
-     - IR run of the partition at its share, with the drop map in the run record. The estimate on the routed
-       partition in the record of the M5 straps gives 0.51% of VDD and 0.58% of VSS at 20% activity (0.60% and 0.67%
-       at 50%), inside 0.75%, once the M5 straps were widened. No sign-off IR figure is recorded yet, and the
-       estimate's activity is assumed, not taken from the workload.
+     - IR run of the partition at its share, with the drop map in the run record. The partition's third whole
+       sign-off run measured 0.25% (1.7 mV) on the workload's power of 37.5 mW, within 0.75%, passed. The project's
+       own estimate in the record of the M5 straps, at an assumed 20% activity, had given 0.51% of VDD and 0.58% of
+       VSS.
    * - **Top IR with point sources.** At about 1.5 W/mm2, one source point per bump on a 50 um pitch puts about 2.5% of
        drop in the top alone, over its 2.25%.
      - serious
      - Each bump is modelled with supply points along the M9 straps under its footprint, and the M8 and M9 mesh is sized
        to the 2.25% share.
-     - IR run of the top at its share, with the partition and top drops added together. Not covered. The top has no
-       routed layout yet, so no IR run of the top exists.
+     - IR run of the top at its share, with the partition and top drops added together. The top's third whole
+       sign-off run (layout of 48cb64e's flow) measured VSS 3.64% and VDD 2.47% with each partition at its own run's
+       power (345 mW in all), against 2.25%, failed. The worst drop is at the repeaters in the channel between
+       partitions 5 and 6, and it stands in the pending list. The two levels' drops have not been added together.
    * - **Spare coverage at the top.** A group of about 1.7 um2 covers at most about 450 um2 under the 15 um rule. The
        top's cells are spread over about 50,000 um2, so about 150 groups are needed, 13% of the top's cell area against
        2%. The kit has no mux cell.
@@ -109,8 +113,10 @@ Review of the plan
        pin straight through.
      - Chain check script and the scan shift simulation through every chain. The six chains of the routed partition
        pass the scan shift check (record of the checks' first runs), and the partition's floorplan check, which fails
-       on a synchronizer stage made a scan flop, passed in CI. The top's chains are not covered, because the top has
-       no final netlist or chain list yet.
+       on a synchronizer stage made a scan flop, passed in CI. On the routed top of 48cb64e's flow,
+       ``make checks-scan-shift-top`` passed on all 52 chains (48 partition chains of 1,522 or 1,523 flops, top
+       chains 48 to 51 of 1,619, 1,653, 1,762 and 87), as the top's third sign-off record gives. The same check
+       failed as it must on a copy with chain 49's flop 800 cut from its scan input, on the layout of 949d426.
    * - **Two tags move IPv4 into beat 1.** With a tag inserted into a tagged frame, the TTL is at byte 30 and the
        checksum at bytes 32 and 33, outside the first beat.
      - minor
@@ -125,7 +131,9 @@ Review of the plan
        synthesis allows for the hold buffers at the 552 macro inputs. Counts are reported against the estimate.
      - Run table with cells and utilization at placement and at routing. The run table gives 31,382 cells at 51.2%
        placed (``port-07-fifo-depth-3-ci``) and 34,937 cells at 52.9% routed (``port-13-sram-clock``). The partition's
-       routed sign-off counted 35,591 cells at 53.1% on the layout before it. The top has placement figures only.
+       routed sign-off counted 35,591 cells at 53.1% on the layout before it. The top of 48cb64e's flow has 8,859 cells
+       synthesized, 33,299 placed and 46,633 routed at 70.3% (``top-28-signoff-3``), and the record of the top's cell
+       count sorts them by kind.
    * - **Latency total.** The stage rows sum to 10 to 12 edges, not the 12 to 13 first stated.
      - minor
      - Total corrected. The pair write takes a second edge when the last beat waits for its partner, so the worst case
