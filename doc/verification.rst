@@ -270,9 +270,10 @@ Where the specification leaves a detail open, the bench takes the reading below.
 Known weaknesses
 ----------------
 
-A counter's carry out of its low word cannot be reached. Counters are cleared only by ``rst_n`` and cannot be written,
-and the byte counter needs about 4.3 GB of frames, hundreds of millions of cycles. The high words therefore read zero in
-every run, and the atomic read is checked only for consistency. Each reset kind is started on every third cycle of an
+No run of the bench reaches a counter's carry out of its low word. Counters are cleared only by ``rst_n`` and cannot
+be written, and the byte counter needs about 4.3 GB of frames, hundreds of millions of cycles, so the high words read
+zero in every run. The counter carry unit testbench covers the carry instead (below), but the sign-off's mutant check
+cannot run it. Each reset kind is started on every third cycle of an
 APB write rather than on every cycle, to keep the runs within their time. Revision B (the stomp signature and
 ``START_THRESHOLD``) is not built, so no run covers it.
 
@@ -285,12 +286,15 @@ the ports show within the bench's reach, or only what the specification leaves o
 
    * - Mutant
      - Why no run sees it
-   * - Bit 39 of port 7's ``ERROR`` counter stuck at 0
-     - The counter would have to reach 2\ :sup:`39` frames. As above, every high word reads zero.
+   * - Bit 39 of port 7's ``ERROR`` counter stuck at 0 (top)
+     - The counter would have to reach 2\ :sup:`39` frames. As above, every high word reads zero. The counter carry
+       unit testbench catches it in a scratch copy.
    * - The counter holding register loads on every register read, not only on a counter's ``_LO`` read (partition)
      - An extra load captures a counter's high word, which is zero in every run, so every ``_HI`` read still returns
-       zero. Only a counter past 2\ :sup:`32` would show the difference.
-   * - Port 0's beat FIFO: bit 1 of the write pointer stuck at 0 in the pointer increment
+       zero. Only a counter past 2\ :sup:`32` would show the difference. The counter carry unit testbench catches it
+       in a scratch copy.
+   * - Port 0's beat FIFO: bit 1 of the write pointer stuck at 0 in the pointer increment (now proved equivalent by
+       the check)
      - The FIFO holds three beats, so the pointer only takes the values 0 to 2, and at 2 it wraps to 0 without the
        increment. Bit 1 of the increment's input is therefore always 0, and no input can change an output.
    * - The clock gate of the register block's configuration bus registers always enabled (top)
@@ -306,6 +310,76 @@ the ports show within the bench's reach, or only what the specification leaves o
    * - ``scan_en`` stuck at 0 in ``scan_en | test_mode``, the partition's clock gate test enable
      - It differs only when ``scan_en`` is high and ``test_mode`` low. In functional operation both are low and in
        scan shift both are high, so the bench, which holds both low, cannot reach it.
+
+Counter carry unit testbench
+----------------------------
+
+``tests/unit/counter_carry_tb.sv`` drives ``egr_port_regs`` alone through its configuration bus and event inputs
+(``make unit``). It forces a counter's low and high words while no event is pending, which is its only reach into the
+unit, and then counts across the carry. For every counter and the high words 0, 0x7FFF_FFFF, 0xA5A5_5A5A and
+0xFFFF_FFFF (the last wraps to zero) it reads the 64-bit value before and after the carry, starts a low-word read in
+each of ten cycles around the carry and requires both words to form one value that the counter held in the last 16
+cycles, and checks that the captured high word survives reads of every other register and of every ``_HI`` word. It
+also checks that another counter's low-word read replaces the capture, reads all four counters while they carry
+together, and checks both words after ``rst_n``. It makes 692 checks in 0.3 s in the simulator and in Verilator 5.046
+(5 s to build), and passes on the RTL. ``make unit-bad`` runs it on registers whose holding register loads in every
+cycle and expects it to fail. Each mutant below was put alone into a scratch copy of ``egr_port_regs``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 40
+
+   * - Mutant
+     - Failed checks
+     - First failure
+   * - Holding register loaded in every cycle (partition survivor 94)
+     - 273
+     - counter 0 read as 0x1_FFFF_FFFD near 0x1_0000_0005, a read started at the first event
+   * - Bit 7 of the ``ERROR`` high word stuck at 0 (top survivor 4)
+     - 44
+     - counter 3 preloaded to 0x7FFF_FFFF_FFFF_FFFD read as 0x7FFF_FF7F_FFFF_FFFD
+   * - Capture without the pending carry
+     - 16
+     - counter 0 read as 0 near 0x1_0000_0005, a read started 3 cycles into the events
+   * - High words not reset
+     - 4
+     - counter 0 read as 0x4_0000_0000 after ``rst_n``
+   * - Holding register also loaded by a ``_HI`` read
+     - 244
+     - ``FRAMES_HI`` read 1 after other reads, where the capture held 0
+
+The sign-off's mutant check cannot use this bench. It puts each mutant into one flattened copy of the design's top
+(``egr_port`` or ``egr_top``), in which the counters' registers lose their names, and builds every other module from
+the unchanged RTL, so an extra bench of ``egr_port_regs`` runs on unmutated registers, and a bench of either top could
+not name the counters to preload them. A scratch configuration of the partition with this bench as its
+``[[extra_bench]]`` showed it: the check built and ran the bench with every mutant, survivor 94 still passed all 692
+checks, and the survivors were the same. The bench was therefore not added to either configuration, and both counter
+mutants stay survivors of the sign-off.
+
+The handshake survivor of the top (``start`` without its reset) was put alone into a scratch copy of the RTL and every
+run of the bench was run on it with seeds 1 to 3. All 36 runs passed, as its reason above says they must.
+
+The sign-off's ``--only bench,mutants`` runs of both levels before and after this bench (commits ec30bbb and a488e38)
+gave the same draws and survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench, mutants (s), before and after
+     - All mutants
+     - Control mutants
+     - Survivors
+   * - Partition
+     - 91, 216 and 83, 201
+     - 96.7% (29 of 30, 2 proved equivalent, 1 set aside)
+     - 95% (19 of 20)
+     - 14 (``scan_en`` in the clock gate test enable), 94 (holding register)
+   * - Top
+     - 198, 800 and 160, 774
+     - 90% (27 of 30, 2 proved equivalent)
+     - 100% (20 of 20)
+     - 2 (bus clock gate), 4 (``ERROR`` bit 39), 18 (handshake ``start`` reset)
 
 Results
 -------
