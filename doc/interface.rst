@@ -388,3 +388,62 @@ transmission order. For the example frame above the stomped FCS bytes become A3 
 still has to be confirmed against the customer's NIC definition. Revision B also adds ``CTRL`` bit 2
 ``START_THRESHOLD`` (reset 0): when it is set, a frame longer than one cell waits until its second cell has landed before
 it starts. In revision A that bit reads zero.
+
+Start threshold
+~~~~~~~~~~~~~~~
+
+``START_THRESHOLD`` lets a port wait for more of a long frame before sending it, so that a traffic manager that
+sends a frame's second cell late does not cause an underrun. It is bit 2 of the port's ``CTRL`` register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Bits
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - 2
+     - ``START_THRESHOLD``
+     - RW
+     - 0
+     - A frame longer than one cell starts only once its second cell has been captured. Reads back the value
+       written. ``rst_n`` clears it, so ``CTRL`` resets to 0x3 as in revision A. Bits 31:3 still read zero.
+
+The table gives the link beat after which a frame's first beat may be presented on the MAC port. Beats are numbered
+from 1 within the frame, so beat 8 ends the header cell and beat 16 ends the second cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame on the link
+     - Bit clear
+     - Bit set
+   * - One cell, 1 to 8 beats
+     - its last beat
+     - its last beat
+   * - Two cells, 9 to 16 beats
+     - beat 8
+     - its last beat
+   * - Three cells or more
+     - beat 8
+     - beat 16
+
+The first beat is presented only after the edge that captures that link beat at the link ports. With the buffer
+otherwise empty and the MAC ready, it is presented at most 14 edges after that edge, which is the latency bound above
+counted from the awaited beat. With the bit set, a frame that is longer than one cell therefore starts later by the time
+its second cell takes to arrive: 8 cycles for a frame of 16 beats or more sent at one beat a cycle, and k cycles for a
+frame whose second cell holds k beats. With the bit set, every beat of a frame of one or two cells is in the port
+before the frame starts, so such a frame never underruns.
+
+The port reads the bit once for each frame, when it takes in the last beat of the frame's header cell. A frame whose
+header cell's last beat is captured at the link ports after the APB write to ``CTRL`` has completed uses the new value,
+and one whose header cell's last beat is captured before the write's setup phase uses the old value. Either value may
+apply in between. Changing the bit in mid-traffic therefore never sends a frame twice and never loses one, and frames
+still leave in link order: each frame either waits for its second cell or does not.
+
+A waiting frame is already queued and is only held back, so a frame ahead of it that has not started yet can start one
+cycle later than with the bit clear. A reset of ``rst_n`` clears the bit, and a frame that was waiting is lost with the
+rest of the buffer.
