@@ -175,7 +175,10 @@ namespace eval eco_threshold {
     }
 }
 
-namespace eval eco_threshold {
+# The rewiring runs in a proc of its own, so that its names stay clear of the
+# caller's variables.
+proc eco_threshold::run {} {
+    variable used
     if {![info exists ::eco_touched_nets]} { set ::eco_touched_nets {} }
     if {![info exists ::eco_used_spares]} { set ::eco_used_spares {} }
     set block [ord::get_db_block]
@@ -229,31 +232,20 @@ namespace eval eco_threshold {
     if {[net_of $inverter A] ne $hold_load} { fail "hold load and its inverse do not pair" }
     set header_end_n [net_of $hold_gate A2]
 
-    # ~header_end = ~r_last & (~beat7_a | ~beat7_b) | ~header, where the two
-    # terms are ORs of the beat counter's outputs
+    # The waiting flop reads the receiver's registers straight, since the gates
+    # that synthesis made of them lie on the landing count's path. At a cell
+    # end without r_last, header & cell_end is in_header & ~r_first & beat_next == 7.
     set end_gate [driver $header_end_n]
     expect_master $end_gate AO221*
     set r_last_n [net_of [inst {u_link_rx.r_last$_DFF_P_}] QN]
-    if {[net_of $end_gate A1] ne $r_last_n || [net_of $end_gate B1] ne $r_last_n} { fail "r_last is not at [$end_gate getName]" }
-    set not_beat7 [list [net_of $end_gate A2] [net_of $end_gate B2]]
-    set counter {}
-    foreach bit {0 1 2} { lappend counter [[net_of [inst "u_link_rx.beat_next\[$bit\]\$_SDFFE_PP0P_"] QN] getName] }
-    set seen {}
-    foreach net $not_beat7 {
-        set source [driver $net]
-        expect_master $source OR*
-        foreach iterm [$source getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getNet] getName] in $counter} { lappend seen [[$iterm getNet] getName] }
-        }
+    set in_header_n [net_of [inst {u_link_rx.in_header$_SDFFE_PP0P_}] QN]
+    set counter_n {}
+    foreach bit {0 1 2} { lappend counter_n [net_of [inst "u_link_rx.beat_next\[$bit\]\$_SDFFE_PP0P_"] QN] }
+    set r_first NULL
+    foreach iterm [loads [net_of [inst {u_link_rx.r_first$_DFF_P_}] QN]] {
+        if {[string match INV* [[[$iterm getInst] getMaster] getName]]} { set r_first [net_of [$iterm getInst] Y] }
     }
-    if {[lsort $seen] ne [lsort $counter]} { fail "the beat 7 terms do not read the whole beat counter" }
-
-    # header_end itself is an inverter's output
-    set header_end_loads [loads $header_end_n [list [$hold_gate getName]]]
-    if {[llength $header_end_loads] != 1} { fail "header_end has [llength $header_end_loads] loads besides the hold register" }
-    set inverter [[lindex $header_end_loads 0] getInst]
-    expect_master $inverter INV*
-    set header_end [net_of $inverter Y]
+    if {$r_first eq "NULL"} { fail "r_first has no inverter" }
 
     # hold_load = ~hold_valid & accept, and accept is an inverter's output
     set and_gate [driver $hold_load]
@@ -342,11 +334,13 @@ namespace eval eco_threshold {
     connect $readback_gate Y [new_net misc_word_2_read]
     connect $misc2_flop D [$block findNet misc_word_2_read]
 
-    # waiting = rst_n & (accept & cell_end ? header_end & ~r_last & threshold : waiting)
+    # waiting = rst_n & (accept & cell_end ? header & ~r_last & threshold : waiting)
     set rx_anchor $end_gate
-    set beat7 [gate NOR2x1_ASAP7_75t_R $rx_anchor beat_7 [list A [lindex $not_beat7 0] B [lindex $not_beat7 1]]]
-    set beat7_n [gate INVx1_ASAP7_75t_R $rx_anchor beat_7_n [list A $beat7]]
+    set counter_low [gate NOR2x1_ASAP7_75t_R $rx_anchor beat_next_1_0 [list A [lindex $counter_n 0] B [lindex $counter_n 1]]]
+    set counter_high [gate NOR2x1_ASAP7_75t_R $rx_anchor beat_next_2_first [list A [lindex $counter_n 2] B $r_first]]
+    set beat7_n [gate NAND2x1_ASAP7_75t_R $rx_anchor beat_7_n [list A $counter_low B $counter_high]]
     set cell_end [gate NAND2x1_ASAP7_75t_R $rx_anchor cell_end [list A $r_last_n B $beat7_n]]
+    set header_end [gate NOR2x1_ASAP7_75t_R $rx_anchor header_cell_end [list A $in_header_n B $beat7_n]]
     set keep_waiting [gate NAND2x1_ASAP7_75t_R $rx_anchor keep_waiting [list A $accept B $cell_end]]
     set start_now [gate NAND2x1_ASAP7_75t_R $rx_anchor start_now [list A $r_last_n B $threshold]]
     set wait_accept [gate NOR2x1_ASAP7_75t_R $rx_anchor wait_accept [list A $accept_n B $start_now]]
@@ -359,3 +353,5 @@ namespace eval eco_threshold {
     set ::eco_touched_nets [lsort -unique $::eco_touched_nets]
     puts "eco_threshold: [llength $used] spares ([expr {[llength $used] - 2}] gates, 2 flops), [llength $::eco_touched_nets] nets touched so far"
 }
+
+eco_threshold::run
