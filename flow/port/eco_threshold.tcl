@@ -312,6 +312,12 @@ proc eco_threshold::run {} {
         connect [$iterm getInst] [[$iterm getMTerm] getName] [$block findNet frames_low_held]
     }
 
+    # The gates that read accept and r_first come next, beside their drivers,
+    # since both nets also lie on the landing count's path.
+    set keep_gate [take NAND2x1_ASAP7_75t_R [driver $accept]]
+    set wait_gate [take NOR2x1_ASAP7_75t_R [driver $accept]]
+    set first_gate [take NOR2x1_ASAP7_75t_R [driver $r_first]]
+
     # CTRL bit 2 with its write path and partition reset, and its read-back at the
     # read select register, misc_word[2] | hit_ctrl & threshold
     set ctrl_anchor $ctrl0
@@ -337,13 +343,22 @@ proc eco_threshold::run {} {
     # waiting = rst_n & (accept & cell_end ? header & ~r_last & threshold : waiting)
     set rx_anchor $end_gate
     set counter_low [gate NOR2x1_ASAP7_75t_R $rx_anchor beat_next_1_0 [list A [lindex $counter_n 0] B [lindex $counter_n 1]]]
-    set counter_high [gate NOR2x1_ASAP7_75t_R $rx_anchor beat_next_2_first [list A [lindex $counter_n 2] B $r_first]]
+    connect $first_gate A [lindex $counter_n 2]
+    connect $first_gate B $r_first
+    set counter_high [new_net beat_next_2_first]
+    connect $first_gate Y $counter_high
     set beat7_n [gate NAND2x1_ASAP7_75t_R $rx_anchor beat_7_n [list A $counter_low B $counter_high]]
     set cell_end [gate NAND2x1_ASAP7_75t_R $rx_anchor cell_end [list A $r_last_n B $beat7_n]]
     set header_end [gate NOR2x1_ASAP7_75t_R $rx_anchor header_cell_end [list A $in_header_n B $beat7_n]]
-    set keep_waiting [gate NAND2x1_ASAP7_75t_R $rx_anchor keep_waiting [list A $accept B $cell_end]]
+    connect $keep_gate A $accept
+    connect $keep_gate B $cell_end
+    set keep_waiting [new_net keep_waiting]
+    connect $keep_gate Y $keep_waiting
     set start_now [gate NAND2x1_ASAP7_75t_R $rx_anchor start_now [list A $r_last_n B $threshold]]
-    set wait_accept [gate NOR2x1_ASAP7_75t_R $rx_anchor wait_accept [list A $accept_n B $start_now]]
+    connect $wait_gate A $accept_n
+    connect $wait_gate B $start_now
+    set wait_accept [new_net wait_accept]
+    connect $wait_gate Y $wait_accept
     set waiting_next [gate AO22x1_ASAP7_75t_R $rx_anchor waiting_next \
         [list A1 $header_end A2 $wait_accept B1 $waiting B2 $keep_waiting]]
     set reset_low [nearest_reset 1 $rx_anchor]
