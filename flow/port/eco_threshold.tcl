@@ -295,10 +295,11 @@ proc eco_threshold::run {} {
     # held back where the reader tests frames == 0, whose frames[3:0] == 0 term
     # becomes frames[3:0] == 0 | waiting & frames[3:1] == 0. That path has about
     # 125 ps of setup slack at SS, so its gates are taken first, the AO22 nearest
-    # to the reader's gates and the rest beside it. Spare flops have only QN: the
-    # waiting flop holds the complement and the threshold flop the bit itself.
+    # to the reader's gates and the rest beside it. Spare flops have only QN, and
+    # both hold their bit itself, which the equivalence check pairs with the RTL's
+    # registers where a complement was left unpaired.
     set waiting_flop [take SDFHx1_ASAP7_75t_R $end_gate]
-    set waiting [net_of $waiting_flop QN]
+    set waiting [gate INVx1_ASAP7_75t_R $end_gate waiting [list A [net_of $waiting_flop QN]]]
     set held_gate [take AO22x1_ASAP7_75t_R [[lindex $ready_loads 0] getInst]]
     regexp {^(spare_[0-9]+)_} [$held_gate getName] -> group
     set low_pair [gate NAND2x1_ASAP7_75t_R $held_gate frames_1_2 [list A [lindex $frames_n 1] B [lindex $frames_n 2]]]
@@ -361,8 +362,9 @@ proc eco_threshold::run {} {
     connect $wait_gate Y $wait_accept
     set waiting_next [gate AO22x1_ASAP7_75t_R $rx_anchor waiting_next \
         [list A1 $header_end A2 $wait_accept B1 $waiting B2 $keep_waiting]]
-    set reset_low [nearest_reset 1 $rx_anchor]
-    set waiting_d [gate NAND2x1_ASAP7_75t_R $rx_anchor waiting_next_n [list A $reset_low B $waiting_next]]
+    set waiting_next_n [gate INVx1_ASAP7_75t_R $rx_anchor waiting_next_n [list A $waiting_next]]
+    set reset_high [nearest_reset 0 $rx_anchor]
+    set waiting_d [gate NOR2x1_ASAP7_75t_R $rx_anchor waiting_d [list A $reset_high B $waiting_next_n]]
     connect $waiting_flop D $waiting_d
 
     set ::eco_touched_nets [lsort -unique $::eco_touched_nets]
