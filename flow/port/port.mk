@@ -15,12 +15,12 @@ port-synth: synth-egr_port
 
 port-floorplan: port-synth
 	$(PORT_STAGE) $(PORT_DIR)/2_floorplan.sha256 $(PORT_NETLIST) $(PORT_COMMON) \
-	    flow/port/floorplan.tcl flow/port/macros.tcl flow/port/pdn.tcl flow/port/pins.tcl flow/port/scan_swap.tcl -- \
+	    flow/port/floorplan.tcl flow/port/macros.tcl flow/port/pdn.tcl flow/port/pins.tcl flow/port/pin_order.csv flow/port/scan_swap.tcl -- \
 	    sh -c 'STAGE_DIR=$(PORT_DIR) NETLIST=$(PORT_NETLIST) $(call pnr,flow/port/floorplan.tcl,$(PORT_DIR)/2_floorplan.log)'
 
 port-place-global: port-floorplan
 	$(PORT_STAGE) $(PORT_DIR)/3_1_place_global.sha256 $(PORT_DIR)/2_floorplan.odb $(PORT_COMMON) \
-	    flow/port/place_global.tcl flow/port/spares.tcl flow/port/scan_stitch.tcl flow/port/pins.tcl -- \
+	    flow/port/place_global.tcl flow/port/spares.tcl flow/port/scan_stitch.tcl flow/port/pins.tcl flow/port/pin_order.csv -- \
 	    sh -c 'STAGE_DIR=$(PORT_DIR) $(call pnr,flow/port/place_global.tcl,$(PORT_DIR)/3_1_place_global.log)'
 
 port-place: port-place-global
@@ -28,6 +28,17 @@ port-place: port-place-global
 	    flow/port/place_detail.tcl -- \
 	    sh -c 'STAGE_DIR=$(PORT_DIR) $(call pnr,flow/port/place_detail.tcl,$(PORT_DIR)/3_2_place_detail.log)'
 	@cat $(PORT_DIR)/reports/3_2_summary.rpt
+	python3 scripts/pin_order.py write $(PORT_DIR)/3_2_place_detail.def $(PORT_DIR)/pin_order.csv
+	python3 scripts/pin_order.py check $(PORT_DIR)/3_2_place_detail.def flow/port/pin_order.csv
+
+# The pin order check on a file with one pin moved by a track must fail.
+port-pin-order-bad:
+	@mkdir -p $(PORT_DIR)/bad
+	sed '0,/^link_data\[123\],north,1,M5,402,/s//link_data[123],north,1,M5,403,/' flow/port/pin_order.csv > $(PORT_DIR)/bad/pin_order_moved.csv
+	! cmp -s flow/port/pin_order.csv $(PORT_DIR)/bad/pin_order_moved.csv
+	! python3 scripts/pin_order.py check $(PORT_DIR)/6_final.def $(PORT_DIR)/bad/pin_order_moved.csv
+
+.PHONY: port-pin-order-bad
 
 # CI: through global placement, then the constraint, supply and macro checks
 port-ci: port-place-global
