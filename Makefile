@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/port/port.mk
 include flow/top/top.mk
+include flow/handoff/handoff.mk
 include model/model.mk
 include scripts/checks.mk
 
@@ -14,7 +15,7 @@ SIGNOFF_OUT := build/signoff-runs
 
 .PHONY: all ci ci-function ci-early top-early-synth signoff signoff-port signoff-top
 
-all: port-gds port-views top-gds
+all: port-gds port-views top-gds handoff
 
 # Checks on every landing, in this order so the cheap ones fail first
 ci: ci-function checks-xprop-rtl port-ci port-check-floorplan port-vt-share port-equivalence ci-early
