@@ -10,6 +10,7 @@ include flow/handoff/handoff.mk
 include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
+include doc/doc.mk
 include tests/unit/unit.mk
 
 SIGNOFF := signoff
