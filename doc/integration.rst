@@ -1,243 +1,445 @@
 Integration notes
 =================
 
-The egress pipe ``egr_top`` is a hard block of about 798 by 252 um in ASAP7, with eight instances of the port
-partition ``egr_port`` in a row under a spine of shared logic. It takes eight credit-based cell links from the traffic
-manager on its west edge and drives eight 256-bit AXI4-Stream MAC ports on its south edge, in port order from west to
-east. Registers are reached over APB4 on the north edge. These notes give what chip integration needs to place, connect,
-time and test the block. The behaviour at the ports and registers is defined in the Egress pipe interface specification,
-and the floorplan, clocking and sizes in the Egress pipe plan.
+The egress pipe ``egr_top`` is a hard block of 952.29 by 285.12 um in ASAP7. Eight copies of the port partition
+``egr_port`` stand in one row along its south side, under a spine of shared logic. The block takes eight credit-based
+cell links from the traffic manager on its west edge, drives eight 256-bit AXI4-Stream MAC ports on its south edge, and
+is reached over APB4 on its north edge. What the ports and registers do is defined in the Egress pipe interface
+specification, and how the sizes and budgets were derived is in the Egress pipe plan.
 
-Ports
------
+There are two revisions. Revision B is a metal-only ECO of the partition, applied to revision A's routed partition,
+and the top's own layout in revision B is revision A's. Outline, pins, supply and clock are therefore the same in both,
+and only the partition's metal and the views built from it differ. The block is not signed off yet. Every measured
+figure below names the run it comes from, and figures of the top's layout will change with its final run.
 
-.. list-table::
-   :header-rows: 1
+Outline and placement
+---------------------
 
-   * - Interface
-     - Ports
-     - Pins
-     - Edge
-   * - Cell link, per port
-     - ``link<p>_valid``, ``link<p>_data[255:0]``, ``link<p>_first``, ``link<p>_last``, ``link<p>_bytes[4:0]``,
-       ``link<p>_err``, ``link<p>_meta[22:0]`` in, ``link<p>_credit`` out
-     - 8 x 289
-     - west
-   * - MAC, per port
-     - ``mac<p>_tdata[255:0]``, ``mac<p>_tkeep[31:0]``, ``mac<p>_tlast``, ``mac<p>_tvalid`` out, ``mac<p>_tready`` in
-     - 8 x 291
-     - south, port 0 at the west end
-   * - APB4
-     - ``apb_paddr[15:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``,
-       ``apb_pprot[2:0]`` in, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` out
-     - 92
-     - north
-   * - Clocks, resets, test
-     - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_en``, ``test_mode``
-     - 6
-     - north
-   * - Scan
-     - ``scan_in[51:0]`` in, ``scan_out[51:0]`` out
-     - 104
-     - north
-
-The block is timed with every port driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. A longer wire or a weaker
-driver on the chip side must be covered by the chip's own repeaters.
-
-Clocks and resets
------------------
-
-``clk`` runs at 1.125 GHz (0.8888 ns) and ``pclk`` at 100 MHz, asynchronous to it. Both enter at the middle of the north
-edge. Inside the block the ``clk`` tree runs along the spine with one drop to each partition, and the partition's tree
-has an insertion delay budgeted at 250 ps from its pin. The port budgets below are taken against ``clk`` at the
-block's pin, so the block's own clock tree is inside them.
-
-Both resets are active low. They may be asserted asynchronously, and their release is synchronized inside the block,
-so the chip need not synchronize them. Both clocks must run while a reset is asserted.
+The routed top has the partitions at fixed places, all in orientation ``N``. Partition ``u_port<p>`` serves block port
+``p`` and has its lower left corner at x = 35.424 + 115.344 p um, y = 5.130 um, so the channels between partitions
+are 8.424 um wide. The spine lies above the row, the link registers in a column about 34 um wide on the west side, and
+the MAC port buffers in a strip about 4 um tall under the row.
 
 .. list-table::
    :header-rows: 1
 
-   * - Reset
-     - Domain it clears
-     - Minimum low time
-   * - ``rst_n``
-     - every ``clk`` register, all buffered frames, per-port registers and counters
-     - 40 ns (four ``pclk`` cycles)
-   * - ``presetn``
-     - the APB slave and the clock-crossing handshake
-     - 20 ns (two ``pclk`` cycles)
+   * - Level
+     - Outline
+     - Routing layers
+     - Placed by
+   * - ``egr_top``
+     - 952.29 x 285.12 um (271,517 um2)
+     - signals on M2 to M7, supply alone on M8 and M9
+     - the chip
+   * - ``egr_port``
+     - 106.92 x 212.76 um, ``CLASS BLOCK``, origin at its lower left corner
+     - M1 to M6
+     - the top only, eight times
 
-During ``rst_n`` the traffic manager must clear its credit count for every port. Each port returns its 64 credits after
-the reset ends, and beats sent before that are dropped. The exact rules, and what a reset of one domain alone does to
-APB transfers and MAC frames, are in the specification, sections Clocks and resets and Cell link.
+The partition holds four ``fakeram_256x128`` macros, 32 in the block. The partition's abstract covers M1 to M4 whole,
+leaves M5 open only at its signal pins and M6 only in the reserved bands and at its supply pins, so the top reaches
+every pin from outside. The chip never sees the partition directly, only through the top's abstract.
 
-The traffic manager and the block must share one reset. The traffic manager must leave reset no later than the block's
-first credit pulse can reach it, 4 cycles after ``rst_n`` rises at the block pin, and it must stay in reset until the
-credit pulses sent before the block entered reset have arrived. Otherwise it counts a stale pulse together with the 64
-new ones and holds more credits than free cells. Driving both from the same ``rst_n``, held for the specification's
-minimum length and released to the traffic manager through at most three ``clk`` stages, so that it is out of reset
-before the earliest pulse, meets both rules.
+Pins
+----
 
-Partition pins
---------------
+Block pins
+~~~~~~~~~~
 
-The partition ``egr_port`` is delivered as a hardened block for the top only and is not placed by the chip. Its pins are
-on two edges, counted here against M5 (48 nm pitch, 1,895 tracks on the 91 um edge).
+Every block pin lies on a routing track of its layer. The order below was read from the routed top and follows the
+Egress pipe plan, section Top floorplan.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
-     - Count
-   * - North
-     - ``link_*`` (288 in), ``link_credit`` (out), ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]`` (in),
-       ``cfg_rdata[31:0]``, ``cfg_ack`` (out), ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[5:0]``,
-       ``scan_out[5:0]``
-     - 380
+     - Layer, track pitch
+     - Order along the edge
+   * - West
+     - ``link<p>_*`` in and ``link<p>_credit`` out, 289 a port, 2,312 in all
+     - M4 at 0.048 um and M6 at 0.064 um
+     - one span a port, from the south end ports 4, 6, 5, 7, 3, 2, 1, 0
    * - South
-     - ``mac_tdata[255:0]``, ``mac_tkeep[31:0]``, ``mac_tlast``, ``mac_tvalid`` (out), ``mac_tready`` (in)
-     - 291
+     - ``mac<p>_tdata[255:0]``, ``mac<p>_tkeep[31:0]``, ``mac<p>_tlast``, ``mac<p>_tvalid`` out and
+       ``mac<p>_tready`` in, 291 a port
+     - M5 at 0.048 um
+     - under each port's own partition, port 0 at the west end
+   * - North
+     - 92 APB, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``, ``test_mode``, ``scan_in[51:0]``,
+       ``scan_out[51:0]``
+     - M5 at 0.048 um
+     - within about 60 um of the middle of the edge, ``clk`` at the middle
 
-The partition's supply pins are on M6 between its reserved M6 bands, which the top uses for the links to ports 6 and
-7. The pin order along each edge is written by the partition's pin placement and is delivered with its LEF abstract.
+Ports 0 to 3 take the west spans next to the spine, since their links run east in it. Ports 6 and 7 take the spans
+next to the reserved bands, through which their links cross the partitions, and ports 5 and 4 take the rest. The
+chip's cell-link wiring must therefore arrive in this order, which is not the port order.
 
-Hand-off views
---------------
+Partition pins
+~~~~~~~~~~~~~~
 
-Both revisions are delivered, each with the views below. Revision B is built from the revision A database by its
-metal-only ECO, so its views differ only on M1 and above, and a layout XOR of the two GDS files shows that.
+The partition's 671 signal pins are on M5, 380 on the north edge and 291 on the south edge, all within the logic
+column between the macros. Their places are fixed by the pin order file, which the partition's pin placement reads in
+every run and which placement and hand-off both check against the placed pins. The table below is written from
+that file by ``make doc-pins`` (``scripts/pin_order.py table``). Order counts along the edge from the west end, and
+tracks count M5 tracks (0.048 um) from the layer's first track. The last column is the least spacing between two pins
+of one bus.
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration/partition_pins.rst
 
-   * - View
-     - Levels
-     - Contents
-   * - GDS
-     - ``egr_top``, with the partitions and cells merged
-     - Full layout for the chip's GDS merge
-   * - LEF abstract
-     - ``egr_top``, and ``egr_port`` for the top
-     - Outline, pins and obstructions. The partition abstract leaves its reserved M6 bands open
-   * - Liberty
-     - ``egr_top`` and ``egr_port``, at SS (0.63 V, 100 C) and FF
-     - Timing model of each level, one file per corner
-   * - Netlist
-     - ``egr_top`` and ``egr_port``
-     - Verilog after routing, with scan and spare cells
-   * - SPEF
-     - ``egr_top`` and ``egr_port``, per corner
-     - Extracted parasitics
-   * - SDC
-     - ``egr_top`` and ``egr_port``, modes ``func`` and ``shift``
-     - The constraints the block was signed off with
+The supply pins are 32 ``VDD`` and 32 ``VSS`` straps on M6, each 0.288 um tall and across the whole width, one of each
+net every 4.32 um outside the bands. The top's M7 straps land on them.
 
-The Makefile builds the views level by level. The partition comes first, because the top reads the partition's LEF
-abstract and Liberty. Each Liberty file is written in its own run for one corner, from constraints that set no driving
-cell, so that the model carries the block's own input timing. The revision B views are built by applying the ECO to a
-copy of the revision A database.
+Supply and bumps
+----------------
 
-Timing at the block edge
-------------------------
+The block has two supply nets, ``VDD`` and ``VSS``, and no supply ports in its netlist. The top's M9 straps become the
+``VDD`` and ``VSS`` pins of its abstract, so that the chip's bump plan can see them. In the committed grid, M9 carries
+straps 1.6 um wide, one of each net every 10 um, and M8 carries straps every 6 um beneath them.
 
-The budgets are external delays against ``clk`` at the block pin. The last column is what is left inside the block
-after the 27 ps setup uncertainty, for the path to or from the first register.
+The IR analysis assumes a bump for each rail on a 50 um pitch, 95 a rail, standing on every fifth M9 strap of its net.
+Each bump is modelled as five supply points 4 um apart along its strap, under a 16 um pad. The chip's bump plan must
+provide these sites, or a supply at least as stiff.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Mode
-     - External delay
-     - Left in the block
-   * - Cell link in
-     - ``func``
-     - 480 ps
-     - 382 ps to the top link register
-   * - Credit out
-     - ``func``
-     - 445 ps
-     - 417 ps from the top credit register
-   * - MAC data out
-     - ``func``
-     - 355 ps
-     - 507 ps from the partition's output register, its clock insertion included
-   * - MAC ready in
-     - ``func``
-     - 400 ps
-     - 462 ps to the partition's output register
-   * - APB, each way
-     - ``func``
-     - 4 ns of the 10 ns ``pclk`` period
-     - 5.97 ns
-   * - Every port, each way
-     - ``shift``
-     - 40% of the 10 ns period
-     - 5.97 ns
+   * - Rail
+     - Bump columns, x (um)
+     - Bump rows, y (um)
+   * - ``VDD``
+     - 24.2 + 50 k, k = 0 to 18
+     - 25, 75, 125, 175, 225
+   * - ``VSS``
+     - 49.2 + 50 k, k = 0 to 18
+     - 25, 75, 125, 175, 225
 
-Hold is checked with a minimum external delay of zero on every port, at SS and at FF. The cell links, credits and MAC
-data are registered at the edge of the level that meets them. Of the functional inputs, ``mac<p>_tready`` alone
-reaches a partition register without a register in the top, and it feeds only the enable of the output register.
+Static IR drop is held within 3% per rail, split as 0.75% inside a partition and 2.25% in the top, because the top
+carries the whole block's current from the bumps to the partitions' pins. Every SRAM is counted at 3 mW.
 
-Power
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - Partition
+     - 0.75%
+     - 0.25% (1.7 mV), 37.5 mW on the workload at TT
+     - third partition sign-off run
+   * - Top
+     - 2.25%
+     - VDD 1.80% (12.6 mV), VSS 2.01% (14.1 mV), 345 mW for the block
+     - sign-off ``ir`` group on the grid revision (``top_ir_1``)
+
+The top's figures come from the layout of the grid revision, which has had no whole sign-off run. Its worst points are
+at the west column's east edge beside partition 0, and VSS keeps 0.24% of margin.
+
+Clock
 -----
 
-The block has two supply nets, ``VDD`` and ``VSS``. The top carries an M8 and M9 mesh, and its IR analysis assumes a
-bump for each rail on a 50 um pitch over the block (about 80 per rail), with current drawn along the M9 straps under
-each bump's footprint. The chip's bump plan must provide those sites, or a grid above M9 that is at least as stiff.
+``clk`` (1.125 GHz) and ``pclk`` (100 MHz, asynchronous to it) enter on the north edge. Inside the top, ``clk`` is
+balanced so that the top's registers and the partitions' registers see one edge. The partition's own tree is built
+from its ``clk`` pin at the middle of its north edge.
 
-Static IR drop is held within 3% of the supply per rail, shared as 0.75% inside a partition and 2.25% in the top,
-with every SRAM macro counted at 3 mW. At a planning density of about 1.5 W/mm2 the block draws about 0.30 W. That is an
-estimate, and the measured figure comes with the sign-off run.
+Every port budget counts from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip
+must therefore clock its own registers on these paths in step with that mean, which is the block's insertion delay
+as its Liberty view gives it. The link registers of the west column are clocked 60 ps early on purpose, to keep the
+link inputs' hold.
 
-Scan
-----
+.. list-table::
+   :header-rows: 1
 
-The block has 52 scan chains, each within one clock domain. In ``shift`` both clocks run at 10 ns and ``scan_en`` and
-``test_mode`` are held at 1. In ``test_mode`` every reset synchronizer passes its pin straight through, so the tester
-controls both resets.
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Run
+   * - Partition, clock pins after its ``clk`` pin
+     - 150.7 to 198.0 ps
+     - 119.2 to 157.4 ps
+     - 102.4 to 136.5 ps
+     - ``port-13-sram-clock``
+   * - Partition, mean arrival, register skew, port skew
+     - 188.6, 21.6, 11.8 ps
+     -
+     -
+     - third partition sign-off run
+   * - Top, registers after the block's ``clk`` pin
+     - 614.5 to 701.2 ps
+     - 459.8 to 542.1 ps
+     - 366.3 to 453.3 ps
+     - layout of the third top sign-off run (48cb64e)
+   * - Top, partitions' registers above the top registers' mean
+     - 10.3 ps
+     - 14.6 ps
+     - 18.8 ps
+     - same
+   * - Top, mean arrival of the registers
+     - 650.6 ps
+     -
+     - 410.8 ps
+     - final layout of the top clock tree record (9ad3c4e)
+
+The top's figures are from those runs only and will change with the final tree. In the third top sign-off run the
+clock check failed on slew alone, 105.4 ps at TT on 604 of 5,131 register clock pins against 60 ps. ``pclk`` reaches
+92 clock sinks near the middle of the spine.
+
+Port budgets
+------------
+
+The block is timed with every input driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF, with 27 ps
+of setup and 8 ps of hold uncertainty and 5% derates on cells and nets. A longer wire or a weaker driver on the chip
+side must be covered by the chip's own repeaters. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block ports
+     - Mode, clock
+     - Input delay (max)
+     - Output delay (max)
+   * - ``link<p>_*``
+     - ``func``, ``clk``
+     - 480 ps
+     -
+   * - ``link<p>_credit``
+     - ``func``, ``clk``
+     -
+     - 445 ps
+   * - ``mac<p>_tdata``, ``mac<p>_tkeep``, ``mac<p>_tlast``, ``mac<p>_tvalid``
+     - ``func``, ``clk``
+     -
+     - 355 ps
+   * - ``mac<p>_tready``
+     - ``func``, ``clk``
+     - 400 ps
+     -
+   * - ``apb_*``
+     - ``func``, ``pclk``
+     - 4,000 ps
+     - 4,000 ps
+   * - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``func``
+     - 0
+     - 0
+   * - every port
+     - ``shift``, both clocks at 10 ns
+     - 4,000 ps (40%)
+     - 4,000 ps (40%)
+
+The resets carry no budget. Their wires to the synchronizers are bounded to one ``clk`` period, and their release is
+resampled inside the block. In ``func`` the scan ports are timed for hold only.
+
+Inside the block, the top and each partition share one period on every path across the partition's pins. The
+partition's pins have these budgets, in both revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition pins
+     - Input delay (max)
+     - Output delay (max)
+   * - ``link_*``, ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``rst_n``, ``scan_in``, ``scan_en``,
+       ``test_mode``
+     - 330 ps
+     -
+   * - ``link_credit``, ``cfg_rdata``, ``cfg_ack``, ``scan_out``
+     -
+     - 300 ps
+   * - ``mac_tready``
+     - 455 ps
+     -
+   * - ``mac_tdata``, ``mac_tkeep``, ``mac_tlast``, ``mac_tvalid``
+     -
+     - 410 ps
+   * - every pin in ``shift``
+     - 4,300 ps
+     - 4,300 ps
+
+The partition meets its budgets with setup +46.7 ps at SS and hold +13.6 ps at FF (third partition sign-off run). The
+top does not yet. In its third sign-off run, hold from ``mac0_tready`` to ``mac4_tready`` missed by 61.6 ps at FF,
+so the 0 ps minimum delay on those inputs was not met, and setup missed by 80.7 ps at SS inside the top, at port 6's
+repeater clock gate.
+
+Scan and test modes
+-------------------
+
+The block has 52 scan chains, each within one clock domain. Block chain ``6p + c`` (``c`` = 0 to 5) runs from
+``scan_in[6p + c]`` straight to chain ``c`` of partition ``u_port<p>`` and back to ``scan_out[6p + c]``. Chains 48
+to 50 hold the top's ``clk`` flops and chain 51 its ``pclk`` flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+     - Resets
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 0.8888 ns, ``pclk`` 10 ns
+     - synchronized inside the block
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns
+     - held released by the tester
+
+In ``test_mode`` every reset synchronizer passes its pin straight through and every clock gate is open, so the tester
+controls both resets. Every flop is on a chain but the first stage of each data synchronizer and both stages of each
+reset synchronizer. The scan flops (SDFH) have only an inverted output, so every link of a chain inverts.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
-     - Logic
-     - Clock
      - Flops per chain
-   * - ``6p`` to ``6p + 5``
-     - partition ``u_port<p>``
-     - ``clk``
-     - at most about 1,500
-   * - 48 to 50
-     - the top's ``clk`` logic
-     - ``clk``
-     - at most 2,500
+     - Run
+   * - 0 to 47, six a partition
+     - 1,522 or 1,523
+     - third top sign-off run, ``make checks-scan-shift-top``
+   * - 48, 49, 50
+     - 1,619, 1,653, 1,762
+     - same
    * - 51
-     - the top's ``pclk`` logic
-     - ``pclk``
-     - at most 2,500
+     - 87
+     - same
 
-A full load therefore takes at most 2,500 shift cycles, 25 us at 100 MHz. The chain lengths and order are delivered
-with the netlist. Every flop is on a chain except the first stage of each data synchronizer and both stages of each
-reset synchronizer.
+The longest chain takes 1,762 shift cycles, 17.6 us at 100 MHz, on that layout. The top's chains are cut again in
+every placement, so their lengths will change. No scan definition file is delivered, and the chains are read from the
+routed netlists. Only ``func`` and ``shift`` are constrained. No mode has ``scan_en`` low with ``test_mode``
+high, so a capture cycle with ``test_mode`` set has not been timed.
 
-Not yet delivered
+Reserved M6 bands
 -----------------
 
-The partition is routed, with its GDS, netlist, SPEF, constraints, LEF abstract and Liberty models at SS, TT and FF.
-The pin order stands in that abstract. It has six chains, five of 1,522 flops and one of 1,523, and its clock pins are
-reached 150.7 to 198.0 ps after its ``clk`` pin at SS, inside the 250 ps budget. Its last whole sign-off run, on the
-layout before the SRAM clock change, passed every layout, timing and deck check, with LVS clean and no DRC marker. The
-testbench did not build at the time, so the checks that need it stayed open. The bench now builds, and sign-off's
-bench, coverage and mutants checks pass at both levels. On the current layout only the slack, electrical and clock
-checks were run again, and they pass (setup +46.7 ps at SS, hold +13.6 ps at FF). Static IR drop has an estimate of
-0.51% of VDD and 0.56% of VSS at an assumed activity, against the partition's 0.75%, but no sign-off figure, so the
-partition is not yet signed off.
+Each partition leaves three bands of M6 free across its whole width. The top routes the links to ports 6 and 7
+through them (578 wires in 1,147 tracks) with a repeater in each channel that they cross. The partition's M6 straps,
+and so its supply pins, stop at the bands.
 
-The top is placed on the partition's views with every path met at SS on the placement's estimates, and its early
-sign-off checks pass. Its global routes still overflow and, after repair on those routes, miss by up to 33 ps. The
-top's clock tree and routing are in progress, so none of the hand-off views of ``egr_top`` exists yet, and its static
-IR drop, scan shift and timing on routed wires are not run. Revision B comes after sign-off of revision A. Until then,
-the top's figures in these notes are the plan's estimates.
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - y in the partition (um)
+     - y in the block (um)
+     - Height
+   * - 1
+     - 34.212 to 60.132
+     - 39.342 to 65.262
+     - 25.92 um
+   * - 2
+     - 94.692 to 116.292
+     - 99.822 to 121.422
+     - 21.60 um
+   * - 3
+     - 150.852 to 176.772
+     - 155.982 to 181.902
+     - 25.92 um
+
+The bands matter only between the partition and the top, and the chip sees them through the top's abstract alone.
+Revision B leaves them as they are, since its layout XOR against revision A found nothing on M6.
+
+The SRAM model
+--------------
+
+``fakeram_256x128`` has a single typical Liberty view, used at every corner with its arcs derated by 10% each way,
+and it has no layout. The following therefore are estimates until a characterized SRAM takes its place:
+
+* every SRAM path at SS and FF, among them the write path (+94 ps at SS), the read path (+468 ps at SS) and the
+  hold of about 50 ps that the SRAM inputs need (run ``port-13-sram-clock``)
+* the SRAMs' power, counted at 3 mW a macro, and with it every power and IR drop figure in these notes
+* the partition's Liberty views, in so far as they carry paths through an SRAM
+
+The SRAM is an empty cell in both GDS files, and the layout checks treat it as a black box. The chip's GDS merge must
+supply a layout for ``fakeram_256x128``, and DRC and LVS have not covered the inside of it.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the hand-off of each level and revision that it has a target for, as one content-addressed
+stage each, at two threads. The partition comes first, since the top's Liberty is written from the routed top on the
+partition's hand-off. Every folder ends with a ``SHA256SUMS`` file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, revision
+     - Target
+     - Folder
+     - Views
+   * - ``egr_port``, A
+     - ``handoff-egr_port-A``
+     - ``build/handoff/egr_port/A``
+     - GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, pin order file, SDC for ``func`` and ``shift``
+   * - ``egr_top``, A
+     - ``handoff-egr_top-A``
+     - ``build/handoff/egr_top/A``
+     - GDS with the partitions merged, LEF abstract with supply pins on M9, Liberty at SS, TT and FF, netlist, SPEF,
+       SDC for ``func`` and ``shift``, clock latency reports
+   * - ``egr_port``, B
+     - none, ``make revb`` builds the views
+     - ``build/egr_port_revb``
+     - GDS, DEF, netlist, SPEF, LEF abstract, Liberty at SS, TT and FF
+   * - ``egr_top``, B
+     - none, ``make top-revb-gds`` builds the GDS
+     - ``build/egr_top_revb``
+     - GDS, which is revision A's routed top with the revision B partition merged
+
+The partition hand-off copies the views of its own flow (``make port-gds port-views``) and fails unless the routed
+pins stand where the pin order file puts them. The Liberty views of both levels are written one corner a session from
+constraints without port drivers, because the model writer would count a driver on ``clk`` into every arc. The SDC
+files are the sign-off constraints of each mode, written out flat after the parasitics are read.
+
+Revision B has no hand-off target yet. Its top has the same layout as revision A's, so its abstract, netlist and SPEF
+would be revision A's, but its Liberty must be written again on the revision B partition's views. No run record of
+``make handoff`` exists, so nothing above has been checked on the written files.
+
+Revision B
+----------
+
+Revision B is built from revision A's routed partition by ``make revb``. The ECO adds, removes, resizes and moves no
+cell, and keeps the clock tree, the pins, the pin order and the outline, so every partition copy changes together and
+the top only takes new partition views. It routes on M1 to M6 as revision A did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Seen at the ports
+     - State in this tree
+   * - Stomp signature
+     - A stomped FCS becomes ``F ^ 0x5354_4F4D``. The four FCS bytes of a stomped frame are the good ones XOR
+       4D 4F 54 53 in transmission order.
+     - in the ECO, 16 D pins of each of the two stomp registers rewired, no spare gate
+   * - Start threshold
+     - ``CTRL`` bit 2 ``START_THRESHOLD`` (reset 0). When it is set, a frame longer than one cell waits until its
+       second cell has landed before it starts. In revision A the bit reads zero.
+     - not in the ECO yet, ``eco/revb`` holds only the signature patch
+
+The byte order of the signature is our reading of it. The customer's NIC definition must confirm that the bytes
+4D 4F 54 53 go out in that order before revision B is released. Another order moves a different set of the 32
+register inputs, which is a metal ECO of the same kind, but it has not been made.
+
+For the signature ECO the partition passed every sign-off group run on it, with timing unchanged from revision A (setup
++46.7 ps at SS, hold +13.6 ps at FF, 37.5 mW). The layout XOR against revision A found 1,023 differing polygons, all on
+M2 to M5 and V1 to V4, and none on a base layer. Of the top of revision B only the design, bench and equivalence checks
+have run. The revision B views of that run were written at e66bca1, before the partition abstract was given its layer
+covers (e9bf6a5), so they must be written again with ``make port-revb-views`` before the top or the chip takes them.
+
+Not yet run
+-----------
+
+* The top has no passing sign-off run. Its third whole run failed on LVS, DRC, routing, slack, clocks and IR drop.
+  Later layouts cleared routing (the covered abstract, 0 violations) and IR drop (the grid revision) each on its own
+  layout, with no whole run since. LVS and DRC were not run on them. The open items are in ``signoff/pending``.
+* The MAC ready hold, port 6's repeater gate setup and the clock slew of the third run are open.
+* ``make handoff`` has not been run on record, and revision B has no hand-off target.
+* Revision B lacks the start threshold and has had no whole sign-off run of either level.
+* The IR drop and power figures rest on the workload's activity and on 3 mW a SRAM.
+* A capture cycle with ``test_mode`` set, a scan definition file and the contents of the top's abstract and Liberty
+  views have not been checked.
