@@ -186,6 +186,28 @@ The top's figures are from those runs only and will change with the final tree. 
 clock check failed on slew alone, 105.4 ps at TT on 604 of 5,131 register clock pins against 60 ps. ``pclk`` reaches
 92 clock sinks near the middle of the spine.
 
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low. They may be asserted asynchronously, and their release is synchronized
+inside the block, so the chip needs no synchronizer of its own. Both clocks must run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum low time
+   * - ``rst_n``
+     - every ``clk`` register, the buffered frames, the port registers and counters
+     - 40 ns (four ``pclk`` cycles)
+   * - ``presetn``
+     - the APB slave and its side of the clock crossing
+     - 20 ns (two ``pclk`` cycles)
+
+While ``rst_n`` is low the traffic manager must clear its credit count for every port, since each port returns its 64
+credits after the reset ends. The timing of those pulses is given in the specification, section Cell link.
+
 Port budgets
 ------------
 

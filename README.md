@@ -87,3 +87,5 @@ result, and `make` rebuilds them from the committed files.
 | `make top-revb-gds` | revision A's routed top with the revision B partition merged into its GDS |
 | `make checks-revb` | spare cells used by each revision B change, and the layout XOR of both levels against revision A |
 | `make signoff-port-revb`, `make signoff-top-revb` | the whole sign-off runs of revision B |
+| `make handoff` | the hand-off views of each level into `build/handoff/LEVEL/REV` |
+| `make doc-pins` | the partition's pin table in the integration notes, from the pin order file |
