@@ -385,7 +385,7 @@ Hand-off views
 
 ``make handoff`` builds the hand-off of each level and revision that it has a target for, as one content-addressed
 stage each, at two threads. The partition comes first, since the top's Liberty is written from the routed top on the
-partition's hand-off. Every folder ends with a ``SHA256SUMS`` file.
+partition's hand-off. Every folder that it writes holds a ``SHA256SUMS`` file.
 
 .. list-table::
    :header-rows: 1
