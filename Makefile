@@ -34,8 +34,9 @@ top-early-synth: top-synth
 	$(SIGNOFF) run signoff/egr_top.toml --early $(TOP_BUILD)/synth.v -D port_views=$(TOP_PORT_VIEWS) \
 	    --out $(TOP_BUILD)/early_synth
 
-# Whole sign-off, one level at a time, partition first, then the project's own checks
-signoff: signoff-port signoff-top checks
+# Whole sign-off of both revisions, one level at a time, partition first, then
+# the project's own checks; make -k goes on past a level that fails
+signoff: signoff-port signoff-top signoff-port-revb signoff-top-revb checks checks-revb
 
 signoff-port: port-gds port-views
 	$(SIGNOFF) run signoff/egr_port.toml --out $(SIGNOFF_OUT)/egr_port
