@@ -187,10 +187,10 @@ Second review
      - The specification defines the FCS value as the one sent least significant byte first, so the stomped bytes are
        the good ones XOR 4D 4F 54 53 in transmission order, and it gives a complete example frame. That reading still
        has to be confirmed against the customer's NIC definition.
-     - Revision B bench case on the specification's example frame, expecting its stated stomped FCS bytes. Not
-       covered, because revision B is not built. Only the revision A example is checked (run ``frames`` and the
-       model's check at the start of every run, passed). The case stays open until the NIC definition is
-       confirmed.
+     - Revision B bench case on the specification's example frame, expecting its stated stomped FCS bytes. Revision
+       B's run ``frames`` checks both stomp endings byte for byte (ingress error: A3 30 B8 E3) and passes in the
+       revision B partition's whole sign-off run (runs/port_revb_signoff.rst); with revision A's mask it fails. The
+       case stays open until the NIC definition is confirmed.
    * - **The signature ECO needs 32 gates.** Synthesis cancels the all-ones mask against the FCS's own final
        inversion, so the stomp registers' inputs keep no inverter to remove. Revision B then needs 16 new inverters at
        each of the two stomp registers, 32 against the limit of 30.
@@ -201,8 +201,8 @@ Second review
      - Netlist check before RTL freeze that every stomp register input is driven by a kept inverter on the FCS net, and
        the revision B ECO's gate count. The stomp mask check (``scripts/check_stomp_mask.py``, target
        ``checks-stomp-mask``) finds all 64 inverters kept in the routed partition, each driving only its stomp flop's
-       D pin. The revision B signature therefore rewires 16 D pins per stomp register with no spare gate. The ECO
-       itself is not yet made.
+       D pin. The revision B ECO rewires 16 D pins per stomp register and its spare count reads 0 gates for the
+       signature (``make checks-revb``, runs/port_revb_signoff.rst).
    * - **A 48-bit address changed in live traffic.** APB and the configuration bus write 32 bits at a time. Between
        the two writes of a DA entry in use, several 64-byte frames leave with an address that was never configured, each
        with a good FCS. The SA has the same fault.

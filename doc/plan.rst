@@ -633,7 +633,9 @@ added inverters, over the limit.
 
 The start threshold adds ``CTRL`` bit 2 (``START_THRESHOLD``). When it is set, a frame longer than one cell starts only
 after its second cell has landed. It takes one spare flop for the bit, with a mux on its write path and a gate for the
-partition reset (a spare flop has no reset pin), a gate or two for the read-back onto ``cfg_rdata[2]``, and a few gates
-that hold the descriptor's start until the frame's second cell has landed or its header cell is the tail. That is about
-ten gates. The revision A netlist must already carry the nets that this change taps (the ``CTRL`` write strobe, the
-landing of a frame's second cell and the tail flag of its header cell) as nets that survive synthesis.
+partition reset (a spare flop has no reset pin), and a spare AO22 for the read-back onto ``cfg_rdata[2]``. A second
+spare flop in the receiver marks a frame that waits: it is set at the end of a header cell that is not the tail while
+the bit is set, and cleared at the end of the next cell. The descriptor queue then holds its head back while that flop
+is set, so the landing count itself, the partition's worst path, gains no gate. The change uses 20 spare gates and two
+spare flops, against a limit of 30 gates. It taps only nets that synthesis keeps in revision A: the register block's
+input registers and write strobe, the receiver's beat tracking registers and accept, and the descriptor count.

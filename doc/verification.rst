@@ -274,8 +274,9 @@ No run of the bench reaches a counter's carry out of its low word. Counters are 
 be written, and the byte counter needs about 4.3 GB of frames, hundreds of millions of cycles, so the high words read
 zero in every run. The counter carry unit testbench covers the carry instead (below), but the sign-off's mutant check
 cannot run it. Each reset kind is started on every third cycle of an
-APB write rather than on every cycle, to keep the runs within their time. Revision B (the stomp signature and
-``START_THRESHOLD``) is not built, so no run covers it.
+APB write rather than on every cycle, to keep the runs within their time. Revision B's bench is revision A's with
+the patches of ``eco/revb`` applied: the stomp signature is checked in run ``frames`` and ``START_THRESHOLD`` in run
+``latency`` (figure ``bench_threshold_latency_cycles``), since the sign-off takes at most twelve runs.
 
 The sign-off's mutant check left survivors that no run can catch, for the reasons below. Each changes nothing that
 the ports show within the bench's reach, or only what the specification leaves open, so no check was added for them.
