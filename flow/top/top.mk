@@ -29,7 +29,7 @@ define top_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-route-check top-cts top-clock-check top-route top-gds top-early top-bumps top-picture top-picture-routed top-clean FORCE
+.PHONY: top-synth top-floorplan top-place top-route-check top-cts top-clock-check top-clock-check-bad top-route top-gds top-early top-bumps top-picture top-picture-routed top-clean FORCE
 FORCE:
 
 top-synth: $(TOP_BUILD)/synth.v
@@ -140,14 +140,23 @@ top-gds: $(TOP_BUILD)/final.gds
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_FLOW)/gds.py $(TOP_PORT_HANDOFF)/egr_port.lef build/egr_port/6_final.gds
 	$(PYTHON_EXE) $(TOP_FLOW)/gds.py $(TOP_BUILD)/final.def $(TOP_PORT_VIEWS)/egr_port.lef build/egr_port/6_final.gds $@
 
-# Insertion delay and skew of the clk tree at SS, TT and FF, one corner a session:
-# on the clock tree stage's estimates, or on the final layout's parasitics
+# Insertion delay, skew and clock pin slew of the clk tree at SS, TT and FF,
+# one corner a session: on the clock tree stage's estimates, or on the final
+# layout's parasitics. Every corner runs, and any that fails fails the target.
 TOP_CHECK_STAGE ?= cts
+TOP_CHECK_LOGS ?= $(TOP_BUILD)
 top-clock-check: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb
-	for corner in slow typical fast; do \
-	  CHECK_CORNER=$$corner CHECK_DB=$< $(if $(filter final,$(TOP_CHECK_STAGE)),CHECK_SPEF=$(TOP_BUILD)/final.spef) \
-	    $(TOP_PNR_CMD) $(TOP_FLOW)/clock_check.tcl > $(TOP_BUILD)/clock_check_$$corner.log 2>&1 || { tail -20 $(TOP_BUILD)/clock_check_$$corner.log; exit 1; }; \
-	  grep -h "^clock_check:" $(TOP_BUILD)/clock_check_$$corner.log; done
+	@mkdir -p $(TOP_CHECK_LOGS)
+	@status=0; for corner in slow typical fast; do \
+	  CHECK_CORNER=$$corner CHECK_DB=$< TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) $(if $(filter final,$(TOP_CHECK_STAGE)),CHECK_SPEF=$(TOP_BUILD)/final.spef) \
+	    $(if $(CHECK_EDIT),CHECK_EDIT=$(CHECK_EDIT)) $(TOP_PNR_CMD) $(TOP_FLOW)/clock_check.tcl > $(TOP_CHECK_LOGS)/clock_check_$$corner.log 2>&1 || status=1; \
+	  grep -h "^clock_check:" $(TOP_CHECK_LOGS)/clock_check_$$corner.log || tail -20 $(TOP_CHECK_LOGS)/clock_check_$$corner.log; done; \
+	exit $$status
+
+# The same check on a tree whose clock gates are made the weakest of the kit:
+# it must fail on slew.
+top-clock-check-bad: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb
+	! $(MAKE) --no-print-directory top-clock-check CHECK_EDIT=tests/cases/weak_clock_gates.tcl TOP_CHECK_LOGS=$(TOP_BUILD)/clock_check_bad
 
 # Picture of the routed top, drawn by OpenROAD (the layout tool draws none)
 top-picture-routed: runs/top_routed.png
