@@ -503,6 +503,57 @@ budgeted at 250 ps. The top's registers are balanced to that insertion delay as 
 SRAM clock pins are on the register tree. ``pclk`` reaches only the APB slave and its side of the handshake, near the
 middle of the spine.
 
+The top's insertion delay is set by its longest way, from the clock pin to the lower end of the west column: about
+460 um along the spine and 200 um down the column. Every other tap is delayed to match it, so the budget below is
+built up along that way, at SS and without derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the way
+     - Budget at SS
+   * - Clock pin, root buffer and the 60 um down to the trunk
+     - 60 ps
+   * - Trunk to the west column, a ``BUFx16f`` every 115 um at about 0.45 ps/um
+     - 250 ps
+   * - Relays down the west column, one every 100 um, and the tap
+     - 120 ps
+   * - Leaf tree of the tap, at most two levels
+     - 70 ps
+   * - Clock gate beside its registers
+     - 40 ps
+   * - Insertion delay of the top's registers
+     - at most 620 ps
+   * - Partition pin and its own tree (views: 151 to 204 ps at SS)
+     - the same, within 30 ps
+
+The 5% derates act on the part of two clock paths that is not shared, which for most paths between the west column,
+the spine, the channels and the partitions starts at the root. At 600 ps of insertion that costs up to 60 ps of setup
+at SS and 35 ps of hold at FF on such paths, and on every port, whose budget counts from the mean arrival of the top's
+registers. Insertion delay is therefore spent only on the way itself: no tap gets more than the pads it needs to meet
+the latest one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Skew budget, every corner
+     - Limit
+   * - Registers on port paths (the west column's link and credit registers) against the mean of the top's registers
+     - 44 ps, 5% of the period
+   * - The top's registers among themselves, the west column's lead included
+     - 120 ps
+   * - The partitions' registers against the mean of the top's registers
+     - within 30 ps
+   * - Clock pin slew at SS, TT and FF, registers, clock gates and partition pins
+     - 60 ps
+
+The west column's registers are clocked 60 ps early at SS. Their link inputs count from the mean, and the far
+column's long wires slow less than the pads of the near taps from SS to FF, so that without the lead the column lies
+behind the mean at FF and each link input needs two or three hold buffers. The lead moves the top's mean 28 ps
+earlier, and the partitions are clocked as much earlier, so that the MAC ready inputs, which also count from the mean,
+keep their hold window. The slew limit is sign-off's at TT, held at SS as well, so that the tree's edges have room for
+the step from estimated to extracted wires.
+
 Timing budgets
 --------------
 
