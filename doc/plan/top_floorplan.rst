@@ -226,19 +226,26 @@ Clock
 ^^^^^
 
 ``clk`` enters at the middle of the north edge, and each partition's ``clk`` pin is at the middle of its north edge. Two
-H-trees of ``BUFx16f`` run along the spine from a root at the clock pin, each node halving the row, so that every
-leaf stands over the middle of a partition with the same wire and the same six buffers behind it. The early H-tree runs
-4 um above the partitions and drops to each partition's pin. The late one runs 4 um higher, behind a shared chain of
-delay pads at the root, and feeds the taps of the top's registers in the spine. A tap below the spine (the west
-column's lower part, the channels and the MAC strip) hangs on the node of the early H-tree from which it comes first,
-with relays every 100 um down its lane. Every clock gate has a tap of its own, and the registers on ``clk`` near each
-leaf one tap in the spine and one below it. The tree builder makes only the leaves under the taps and the clock gates.
+trunks of ``BUFx16f`` run west and east along the spine from a root at the clock pin, with a stop over the middle of
+each partition and one over the west column, 115 um apart or less. The early trunk runs 4 um above the partitions and
+drops to each partition's pin. The late one runs 4 um higher, behind a shared chain of delay pads at the root, and
+feeds the taps of the top's registers in the spine. A tap below the spine (the west column, the channels and the MAC
+strip) hangs on the stop of the early trunk from which it comes first, with relays every 100 um down its lane, and
+covers at most 60 um of height. Each clock gate family has a tap of its own, and the registers on ``clk`` near each
+stop one tap in the spine and one for each 60 um below it. The tree builder makes only the leaves under the taps, with
+clusters at most 40 um across, and its buffers join the fence of their registers.
+
+Every clock gate on ``clk`` is an LVT ``ICGx5`` that drives at most 12 registers directly, with no tree behind it. The
+32 gates of the netlist are cloned for this, 464 in all: a gate's registers are halved along the longer side of their
+box until each part has at most 12, and each part gets a copy of the gate at its middle, in the gate's fence. A gate
+is then clocked only its own delay (about 30 ps at SS) ahead of its registers, and its enable keeps nearly the whole
+period.
 
 Each tap then gets pads of its own until the mean arrival of its registers matches the partitions' registers, which
 count as the pin's arrival plus the mean of the clock tree paths that the partition's views give on ``clk`` (about
-180 ps at SS). The link registers of the west column are clocked 60 ps early on purpose. The link inputs' hold check
-takes the clock's mean against them, and the 5% derates alone take about 50 ps from it over an insertion delay of
-600 ps. Their own paths east gain as much in setup. ``pclk`` is left to the tree builder from its port.
+180 ps at SS). The west column's registers are clocked 60 ps early and the partitions 28.5 ps early, as the plan's
+clock tree section gives. ``pclk`` is left to the tree builder from its port.
 
-The insertion delay is set by the far taps, the beat gates of the west column's lower part, 740 um of wire from the
-clock pin. ``make top-clock-check`` gives insertion delay and skew at SS and FF.
+``make top-clock-check`` gives insertion delay, skew, the clock pin slew of every register, clock gate and partition
+in both modes, and the MAC ready window of each port, at SS, TT and FF, and fails where a clock pin's slew is over
+60 ps.

@@ -8,8 +8,8 @@ set pad_master BUFx4_ASAP7_75t_L
 # Delay of a clock wire on M5 at SS, as the estimates give it, used only to
 # choose where a far tap joins the trunk
 set relay_delay_per_um 0.4
-# A trunk segment longer than this gets a relay at its middle, and a way to a
-# tap gets one every relay step, which keeps the edges near 30 ps at SS on M5.
+# A trunk segment longer than this gets relays, and a way to a tap gets one
+# every relay step, which keeps the edges near 30 ps at SS on M5.
 set trunk_segment 120.0
 set relay_step 100.0
 
@@ -27,23 +27,107 @@ proc clock_buffer {name master feed x y} {
   return $out
 }
 
-# H-tree over the partitions' clk pins along the spine: each node halves the
-# row, so that every drop sees the same wire and the same number of buffers.
-# Every node is listed in trunk_nodes as level, x and net; returns the
-# leaves' x and net.
-proc clock_htree {name feed from_x centres y {level 0}} {
+# Trunk along the spine from the root, west and east, with a buffer at each
+# stop and relays between stops farther apart than a segment. Every stop is
+# listed in trunk_nodes as level 1, x and net; returns the stops' x and net.
+proc clock_fishbone {name feed root_x stops y} {
   global trunk_master trunk_segment trunk_nodes
-  set x [expr {([lindex $centres 0] + [lindex $centres end]) / 2.0}]
-  if {abs($x - $from_x) > $trunk_segment} {
-    set feed [clock_buffer ${name}_relay $trunk_master $feed [expr {($x + $from_x) / 2.0}] $y]
+  set leaves {}
+  set west [lsort -real -decreasing [lmap x $stops { if {$x >= $root_x} continue; set x }]]
+  set east [lsort -real -increasing [lmap x $stops { if {$x < $root_x} continue; set x }]]
+  foreach side {west east} {
+    set from $root_x
+    set net $feed
+    set count 0
+    foreach x [set $side] {
+      set relays [expr {int(abs($x - $from) / $trunk_segment)}]
+      for {set i 1} {$i <= $relays} {incr i} {
+        set at [expr {$from + ($x - $from) * $i / ($relays + 1.0)}]
+        set net [clock_buffer ${name}_${side}_relay[incr count] $trunk_master $net $at $y]
+      }
+      set net [clock_buffer ${name}_${side}[incr count] $trunk_master $net $x $y]
+      lappend trunk_nodes [list 1 $x $net]
+      lappend leaves $x $net
+      set from $x
+    }
   }
-  set net [clock_buffer $name $trunk_master $feed $x $y]
-  lappend trunk_nodes [list $level $x $net]
-  if {[llength $centres] == 1} { return [list [lindex $centres 0] $net] }
-  set half [expr {[llength $centres] / 2}]
-  set leaves [clock_htree ${name}0 $net $x [lrange $centres 0 [expr {$half - 1}]] $y [expr {$level + 1}]]
-  lappend leaves {*}[clock_htree ${name}1 $net $x [lrange $centres $half end] $y [expr {$level + 1}]]
   return $leaves
+}
+
+# Clock gates that drive more registers than one gate can within the slew
+# limit are cloned: the registers are halved along the longer side of their
+# box until each part has at most max_sinks, and each part gets its own copy
+# of the gate at its middle, in the original's fence. Returns the families as
+# a dict of instance name and original name.
+proc clone_clock_gates {gates max_sinks} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set families {}
+  foreach gate $gates {
+    set name [$gate getName]
+    set out [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$out getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [$iterm getBBox]
+      lappend loads [list $iterm [$box xCenter] [$box yCenter]]
+    }
+    dict set families $name $name
+    # The enable now reaches every copy, so a planted chain that ends on it
+    # is let go for the repairs to buffer. Its net would refuse the new pins
+    # while dont_touch.
+    set enable [[$gate findITerm ENA] getNet]
+    if {$enable ne "NULL" && [$enable isDoNotTouch]} {
+      $enable setDoNotTouch 0
+      foreach iterm [$enable getITerms] { if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 0 } }
+    }
+    set parts [list $loads]
+    set done {}
+    while {[llength $parts]} {
+      set part [lindex $parts 0]
+      set parts [lrange $parts 1 end]
+      if {[llength $part] <= $max_sinks} { lappend done $part; continue }
+      set xs [lmap load $part { lindex $load 1 }]
+      set ys [lmap load $part { lindex $load 2 }]
+      set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set sorted [lsort -integer -index $index $part]
+      set half [expr {[llength $sorted] / 2}]
+      lappend parts [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+    set number 0
+    foreach part $done {
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $part { lindex $load 1 }]] / double([llength $part]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $part { lindex $load 2 }]] / double([llength $part]))}]
+      if {$number == 0} {
+        set copy $gate
+      } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] ${name}_clone$number]
+        # The test enable's planted trunk stays dont_touch, and refuses new
+        # pins while it is.
+        foreach pin {CLK ENA SE} {
+          set net [[$gate findITerm $pin] getNet]
+          if {$net eq "NULL"} continue
+          set held [$net isDoNotTouch]
+          $net setDoNotTouch 0
+          [$copy findITerm $pin] connect $net
+          $net setDoNotTouch $held
+        }
+        set copy_out [odb::dbNet_create $block ${name}_clone${number}_gclk]
+        $copy_out setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_out
+        foreach load $part {
+          [lindex $load 0] disconnect
+          [lindex $load 0] connect $copy_out
+        }
+        if {[$gate getGroup] ne "NULL"} { [$gate getGroup] addInst $copy }
+        dict set families [$copy getName] $name
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr number
+    }
+  }
+  return $families
 }
 
 # Relays from a point in the spine to a point below it: along the spine to the

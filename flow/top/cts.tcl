@@ -1,6 +1,7 @@
-# Top clock tree: a trunk along the spine with a drop to each partition's clk
+# Top clock tree: trunks along the spine with a drop to each partition's clk
 # pin, taps for the top's registers delayed to the partition's insertion
-# delay, leaves by the tree builder; then setup and hold repair at SS and FF
+# delay, clock gates cloned at their registers, leaves by the tree builder;
+# then setup and hold repair at SS and FF
 
 source $::env(TOP_FLOW)/setup.tcl
 source $::env(TOP_FLOW)/scan.tcl
@@ -41,24 +42,33 @@ foreach inst [$block getInsts] {
   if {[regexp {^spare[0-9]+_flop[01]$} [$inst getName]]} { $inst setDoNotTouch 0 }
 }
 
-# The clock gates on clk become LVT ICGx2, since the gated branches set the
-# insertion delay.
-set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
-set gates 0
+# Clock gates on clk
+# Each gate drives its registers directly, with no tree behind it, so that it
+# is clocked only its own delay ahead of them and its enable keeps nearly the
+# whole period. A gate behind a tree of 287 registers was clocked about 200 ps
+# early. An LVT ICGx5 keeps its edge within 60 ps at SS up to 12 registers.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set gate_sinks 12
+set gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [clock_source [$inst findITerm CLK]] ne "clk"} continue
   $inst swapMaster $gate_master
-  incr gates
+  lappend gates $inst
 }
-puts "clock: $gates clock gates are ICGx2_ASAP7_75t_L"
+set gate_families [clone_clock_gates $gates $gate_sinks]
+set family_names [lsort -unique [dict values $gate_families]]
+puts "clock: [llength $gates] clock gates on clk become [dict size $gate_families] ICGx5_ASAP7_75t_L of at most $gate_sinks registers"
 
 # Trunks
-# Two H-trees run along the spine from the root at the clock pin in the
-# middle of the north edge: the early one, 4 um above the partitions' north
-# edge, feeds the partitions' drops and the far taps below the spine; the late
-# one, 4 um higher, feeds the taps in the spine through a shared delay chain at
-# the root, which stands for the partition's own tree. Each drop is then short
-# and the taps need few pads of their own.
+# Two trunks run west and east along the spine from the root at the clock pin
+# in the middle of the north edge, with a stop over the middle of each
+# partition and one over the west column. The early one, 4 um above the
+# partitions' north edge, feeds the partitions' drops and the far taps below
+# the spine. The late one, 4 um higher, feeds the taps in the spine through a
+# shared delay chain at the root, which stands for the partition's own tree.
+# The insertion delay is that of the farthest way, from the root to the west
+# column's lower end, and no balance between the stops is built in: the pads
+# at each tap give it.
 set clock_net [[$block findBTerm clk] getNet]
 set sinks {}
 foreach iterm [$clock_net getITerms] { lappend sinks $iterm }
@@ -68,16 +78,17 @@ set root_y [expr {$spine_y + 60.0}]
 set trunk_y [expr {$spine_y + 4.0}]
 set late_y [expr {$spine_y + 8.0}]
 set root_net [clock_buffer clock_root $trunk_master $clock_net $root_x $root_y]
+set stops [concat [list [lindex $lanes 0]] $centres]
 set trunk_nodes {}
-set leaves [clock_htree clock_trunk $root_net $root_x $centres $trunk_y]
+set leaves [clock_fishbone clock_trunk $root_net $root_x $stops $trunk_y]
 set early_nodes $trunk_nodes
 set leaf_nets {}
 foreach {x net} $leaves { lappend leaf_nets $net }
 set late_net [clock_buffer clock_late_start $trunk_master $root_net $root_x [expr {$root_y - 4.0}]]
-set clock_groups [dict create late [dict create leaf $root_net input [[$block findInst clock_late_start] findITerm A] \
+set clock_groups [dict create late [dict create leaf $root_net input [[$block findInst clock_late_start] findITerm A] lead 0.0 \
   pads {} pad_at [list $root_x [expr {$root_y - 2.0}]] tap $late_net]]
 set trunk_nodes {}
-clock_htree clock_late $late_net $root_x $centres $late_y
+clock_fishbone clock_late $late_net $root_x $stops $late_y
 set late_nodes $trunk_nodes
 set trunk_nodes [concat $early_nodes $late_nodes]
 
@@ -95,7 +106,15 @@ foreach node $early_nodes {
 # spine, whose way down a lane is long, hangs on the node of the early trunk
 # from which it comes earliest by the node's arrival and the way's length.
 # Each tap gets delay pads in front of it.
-set gate_count 0
+#
+# The west column's registers are clocked link_lead early at SS. Their link
+# inputs count from the mean arrival of the top's registers, and from SS to FF
+# the column's long wires slow less than the near taps' pads, so that at FF the
+# column would lie behind the mean and each input would need two or three hold
+# buffers (10,250 in all at a lead of 45 ps, 8,194 at 60, 6,473 at 75). The
+# partitions are clocked early by the share of the mean that the lead takes,
+# so that they stay level with the mean, which their MAC ready inputs count
+# from.
 set link_lead 60.0
 proc nearest_node {nodes x level} {
   set best ""
@@ -117,15 +136,16 @@ foreach iterm $sinks {
   if {[$master isBlock]} {
     dict lappend members drop[lsearch $partitions $inst] [list $iterm $x $y]
   } elseif {[string match ICG* [$master getName]]} {
-    dict lappend members gate[incr gate_count] [list $iterm $x $y]
+    dict lappend members gate[lsearch -exact $family_names [dict get $gate_families [$inst getName]]] [list $iterm $x $y]
   } else {
-    set area [expr {$y >= $spine_y ? "spine" : "below"}]
+    # Below the spine a group is at most 60 um tall, so that its leaves stay
+    # short in the west column and the channels.
+    set area [expr {$y >= $spine_y ? "spine" : "below[expr {int(($spine_y - $y) / 60.0)}]_"}]
     set leaf [nearest_node $early_nodes $x $leaf_level]
     dict lappend members ${area}[lsearch $leaf_nets [lindex $leaf 2]] [list $iterm $x $y]
   }
 }
 set tap_nets {}
-set gate_nets {}
 dict for {group list} $members {
   set xs [lmap m $list { lindex $m 1 }]
   set ys [lmap m $list { lindex $m 2 }]
@@ -180,17 +200,16 @@ dict for {group list} $members {
   foreach m $list { [lindex $m 0] connect $tap }
   set late [expr {[lsearch -exact $late_nodes $node] >= 0}]
   set lead 0.0
-  if {[string match gate* $group] && [string match {g_link*u_beat_gate*} [[[lindex $list 0 0] getInst] getName]]} { set lead $link_lead }
+  if {[string match gate* $group]} {
+    if {[string match {g_link*u_beat_gate*} [dict get $gate_families [[[lindex $list 0 0] getInst] getName]]]} { set lead $link_lead }
+  } elseif {![string match drop* $group] && $cx < $column_x} {
+    set lead $link_lead
+  }
   dict set clock_groups $group [dict create leaf [$input getNet] input $input pads {} pad_at $pad_at tap $tap late $late lead $lead \
     node [lsearch -exact [expr {$late ? $late_nodes : $early_nodes}] $node]]
-  if {[string match gate* $group]} {
-    set gate [[lindex $list 0 0] getInst]
-    lappend gate_nets [[$gate findITerm GCLK] getNet]
-  } elseif {![string match drop* $group]} {
-    lappend tap_nets $tap
-  }
+  if {![string match drop* $group]} { lappend tap_nets $tap }
 }
-puts "clock: [llength $leaf_nets] trunk leaves, [dict size $clock_groups] groups ([llength $tap_nets] register taps, [llength $gate_nets] clock gates)"
+puts "clock: [llength $leaf_nets] trunk stops, [dict size $clock_groups] groups ([llength $tap_nets] taps, [llength $family_names] of them for gate families)"
 
 # pclk is left to the builder from its port, its clock gates' branches too.
 set pclk_nets [list [[$block findBTerm pclk] getNet]]
@@ -203,10 +222,30 @@ foreach inst [$block getInsts] {
 # Leaves
 estimate_parasitics -placement
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set names [lmap net [concat $tap_nets $gate_nets $pclk_nets] { $net getName }]
+set names [lmap net [concat $tap_nets $pclk_nets] { $net getName }]
 # The builder would delay whole trees to spare hold cells (CTS-0957), which
-# undoes the balance below: the trees are left as short as they come.
-layout_clock_tree 30 -clk_nets [get_nets $names] -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -no_tree_balance
+# undoes the balance below: the trees are left as short as they come. Its
+# slew aim is set under sign-off's TT limit of 60 ps, at SS and on estimates.
+set_max_transition -clock_path 42 [get_clocks clk]
+layout_clock_tree 30 -clk_nets [get_nets $names] -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -no_tree_balance \
+  -sink_clustering_max_diameter 40
+
+# The builder's buffers join the fence of their loads whatever its fill.
+# Outside it, legalizing pushed leaf buffers of the west column and the MAC
+# strip 60 to 110 um from their registers, up to 64 ps of slew at SS.
+set fenced 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+  set votes {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getGroup] ne "NULL"} { dict incr votes [[[$iterm getInst] getGroup] getName] }
+  }
+  if {![dict size $votes]} continue
+  set name [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  [$block findGroup $name] addInst $inst
+  incr fenced
+}
+puts "clock: $fenced tree buffers join their loads' fences"
 puts "fences: [join_fences] cells joined"
 detailed_placement
 
@@ -225,12 +264,18 @@ for {set round 0} {$round <= 4} {incr round} {
   set_timing_derate -late 1.0
   estimate_parasitics -placement
   set arrivals [clock_group_arrivals]
+  if {$round == 0} {
+    set register_counts [dict map {group entry} $clock_groups {
+      if {$group eq "late" || [string match drop* $group]} { expr 0 } else { llength [clock_registers [dict get $entry tap]] }
+    }]
+    set top_count [tcl::mathop::+ {*}[dict values $register_counts]]
+    set early_count 0
+    dict for {group count} $register_counts { if {[dict get $clock_groups $group lead] > 0} { incr early_count $count } }
+    set drop_lead [expr {$link_lead * $early_count / double($top_count)}]
+    dict for {group entry} $clock_groups { if {[string match drop* $group]} { dict set clock_groups $group lead $drop_lead } }
+    puts [format "clock: %d of %d top registers %.0f ps early, the partitions %.1f ps" $early_count $top_count $link_lead $drop_lead]
+  }
   # The target is set once: cells that pads push aside would otherwise raise it round by round.
-  # The link registers of the west column are clocked early on purpose by
-  # link_lead: the link inputs' hold check sets the clock's mean against
-  # them, and over this tree's insertion the derates alone take about 50 ps
-  # from it at SS. Their own paths east to the repeaters and partitions gain
-  # as much in setup.
   set timed [dict filter $arrivals key drop* gate* spine*]
   dict for {group arrival} $timed { dict set timed $group [expr {$arrival + [dict get $clock_groups $group lead]}] }
   if {$round == 0} { set target [tcl::mathfunc::max {*}[dict values $timed]] }
@@ -291,9 +336,11 @@ for {set round 0} {$round <= 4} {incr round} {
 set pads 0
 dict for {group entry} $clock_groups {
   incr pads [llength [dict get $entry pads]]
-  if {$group ne "late"} { puts [format "clock group %-8s %3d pads %6.1f ps, %.0f ps early on purpose" $group [llength [dict get $entry pads]] [dict get $arrivals $group] [dict get $entry lead]] }
+  if {$group ne "late"} { puts [format "clock group %-8s %3d pads %6.1f ps, %.0f ps early" $group [llength [dict get $entry pads]] [dict get $arrivals $group] [dict get $entry lead]] }
 }
 puts "clock: $pads delay pads, [clock_hold_trunk] trunk, relay, tap and pad buffers held"
+# A repair that sized a gate down would break the slew at its registers.
+foreach name [dict keys $gate_families] { [$block findInst $name] setDoNotTouch 1 }
 
 # Port budgets count from the registers' mean clock arrival once the tree
 # stands, so the constraints are read again.
