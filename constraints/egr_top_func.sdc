@@ -29,10 +29,6 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # test mode, where the tester holds both resets static while it shifts.
   set_false_path -from [get_ports {rst_n presetn}] -to [all_outputs]
   set_false_path -from [get_ports {rst_n presetn}] -to [all_registers -data_pins]
-  # The MAC ready inputs miss hold at FF by about as much as any delay that
-  # mends it would cost them in setup at SS, so the flow's repairs, which
-  # undo a round that loses setup, leave their hold alone. Sign-off checks it.
-  set_false_path -hold -from [get_ports mac*_tready]
 }
 
 # Drivers and loads
