@@ -42,3 +42,4 @@ top-25-repair-4-threads,2026-12-24,e853a62 + repair on extracted wires at 4 thre
 top-26-try-trunk-60um-route,2026-12-24,e853a62 + trunk every 60 um at 8 threads (not kept),final (extracted),-128.1,-2757.9,-36.5,,184,52320,6928.6,70.5
 top-27-eco,2026-12-24,949d426,final after ECO (extracted; MAC ready hold not repaired),-17.9,-21.5,-3.8,216,145,46818,6496.7,70.3
 top-28-signoff-3,2026-12-24,48cb64e,final after ECO (sign-off SS setup and FF hold),-80.7,,-61.6,216,190,46633,6481.7,70.3
+top-clock-structure,2026-12-24,939f08e,cts,3.3,0.00,2.0,,,42805,6269.9,70.2

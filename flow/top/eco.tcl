@@ -54,6 +54,12 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $released_nets] planted chains let go for the repair"
 
+# The clock gates, held at their size since the tree stage, are freed, so that
+# a buffer can stand in front of a late enable's copies.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { $inst setDoNotTouch 0 }
+}
+
 # Repair, then the shorts that its routing left
 layout_routed_repair 5 10
 for {set round 0} {$round < 3} {incr round} {
