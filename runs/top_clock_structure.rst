@@ -46,8 +46,37 @@ placing them nearer its ``mac_tready`` pin, would widen the window at the partit
 The bad input (``make top-clock-check-bad``, every clock gate made ICGx1) fails as it must: 8,366 clock pin slews over
 60 ps at SS.
 
-Not finished
-------------
+Routed on the revised abstract and grid
+---------------------------------------
+
+The same tree was then routed on the partition abstract with its layer covers and the revised top grid (the flow of
+b69ab0d with this tree merged, four threads). Global routing overflowed on about 290 edges, and the detailed route and
+the ECO stage ended with no router marker. The flow's own figures after extraction were setup -4.3 ps, TNS -8.7 ps and
+hold -11.3 ps, with 46,690 cells. ``signoff run signoff/egr_top.toml --only slack,clocks`` on that layout gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Old tree (fourth whole run, b69ab0d)
+     - New tree, routed
+   * - Setup at SS
+     - -3.8 ps, reset synchronizer to ``g_link[5].u_edge.out_valid``
+     - -7.4 ps, ``mac2_tready`` into ``u_port2`` (3 endpoints)
+   * - Hold at FF
+     - -63.7 ps, ``mac3_tready`` (17 endpoints)
+     - -17.9 ps, ``mac0_tready`` (78 endpoints, 282 ps in all)
+   * - Clock pin slew, every corner
+     - over 60 ps at the link registers' gated banks
+     - passes (the check failed only on the pending row that no longer matched)
+
+The flow now repairs hold on the MAC ready inputs, and what is left is the window itself: each hold buffer there
+costs setup at SS, and port 2 now misses setup while port 0 misses hold. The
+partition's views give those registers about 262 ps of setup behind its 455 ps pin budget, so the window can be
+widened at the partition's side. LVS, DRC, routing, electrical and IR drop were not run on this layout.
+
+The first routed try
+--------------------
 
 ``make top-route`` on this tree reached the ECO stage, which left 633 router markers, and extraction refused the
 layout (RCX-0577, 171 faults), so there are no routed figures, no flat timing and no sign-off run on the new tree. The

@@ -12,35 +12,59 @@ counter readout.
 The RTL is frozen at commit 13274b7. A later RTL change needs a reason from a report, a review or a failing test,
 named in its commit.
 
-The block is **not signed off**: the port partition passes its whole sign-off run, and the top's third whole sign-off
-run passes 21 checks and fails on the items listed in `signoff/pending` (pin shorts at the partitions' north edges,
-the partitions' M5 obstruction at their MAC pins, setup at port 6's repeater gate, hold from the MAC ready inputs,
-clock slew and IR drop). The table gives each target against the latest measured figure and the commit that produced
-it.
+The block is **not signed off**. Both revisions of the port partition pass their whole sign-off runs. The top's
+fourth whole sign-off run (revision A, layout of b69ab0d) passes every layout check (LVS, DRC, routing, grid, IR
+drop) and fails on timing and clocks: setup by 3.8 ps on a reset path, hold by 63.7 ps from the MAC ready inputs,
+15 data pins over the slew limit, the clock pins' slew and three port registers' skew. After that run the top's flow
+took the clock tree of runs/top_clock_structure.rst, which lets the flow repair the MAC ready inputs' hold. On its
+routed layout the sign-off's slack and clocks groups read setup -7.4 ps and hold -17.9 ps, and every clock check
+passes; its whole sign-off has not run. The remaining misses stand in `signoff/pending`. Release 1.0 has not been
+made, because it needs SIGNOFF PASS at every level. The tables give each target against the latest measured figure
+and the commit that produced it.
+
+### Revision A
 
 | Target | Limit | Measured | Record | Commit |
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/port_signoff_3.rst, runs/signoff.csv | 43f49f2 |
-| Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass; lvs, drc, routing, slack, clocks and ir fail | runs/top_signoff_3.rst, signoff/pending | 48cb64e |
-| Core clock, setup at SS with 5% OCV | 0.8888 ns, slack >= 0 | partition +46.7 ps; top -80.7 ps (4 endpoints, port 6's repeater gate enable); flat -32.6 ps | runs/top_signoff_3.rst | 43f49f2, 48cb64e |
-| Hold at FF | slack >= 0 | partition +13.6 ps; top -61.6 ps, only from mac0_tready to mac4_tready; flat -39.8 ps | runs/top_signoff_3.rst, runs/top_signoff_2.rst | 43f49f2, 48cb64e |
-| Clock slew at TT | at most 60 ps | partition passes; top 105.4 ps at 604 of 5,131 clock pins | runs/top_signoff_3.rst | 48cb64e |
+| Top sign-off | SIGNOFF PASS | FAIL: slack, electrical and clocks fail, and exceptions on a file changed during the run; every other check passes | runs/top_signoff_4.rst, signoff/pending | b69ab0d |
+| Core clock, setup at SS with 5% OCV | 0.8888 ns, slack >= 0 | partition +46.7 ps; top -3.8 ps (2 endpoints, a reset path); routed trial tree -7.4 ps | runs/top_signoff_4.rst, runs/top_clock_structure.rst | 43f49f2, b69ab0d |
+| Hold at FF | slack >= 0 | partition +13.6 ps; top -63.7 ps, only from the MAC ready inputs; routed trial tree -17.9 ps | runs/top_signoff_4.rst, runs/top_clock_structure.rst | 43f49f2, b69ab0d |
+| Slew | at most 320 ps | partition passes; top 405 ps at 15 pins of the eastern links' repeaters | runs/top_signoff_4.rst | b69ab0d |
+| Clock slew, port skew | at most 60 ps, 44.4 ps | partition 32.4 ps, 11.8 ps; top 126.9 ps at TT and 56.4 ps at SS; routed trial tree passes both | runs/top_signoff_4.rst, runs/top_clock_structure.rst | b69ab0d |
 | SLVT share | at most 25% of cells | partition 3.8% | runs/port_signoff_3.rst | a9caa50 |
-| Partition outline | near 1:2 at 52% | 105.84 x 211.68 um core, 51.2% placed, 52.9% routed | runs/port_floorplan_sizing.rst | a9caa50 |
+| Partition outline | near 1:2 at 52%, at most 22,750 um2 | 106.92 x 212.76 um die (22,748 um2), 51.2% placed, 52.9% routed | runs/port_floorplan_sizing.rst | a9caa50 |
+| Block outline | channels at most 10 um, at most 275,310 um2 | 952.29 x 285.12 um (271,517 um2), 8 um channels | doc/plan/top_floorplan.rst | 76b5225 |
 | Partition cells (estimate 25,000) | ceiling 50,000 | 28,854 synthesized, 31,382 placed, 34,937 routed | runs/runs.csv | 43f49f2 |
 | Top cells of its own (estimate 16,000) | synthesized logic at most 48,000 (1.5 times the limits' 32,000) | 8,859 synthesized (8,853 judged by the size check), 33,299 placed, 46,633 routed | runs/top_cell_count.rst, runs/runs.csv (top-28-signoff-3) | 48cb64e |
-| Latency, header cell to port 7 | at most 14 cycles | 11 | sign-off bench, runs/signoff.csv | 48cb64e |
-| Line rate, back-to-back 65-byte frames | at least 100% | 127.5% | sign-off bench, runs/signoff.csv | 48cb64e |
-| Static IR drop | 0.75% partition, 2.25% top | partition 0.25% (37.5 mW); top VSS 3.64%, VDD 2.47% (345 mW) | runs/top_signoff_3.rst | 43f49f2, 48cb64e |
+| Latency, header cell to port 7 | at most 14 cycles | 11 | sign-off bench, runs/signoff.csv | b69ab0d |
+| Line rate, back-to-back 65-byte frames | at least 100% | 127.5% | sign-off bench, runs/signoff.csv | b69ab0d |
+| Static IR drop | 0.75% partition, 2.25% top | partition 0.25% (37.5 mW); top within its limit (sign-off ir passes) | runs/top_signoff_4.rst, runs/top_ir_1.rst | 43f49f2, b69ab0d |
 | Spare groups | every cell within 15 um | partition 48 groups, farthest cell 12.9 um; top 369 groups, all within 15 um | runs/port_fifo_depth.rst, runs/top_placement.rst | 2ec3a3e, 76b5225 |
-| Channels between partitions | at most 10 um | 8 um | doc/plan/top_floorplan.rst | 76b5225 |
-| DRC and LVS | no error beyond a stock block's | partition 0 DRC, LVS clean; top 13 DRC markers and 4 LVS shorts, all at the partitions' north-edge pins | runs/top_signoff_3.rst | 43f49f2, 48cb64e |
+| DRC and LVS | no error beyond a stock block's | partition 0 DRC, LVS clean; top 0 DRC markers, LVS clean | runs/top_signoff_4.rst | 43f49f2, b69ab0d |
 | Scan shift through every chain | no broken chain | partition 6 chains, top 52 chains intact | runs/top_signoff_3.rst | 48cb64e |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 99.8% lines, 98.8% branches, 96.7% mutants; both levels pass in CI | runs/ci_function_checks.rst | a9caa50 |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 99.8% lines, 98.8% branches, 96.7% mutants; top mutants check passes with 4 survivors, listed in the verification notes | runs/ci_function_checks.rst, runs/top_signoff_4.rst | a9caa50, b69ab0d |
 
-Revision B is built from revision A's routed partition by a metal-only ECO, as the Egress pipe plan describes in its section Revision B. The
-stomp signature needs no spare gate, and its partition passes every sign-off group that was run on it
-(runs/port_revb_eco.rst). The start threshold is not in it yet.
+### Revision B
+
+Revision B is built from revision A's routed partition by a metal-only ECO (`make revb`), as the plan describes in
+its section Revision B, with the RTL and test changes as patches in `eco/revb/`. The top of revision B is revision A's
+routed top with the revision B partition.
+
+| Target | Limit | Measured | Record | Commit |
+|---|---|---|---|---|
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/port_revb_signoff.rst, runs/signoff.csv | bcb0e39 |
+| Top sign-off | SIGNOFF PASS | not run whole; lock, design, bench, equiv, rtl, structure, macros and levels pass | runs/port_revb_signoff.rst | bcb0e39 |
+| Setup at SS, hold at FF (partition) | slack >= 0 | +33.0 ps, +13.6 ps | runs/port_revb_signoff.rst | bcb0e39 |
+| Spare cells, stomp signature | at most 30 gates | 0 gates, 0 flops (16 D pins rewired on each stomp register) | runs/port_revb_signoff.rst | bcb0e39 |
+| Spare cells, start threshold | at most 30 gates, a few flops | 20 gates, 2 flops | runs/port_revb_signoff.rst | bcb0e39 |
+| Cells added or moved, clock tree | none; the tree stands | 0 added, removed, resized or moved; frozen check passes | runs/port_revb_signoff.rst | bcb0e39 |
+| Layout XOR against revision A | differences only on M1 and above | partition 4,551 and top 36,408 differences, all on M2 to M6 and V1 to V5 | runs/port_revb_signoff.rst | bcb0e39 |
+| Latency with the start threshold set | as the interface specification states | 12 cycles (11 with it clear) | runs/port_revb_signoff.rst | bcb0e39 |
+
+The stomped FCS of revision B is the good FCS XOR 0x5354_4F4D, sent least significant byte first, so the stomped bytes
+are the good bytes XOR 4D 4F 54 53 in transmission order. That byte order is an assumption that the customer's NIC
+definition must confirm.
 
 The top's own logic is 8,859 cells as synthesized, and that netlist is all that the sign-off's size check judges
 (8,853 cells without buffers and ties, against 1.5 times the 32,000 of the limits). The layout places more than four
@@ -81,11 +105,11 @@ result, and `make` rebuilds them from the committed files.
 | `make port-place`, `make port-gds port-views` | the partition to placement, then to GDS and its hand-off views |
 | `make top-place`, `make top-gds` | the top to placement, then through routing, the ECO stage and GDS, on the partition's views |
 | `make checks` | the project's own checks on the final netlists: scan shift, four-state reset, flat timing, stomp mask |
-| `make signoff` | the whole sign-off run of the partition, then of the top |
+| `make -k signoff` | the whole sign-off runs of both levels of revision A, then of revision B, then the project's own checks and the revision B checks |
 | `make model` | the protocol models (outside CI; needs the Debian package `rumur`) |
 | `make revb` | revision B: the frozen tree copied and patched by `eco/revb/*.patch` into `build/revb`, its synthesis, and the metal-only ECO on revision A's routed partition with its GDS and views in `build/egr_port_revb` |
 | `make top-revb-gds` | revision A's routed top with the revision B partition merged into its GDS |
 | `make checks-revb` | spare cells used by each revision B change, and the layout XOR of both levels against revision A |
 | `make signoff-port-revb`, `make signoff-top-revb` | the whole sign-off runs of revision B |
-| `make handoff` | the hand-off views of each level into `build/handoff/LEVEL/REV` |
+| `make handoff` | the hand-off views of each level and revision (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) into `build/handoff/LEVEL/REV` (A or B) |
 | `make doc-pins` | the partition's pin table in the integration notes, from the pin order file |
