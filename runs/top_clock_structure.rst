@@ -49,8 +49,8 @@ The bad input (``make top-clock-check-bad``, every clock gate made ICGx1) fails 
 Routed on the revised abstract and grid
 ---------------------------------------
 
-The same tree was then routed on the partition abstract with its layer covers and the revised top grid (the flow of
-b69ab0d with this tree merged, four threads). Global routing overflowed on about 290 edges, and the detailed route and
+The same tree was then routed on the partition abstract with its layer covers and the revised top grid (commit 8d8e651,
+the flow of b69ab0d with this tree merged, four threads). Global routing overflowed on about 290 edges, and the detailed route and
 the ECO stage ended with no router marker. The flow's own figures after extraction were setup -4.3 ps, TNS -8.7 ps and
 hold -11.3 ps, with 46,690 cells. ``signoff run signoff/egr_top.toml --only slack,clocks`` on that layout gave:
 

@@ -28,10 +28,10 @@ and the commit that produced it.
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/port_signoff_3.rst, runs/signoff.csv | 43f49f2 |
 | Top sign-off | SIGNOFF PASS | FAIL: slack, electrical and clocks fail, and exceptions on a file changed during the run; every other check passes | runs/top_signoff_4.rst, signoff/pending | b69ab0d |
-| Core clock, setup at SS with 5% OCV | 0.8888 ns, slack >= 0 | partition +46.7 ps; top -3.8 ps (2 endpoints, a reset path); routed trial tree -7.4 ps | runs/top_signoff_4.rst, runs/top_clock_structure.rst | 43f49f2, b69ab0d |
-| Hold at FF | slack >= 0 | partition +13.6 ps; top -63.7 ps, only from the MAC ready inputs; routed trial tree -17.9 ps | runs/top_signoff_4.rst, runs/top_clock_structure.rst | 43f49f2, b69ab0d |
+| Core clock, setup at SS with 5% OCV | 0.8888 ns, slack >= 0 | partition +46.7 ps; top -3.8 ps (2 endpoints, a reset path); routed trial tree -7.4 ps | runs/top_signoff_4.rst, runs/top_clock_structure.rst | 43f49f2, b69ab0d, 8d8e651 |
+| Hold at FF | slack >= 0 | partition +13.6 ps; top -63.7 ps, only from the MAC ready inputs; routed trial tree -17.9 ps | runs/top_signoff_4.rst, runs/top_clock_structure.rst | 43f49f2, b69ab0d, 8d8e651 |
 | Slew | at most 320 ps | partition passes; top 405 ps at 15 pins of the eastern links' repeaters | runs/top_signoff_4.rst | b69ab0d |
-| Clock slew, port skew | at most 60 ps, 44.4 ps | partition 32.4 ps, 11.8 ps; top 126.9 ps at TT and 56.4 ps at SS; routed trial tree passes both | runs/top_signoff_4.rst, runs/top_clock_structure.rst | b69ab0d |
+| Clock slew, port skew | at most 60 ps, 44.4 ps | partition 32.4 ps, 11.8 ps; top 126.9 ps at TT and 56.4 ps at SS; routed trial tree passes both | runs/top_signoff_4.rst, runs/top_clock_structure.rst | b69ab0d, 8d8e651 |
 | SLVT share | at most 25% of cells | partition 3.8% | runs/port_signoff_3.rst | a9caa50 |
 | Partition outline | near 1:2 at 52%, at most 22,750 um2 | 106.92 x 212.76 um die (22,748 um2), 51.2% placed, 52.9% routed | runs/port_floorplan_sizing.rst | a9caa50 |
 | Block outline | channels at most 10 um, at most 275,310 um2 | 952.29 x 285.12 um (271,517 um2), 8 um channels | doc/plan/top_floorplan.rst | 76b5225 |
