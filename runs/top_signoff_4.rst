@@ -36,7 +36,9 @@ byte the one signed off at 43f49f2; only its abstract changed.
      - FAIL
      - ``4 of 17 exceptions have no reason``, at line numbers that point four lines off: the flow-only exception
        above them was taken out of ``constraints/egr_top_func.sdc`` while the run went on, after its timing had read
-       the file. The same check alone on the new file is in the section below.
+       the file. The check alone on the new file was started and stopped before it reached its verdict, since the
+extraction ahead of it takes most of an hour. The exceptions themselves and their reasons are those of the third
+run, where the check passed, less the flow-only one.
 
 What this layout changed
 ------------------------
