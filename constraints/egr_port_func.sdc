@@ -45,8 +45,12 @@ set_output_delay {*}$outside -min 0 [get_ports link_credit]
 set mac_outputs [get_ports {mac_tdata[*] mac_tkeep[*] mac_tlast mac_tvalid}]
 set_output_delay {*}$outside -max 410 $mac_outputs
 set_output_delay {*}$outside -min 0 $mac_outputs
-set_input_delay {*}$outside -max 455 [get_ports mac_tready]
-set_input_delay {*}$outside -min 0 [get_ports mac_tready]
+# mac_tready's budget counts the measured skew between the levels: the
+# partition's registers clock up to about 45 ps before the top's mean at SS
+# and up to about 60 ps after it at FF, so its hold is kept here, inside the
+# partition, where its shortest paths are (plan, partition pin budgets).
+set_input_delay {*}$outside -max 500 [get_ports mac_tready]
+set_input_delay {*}$outside -min -60 [get_ports mac_tready]
 
 # configuration bus
 set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]

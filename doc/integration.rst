@@ -270,8 +270,8 @@ partition's pins have these budgets, in both revisions:
    * - ``link_credit``, ``cfg_rdata``, ``cfg_ack``, ``scan_out``
      -
      - 300 ps
-   * - ``mac_tready``
-     - 455 ps
+   * - ``mac_tready`` (minimum -60 ps)
+     - 500 ps
      -
    * - ``mac_tdata``, ``mac_tkeep``, ``mac_tlast``, ``mac_tvalid``
      -

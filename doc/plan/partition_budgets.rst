@@ -66,10 +66,10 @@ and the MAC data pass only the strip buffers between the block's south pins and 
      - 410 ps
      - 451.8 ps from the output register, clock to output included
    * - ``mac_tready`` in
-     - block input delay of 400 ps, strip buffer, skew
-     - 400 + 35 + 20
-     - 455 ps
-     - 406.8 ps to the output register's enable
+     - block input delay of 400 ps, strip buffer, measured skew
+     - 400 + 35 + 65
+     - 500 ps
+     - 361.8 ps to the output register's enable
    * - ``scan_in``, ``scan_en``, ``test_mode`` in; ``scan_out`` out
      - as the configuration bus
      -
@@ -77,11 +77,20 @@ and the MAC data pass only the strip buffers between the block's south pins and 
      - 531.8 ps and 561.8 ps
 
 The tightest partition path is ``mac_tready``, which must reach the enable of every bit of the output register (291
-flops) in 406.8 ps through a buffer tree. The link pins feed their registers almost directly, so the top gets most of
+flops) in 361.8 ps through a buffer tree. The link pins feed their registers almost directly, so the top gets most of
 that period for its long wires.
 
 Every minimum delay is 0 ps, as at the block edge, so the partition repairs hold at its pins on its own, and the top
-must keep its shortest path to a partition pin at or above the partition's mean clock arrival.
+must keep its shortest path to a partition pin at or above the partition's mean clock arrival. ``mac_tready`` is the
+exception, with a minimum delay of -60 ps and the 500 ps maximum above. The top balances its clock groups to the
+partitions' registers at SS, but its own leaf stages (clock gates and the buffers behind them) slow more from FF to SS
+than the partition's drop and tree do. On the routed top with the cloned clock gates, the partition's registers were
+clocked about 45 ps before the top's mean at SS, and up to about 60 ps after it at FF, where hold from
+``mac0_tready`` into port 0 missed by 17.9 ps even behind the top's own hold buffer. The top's path to this pin is only
+the strip buffer, and a hold buffer there costs about 40 ps of setup at SS, which the window does not have (setup
+missed by 7.4 ps into port 2 behind one). So the partition keeps this pin's hold on its own shortest paths, to the
+transmit counters and event registers, which have setup to spare, and its 500 ps maximum keeps that delay off the
+longest path, to the beat FIFO's count and pointers.
 
 In ``shift`` the block gives every port 40% of the 10 ns period, 4,000 ps, and the top's wires to a partition pin
 take up to 300 ps more, so every partition input and output has a delay of 4,300 ps.
