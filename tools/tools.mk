@@ -16,7 +16,8 @@ pnr = PNR_STEPS=$(PNR_STEPS) $(PNR) -threads $(THREADS) -no_splash -exit $(1) > 
 # Synthesis of one level: $(eval $(call synth_rule,NAME,TOP,FILES,SDC,BLACKBOXES,PARAMS))
 # makes the target synth-NAME, which writes build/NAME/synth/TOP.v with the
 # stages for equivalence in build/NAME/synth/stages. It is redone only when the
-# RTL, the constraints, the file list or this script change.
+# RTL, the constraints (with the level's functional SDC, which the synthesis
+# SDC may source), the file list or this script change.
 define synth_rule
 synth-$(1):
 	@mkdir -p build/$(1)/synth
@@ -24,7 +25,7 @@ synth-$(1):
 	@cmp -s build/$(1)/synth/files.new build/$(1)/synth/files.f || mv build/$(1)/synth/files.new build/$(1)/synth/files.f
 	@rm -f build/$(1)/synth/files.new
 	sh flow/common/stage.sh build/$(1)/synth/synth.sha256 \
-	    build/$(1)/synth/files.f $(3) $(4) tools/synth.tcl tools/tools.mk -- \
+	    build/$(1)/synth/files.f $(3) $(4) $(wildcard constraints/$(2)_func.sdc) tools/synth.tcl tools/tools.mk -- \
 	    sh -c '$(SYNTH) tools/synth.tcl top=$(2) files=build/$(1)/synth/files.f sdc=$(4) \
 	        out=build/$(1)/synth blackboxes="$(5)" params="$(6)" threads=$(THREADS) \
 	        > build/$(1)/synth/synth.log 2>&1 || { tail -20 build/$(1)/synth/synth.log; exit 1; }'
