@@ -20,7 +20,7 @@ revb-rtl:
 # the copy stands.
 REVB_PORT_RTL = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVB_DIR)/designs/egr_port.json"))["files"]))' 2>/dev/null), \
     $(patsubst rtl/%,$(REVB_DIR)/rtl/%,$(PORT_RTL)))
-$(eval $(call synth_rule,revb,egr_port,$(REVB_PORT_RTL),constraints/egr_port_func.sdc,,$(PORT_PARAMS)))
+$(eval $(call synth_rule,revb,egr_port,$(REVB_PORT_RTL),constraints/egr_port_synth.sdc,,$(PORT_PARAMS)))
 
 revb-synth: revb-rtl
 	$(MAKE) --no-print-directory synth-revb

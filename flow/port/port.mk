@@ -9,7 +9,7 @@ PORT_STAGE = sh flow/common/stage.sh
 PORT_COMMON := flow/port/settings.tcl flow/common/platform.tcl flow/common/layout.tcl \
     constraints/egr_port_flow.sdc constraints/egr_port_func.sdc
 
-$(eval $(call synth_rule,egr_port,egr_port,$(PORT_RTL),constraints/egr_port_func.sdc,,$(PORT_PARAMS)))
+$(eval $(call synth_rule,egr_port,egr_port,$(PORT_RTL),constraints/egr_port_synth.sdc,,$(PORT_PARAMS)))
 
 port-synth: synth-egr_port
 
