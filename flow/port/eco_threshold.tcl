@@ -25,6 +25,19 @@ namespace eval eco_threshold {
         fail "[$net getName] has no driving cell"
     }
 
+    # The net behind any buffers that the layout's repairs put in front of a
+    # gate's input
+    proc source {net} {
+        while 1 {
+            set drive NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set drive [$iterm getInst] }
+            }
+            if {$drive eq "NULL" || ![string match BUF* [[$drive getMaster] getName]]} { return $net }
+            set net [net_of $drive A]
+        }
+    }
+
     proc expect_master {inst pattern} {
         set master [[$inst getMaster] getName]
         if {![string match $pattern $master]} { fail "[$inst getName] is $master, expected $pattern" }
@@ -251,10 +264,10 @@ proc eco_threshold::run {} {
     set and_gate [driver $hold_load]
     expect_master $and_gate AND2*
     set hold_valid_n [net_of [inst {u_link_rx.hold_valid$_SDFF_PP0_}] QN]
-    if {[net_of $and_gate A] eq $hold_valid_n} {
-        set accept [net_of $and_gate B]
-    } elseif {[net_of $and_gate B] eq $hold_valid_n} {
-        set accept [net_of $and_gate A]
+    if {[source [net_of $and_gate A]] eq $hold_valid_n} {
+        set accept [source [net_of $and_gate B]]
+    } elseif {[source [net_of $and_gate B]] eq $hold_valid_n} {
+        set accept [source [net_of $and_gate A]]
     } else {
         fail "hold_valid is not at [$and_gate getName]"
     }
