@@ -1,6 +1,29 @@
 Revision B partition: both changes, whole sign-off
 ==================================================
 
+Second run, on the partition of the MAC ready budget
+----------------------------------------------------
+
+Revision A's partition was laid out again from the clock tree stage on (``runs/port_signoff_4.rst``), so ``make revb``
+ran again on its database. The setup repair had put a buffer between ``hold_valid`` and the gate that forms
+``hold_load``, and the threshold script stopped there until it compared gate inputs behind such buffers (d433efc).
+The stage then used the same 20 spare gates and 2 spare flops, touched 112 nets and added no cell (376,146 before and
+after). The whole run with ``--record`` (commit f24e0cd's tree, 4 cores)::
+
+    PASS  frozen       13 of 13 items passed, 130 s
+    PASS  slack        36 of 36 items passed, 299 s
+    PASS  equiv        6 of 6 items passed, 821 s
+    PASS  bench        15 of 15 items passed, 1167 s
+    SIGNOFF PASS egr_port_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.015261 hold_slack_ns=0.011217 ... bench_threshold_latency_cycles=12
+
+    change        gates  flops
+    signature         0      0
+    threshold        20      2
+    spare_use: PASS  22 of 720 spare cells used
+
+The sections below are the first run's, on the partition of 43f49f2.
+
 ``make revb`` applied both revision B changes to revision A's routed partition (the database of 43f49f2's flow,
 byte for byte the one signed off), on two threads: the stomp signature (16 D pins rewired on each of the two stomp
 registers, no spare cell) and the start threshold (``flow/port/eco_threshold.tcl``). Then

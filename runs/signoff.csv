@@ -16,18 +16,18 @@ egr_port,wire_length_um,283280
 egr_port_revb,bench_latency_cycles,11
 egr_port_revb,bench_line_rate_pct,127.5
 egr_port_revb,bench_threshold_latency_cycles,12
-egr_port_revb,cell_area_um2,6164.16
+egr_port_revb,cell_area_um2,6168.91
 egr_port_revb,core_area_um2,22404.2
 egr_port_revb,die_area_um2,22748.3
 egr_port_revb,excepted_endpoints,0
 egr_port_revb,exceptions,4
-egr_port_revb,hold_slack_ns,0.013649
+egr_port_revb,hold_slack_ns,0.011217
 egr_port_revb,period_ns,0.8888
-egr_port_revb,power_mw,37.473
-egr_port_revb,setup_slack_ns,0.032985
+egr_port_revb,power_mw,37.5035
+egr_port_revb,setup_slack_ns,0.015261
 egr_port_revb,synth_cells,28820
 egr_port_revb,timed_endpoints,38456
-egr_port_revb,wire_length_um,284757
+egr_port_revb,wire_length_um,283886
 egr_top,bench_latency_cycles,11
 egr_top,bench_line_rate_pct,127.5
 egr_top,cell_area_um2,6547.24
