@@ -64,38 +64,124 @@ for {set round 0} {$round < 3} {incr round} {
   if {[reroute_shorts $report_dir/route_drc.rpt] == 0} break
 }
 
-# Loads still near the slew limit on a chain that was let go: a buffer beside
-# them, since the repair undoes a round that loses setup anywhere, also one
-# that mended these. Slews are read on the repair's parasitics, in ps.
-set mended {}
-foreach net $released_nets {
-  set loads {}
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getInst] isDoNotTouch]} continue
-    set pin [sta::db_to_sta_pin $iterm]
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew < 280} continue
-    lappend loads $pin
-    lappend xs [expr {[[$iterm getBBox] xCenter] / double($dbu)}]
-    lappend ys [expr {[[$iterm getBBox] yCenter] / double($dbu)}]
+# Loads still near the slew limit: a buffer half-way along the wire. The
+# repair leaves them, since it undoes a round that loses setup anywhere, and
+# it does not touch the planted chains. These are chains whose wire went
+# round the crowded spine (150 to 180 um apart, 230 to 280 um of wire, 330 to
+# 390 ps at SS), chains that run down a channel and then across a partition
+# (260 um between two buffers), and the let-go last wires of the west column's
+# chains, where a buffer beside the loads left the long wire in front of it.
+# Slews are read on extracted wires at SS, in ps; the sign-off's extraction
+# read within 15 ps of the flow's on the routed top of 8d8e651, and the mark
+# stands 30 ps under the limit.
+set slew_mend_at 290
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend partition_boxes [$inst getBBox] }
+}
+proc on_partition {x y} {
+  global partition_boxes dbu
+  foreach box $partition_boxes {
+    if {$x * $dbu > [$box xMin] && $x * $dbu < [$box xMax] && $y * $dbu > [$box yMin] && $y * $dbu < [$box yMax]} { return 1 }
   }
-  if {[llength $loads] == 0} continue
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
-    -buffer_name slew_mend -net_name slew_mend
-  lappend mended $net
+  return 0
 }
-if {[llength $mended]} {
-  detailed_placement
-  global_route -start_incremental
-  foreach net $mended { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
-  global_route -end_incremental
-  layout_detailed_route $::env(TOP_ROUTE_TIME_LIMIT) -output_drc $report_dir/route_drc.rpt
+# Half-way along an L from a to b, upright leg first or level leg first,
+# whichever lands off the partitions; the straight midpoint if neither does
+proc half_way {ax ay bx by} {
+  set dx [expr {$bx - $ax}]
+  set dy [expr {$by - $ay}]
+  set half [expr {(abs($dx) + abs($dy)) / 2.0}]
+  set sx [expr {$dx < 0 ? -1 : 1}]
+  set sy [expr {$dy < 0 ? -1 : 1}]
+  if {$half <= abs($dy)} {
+    set upright [list $ax [expr {$ay + $sy * $half}]]
+  } else {
+    set upright [list [expr {$ax + $sx * ($half - abs($dy))}] $by]
+  }
+  if {$half <= abs($dx)} {
+    set level [list [expr {$ax + $sx * $half}] $ay]
+  } else {
+    set level [list $bx [expr {$ay + $sy * ($half - abs($dx))}]]
+  }
+  foreach point [list $upright $level] {
+    if {![on_partition {*}$point]} { return $point }
+  }
+  return [list [expr {($ax + $bx) / 2.0}] [expr {($ay + $by) / 2.0}]]
 }
-puts "eco: [llength $mended] buffers for loads near the slew limit"
+# Two rounds, since the first round's wires crowd others: on the routed top of the
+# MAC ready budget, one clock gate test-enable net that read under the mark before
+# the first round read 347 ps after it.
+for {set mend_round 1} {$mend_round <= 2} {incr mend_round} {
+  # Parasitics of the wires as they now stand, where the extraction can read them
+  if {[catch { extract_parasitics -ext_model_file $platform/rcx_patterns.rules } message]} {
+    puts "eco: slews read on the repair's parasitics ($message)"
+  }
+  set mended {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [sta::db_to_sta_pin $iterm]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew < $slew_mend_at} continue
+      lappend loads $pin
+      lappend xs [expr {[[$iterm getBBox] xCenter] / double($dbu)}]
+      lappend ys [expr {[[$iterm getBBox] yCenter] / double($dbu)}]
+    }
+    if {[llength $loads] == 0} continue
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set dx [expr {[[$driver getBBox] xCenter] / double($dbu)}]
+    set dy [expr {[[$driver getBBox] yCenter] / double($dbu)}]
+    $net setDoNotTouch 0
+    [$driver getInst] setDoNotTouch 0
+    foreach pin $loads { [sta::sta_to_db_inst [$pin instance]] setDoNotTouch 0 }
+    if {[llength $loads] > 8} {
+      # Many loads: a strong buffer among them, and, where their driver stands
+      # away, a second half-way in front of it. One buffer half-way in front of
+      # the 96 clock gates' test enables of the west column read 360 ps; their
+      # chain's end, 100 um from them in the spine, 528 ps.
+      set before {}
+      foreach inst [$block getInsts] {
+        if {[string match fanout_mend* [$inst getName]]} { lappend before [$inst getName] }
+      }
+      insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+        -buffer_name fanout_mend -net_name fanout_mend
+      set fanout_buffer ""
+      foreach inst [$block getInsts] {
+        if {[string match fanout_mend* [$inst getName]] && [$inst getName] ni $before} { set fanout_buffer $inst }
+      }
+      if {$fanout_buffer eq ""} { error "eco: the buffer in front of [$net getName]'s loads was not found" }
+      if {abs($x - $dx) + abs($y - $dy) >= 40} {
+        insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [sta::db_to_sta_pin [$fanout_buffer findITerm A]] \
+          -location [half_way $dx $dy $x $y] -buffer_name slew_mend -net_name slew_mend
+      }
+    } elseif {abs($x - $dx) + abs($y - $dy) < 40} {
+      # loads near their driver: a buffer among them
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+        -buffer_name slew_mend -net_name slew_mend
+    } else {
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $loads -location [half_way $dx $dy $x $y] \
+        -buffer_name slew_mend -net_name slew_mend
+    }
+    lappend mended $net
+  }
+  if {[llength $mended]} {
+    detailed_placement
+    global_route -start_incremental
+    foreach net $mended { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
+    global_route -end_incremental
+    layout_detailed_route $::env(TOP_ROUTE_TIME_LIMIT) -output_drc $report_dir/route_drc.rpt
+  }
+  puts "eco: mend round $mend_round, [llength $mended] buffers half-way along wires whose loads were near the slew limit"
+  if {[llength $mended] == 0} break
+}
 
 # Markers that the rounds left, opens among them, which stop extraction
 puts "eco: [layout_finish_route] router markers left"
