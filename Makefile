@@ -18,7 +18,14 @@ SIGNOFF_OUT := build/signoff-runs
 
 .PHONY: all ci ci-function ci-early top-early-synth signoff signoff-port signoff-top
 
-all: port-gds port-views top-gds handoff
+all: port-gds port-views top-gds-views handoff
+
+# The top is laid out on the partition's own views. Which views the top uses is
+# decided when make reads its files, before the partition's flow has written
+# them, so a second make lays out the top once they exist.
+top-gds-views: port-gds port-views
+	$(MAKE) --no-print-directory top-gds TOP_PORT_VIEWS=$(TOP_PORT_HANDOFF)
+.PHONY: top-gds-views
 
 # Checks on every landing, in this order so the cheap ones fail first
 ci: ci-function checks-xprop-rtl unit unit-bad port-ci port-check-floorplan port-vt-share port-equivalence ci-early
@@ -41,5 +48,5 @@ signoff: signoff-port signoff-top signoff-port-revb signoff-top-revb checks chec
 signoff-port: port-gds port-views
 	$(SIGNOFF) run signoff/egr_port.toml --out $(SIGNOFF_OUT)/egr_port
 
-signoff-top: signoff-port top-gds
+signoff-top: signoff-port top-gds-views
 	$(SIGNOFF) run signoff/egr_top.toml --out $(SIGNOFF_OUT)/egr_top

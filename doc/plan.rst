@@ -551,8 +551,10 @@ The west column's registers are clocked 60 ps early at SS. Their link inputs cou
 column's long wires slow less than the pads of the near taps from SS to FF, so that without the lead the column lies
 behind the mean at FF and each link input needs two or three hold buffers. The lead moves the top's mean 28 ps
 earlier, and the partitions are clocked as much earlier, so that the MAC ready inputs, which also count from the mean,
-keep their hold window. The slew limit is sign-off's at TT, held at SS as well, so that the tree's edges have room for
-the step from estimated to extracted wires.
+keep their hold window. The balance is made at SS only, and the partitions' registers then clock up to about 45 ps
+before the mean at SS and up to about 60 ps after it at FF (MAC ready window record). The partition's budget on
+``mac_tready`` allows for that (Partition pin budgets below). The slew limit is sign-off's at TT, held at SS as well,
+so that the tree's edges have room for the step from estimated to extracted wires.
 
 Timing budgets
 --------------

@@ -59,7 +59,7 @@ revb: revb-synth port-revb port-revb-gds port-revb-views
 # The top of revision B is revision A's routed top with the revision B
 # partition's abstract and GDS merged in.
 REVB_TOP_DIR := build/egr_top_revb
-top-revb-gds: port-revb-gds port-revb-views
+top-revb-gds: port-revb-gds port-revb-views top-gds-views
 	$(PORT_STAGE) $(REVB_TOP_DIR)/final_gds.sha256 $(TOP_BUILD)/final.def $(REVB_PORT_DIR)/views/egr_port.lef \
 	    $(REVB_PORT_DIR)/6_final.gds $(TOP_FLOW)/gds.py -- \
 	    $(PYTHON_EXE) $(TOP_FLOW)/gds.py $(TOP_BUILD)/final.def $(REVB_PORT_DIR)/views/egr_port.lef \

@@ -39,7 +39,7 @@ endef
 # Revision A. Revision B differs from it only in the partition's metal, so
 # its top takes the same routed top with the revision B partition views and GDS.
 $(eval $(call handoff_port,A,$(PORT_DIR),port-gds port-views))
-$(eval $(call handoff_top,A,$(TOP_BUILD),$(TOP_BUILD)/final.gds,top-gds))
+$(eval $(call handoff_top,A,$(TOP_BUILD),$(TOP_BUILD)/final.gds,top-gds-views))
 $(eval $(call handoff_port,B,build/egr_port_revb,port-revb-gds port-revb-views))
 $(eval $(call handoff_top,B,$(TOP_BUILD),build/egr_top_revb/final.gds,top-revb-gds))
 
