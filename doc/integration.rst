@@ -280,10 +280,11 @@ partition's pins have these budgets, in both revisions:
      - 4,300 ps
      - 4,300 ps
 
-The partition meets its budgets with setup +46.7 ps at SS and hold +13.6 ps at FF (third partition sign-off run). The
-top does not yet. In its third sign-off run, hold from ``mac0_tready`` to ``mac4_tready`` missed by 61.6 ps at FF,
-so the 0 ps minimum delay on those inputs was not met, and setup missed by 80.7 ps at SS inside the top, at port 6's
-repeater clock gate.
+The partition meets these budgets with setup +16.6 ps at SS and hold +11.8 ps at FF (fourth partition sign-off run,
+on the MAC ready budget above). The minimum of -60 ps on ``mac_tready`` allows for the top's clock balance, which is
+made at SS only: the partitions' registers then clock up to about 45 ps before the top's mean at SS and up to about
+60 ps after it at FF, and a hold buffer that the top puts on a ready input costs that input about 40 ps of setup. The
+run record of the MAC ready window gives the figures for each port.
 
 Scan and test modes
 -------------------
@@ -417,9 +418,8 @@ pins stand where the pin order file puts them. The Liberty views of both levels 
 constraints without port drivers, because the model writer would count a driver on ``clk`` into every arc. The SDC
 files are the sign-off constraints of each mode, written out flat after the parasitics are read.
 
-Revision B has no hand-off target yet. Its top has the same layout as revision A's, so its abstract, netlist and SPEF
-would be revision A's, but its Liberty must be written again on the revision B partition's views. No run record of
-``make handoff`` exists, so nothing above has been checked on the written files.
+Revision B's top has the same layout as revision A's, so its abstract, netlist and SPEF are revision A's; its
+Liberty views are written again on the revision B partition's views.
 
 Revision B
 ----------
@@ -441,17 +441,15 @@ the top only takes new partition views. It routes on M1 to M6 as revision A did.
    * - Start threshold
      - ``CTRL`` bit 2 ``START_THRESHOLD`` (reset 0). When it is set, a frame longer than one cell waits until its
        second cell has landed before it starts. In revision A the bit reads zero.
-     - not in the ECO yet, ``eco/revb`` holds only the signature patch
+     - in the ECO, 20 spare gates and 2 spare flops rewired, no cell added or moved
 
 The byte order of the signature is our reading of it. The customer's NIC definition must confirm that the bytes
 4D 4F 54 53 go out in that order before revision B is released. Another order moves a different set of the 32
 register inputs, which is a metal ECO of the same kind, but it has not been made.
 
-For the signature ECO the partition passed every sign-off group run on it, with timing unchanged from revision A (setup
-+46.7 ps at SS, hold +13.6 ps at FF, 37.5 mW). The layout XOR against revision A found 1,023 differing polygons, all on
-M2 to M5 and V1 to V4, and none on a base layer. Of the top of revision B only the design, bench and equivalence checks
-have run. The revision B views of that run were written at e66bca1, before the partition abstract was given its layer
-covers (e9bf6a5), so they must be written again with ``make port-revb-views`` before the top or the chip takes them.
+With both changes the revision B partition passes its whole sign-off run (29 checks, setup +15.3 ps at SS, hold
++11.2 ps at FF; revision B partition sign-off record). The layout XOR against revision A finds differences only on
+M1 and above, none on a base layer.
 
 Not yet run
 -----------

@@ -49,3 +49,4 @@ top-32-clock-structure,2026-12-24,939f08e,cts,3.3,0.00,2.0,,,42805,6269.9,70.2
 top-33-signoff-4,2026-12-24,b69ab0d,final after ECO (sign-off SS setup and FF hold),-3.8,,-63.7,937,0,46516,6547.2,70.3
 top-34-clock-tree-routed,2026-12-24,8d8e651,final after ECO (sign-off SS setup and FF hold; slack and clocks groups only),-7.4,,-17.9,290,0,46690,6673.6,70.4
 port-revb-signoff,2026-12-24,bcb0e39,revision B ECO (sign-off SS setup and FF hold),33.0,0.0,13.6,,0,34937,6164.2,52.9
+top-35-signoff-5,2026-12-25,30501b8,final after ECO (sign-off SS setup and FF hold),-23.9,,-6.2,26,0,46786,6648.8,70.4

@@ -58,6 +58,12 @@ puts "route: [hold_long_nets_high] nets held to M4 to M7"
 puts "route: [open_spine_west] nets in the west column and the spine west of partition 3 on M2 to M7"
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# Clock ways longer than 1.4 relay steps get a relay at half-way, in the
+# fence where it stands, before any wire is laid.
+puts "route: [split_long_clock_wires 140] clock ways split"
+puts "fences: [join_fences] cells joined"
+detailed_placement
+
 set core_box [$block getCoreArea]
 
 # Global route, then setup repair on the routes, the new cells legalized in

@@ -127,14 +127,17 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.sum
 	@grep -E "^top route|^route:" $(TOP_BUILD)/route.log
 	@grep -E "GRT-9038" $(TOP_BUILD)/route.log | tail -1
 TOP_FINAL_INPUTS = $(TOP_BUILD)/routed.odb $(TOP_SDC) $(TOP_PORT_FILES) $(TOP_PNR_STEPS) \
-  $(addprefix $(TOP_FLOW)/,setup.tcl spares.tcl repeaters.tcl fences.tcl route_steps.tcl eco.tcl vt_swap.tcl vt_final.tcl)
+  $(addprefix $(TOP_FLOW)/,setup.tcl spares.tcl repeaters.tcl fences.tcl route_steps.tcl eco.tcl vt_swap.tcl vt_final.tcl one_corner.tcl vt_hold.tcl)
 $(TOP_BUILD)/final.sum: $(TOP_FINAL_INPUTS) FORCE
 	$(call top_sum,$(TOP_THREADS) $(TOP_ROUTE_TIME_LIMIT))
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum
 	$(TOP_PNR_CMD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 || (tail -30 $(TOP_BUILD)/eco.log; exit 1)
 	@grep -E "^top final|^eco:|^route:" $(TOP_BUILD)/eco.log
-	$(TOP_PNR_CMD) $(TOP_FLOW)/vt_final.tcl > $(TOP_BUILD)/vt_final.log 2>&1 || (tail -30 $(TOP_BUILD)/vt_final.log; exit 1)
+	TOP_CORNER=fast $(TOP_PNR_CMD) $(TOP_FLOW)/vt_hold.tcl > $(TOP_BUILD)/vt_hold.log 2>&1 || (tail -30 $(TOP_BUILD)/vt_hold.log; exit 1)
+	TOP_CORNER=slow $(TOP_PNR_CMD) $(TOP_FLOW)/vt_final.tcl > $(TOP_BUILD)/vt_final.log 2>&1 || (tail -30 $(TOP_BUILD)/vt_final.log; exit 1)
 	@grep -E "^top final|^vt:" $(TOP_BUILD)/vt_final.log
+	TOP_CORNER=fast $(TOP_PNR_CMD) $(TOP_FLOW)/vt_hold.tcl > $(TOP_BUILD)/vt_hold_final.log 2>&1 || (tail -30 $(TOP_BUILD)/vt_hold_final.log; exit 1)
+	@grep -E "^vt hold:" $(TOP_BUILD)/vt_hold_final.log
 
 # GDS: the final DEF streamed by KLayout, with the partition's own GDS as the
 # egr_port cell

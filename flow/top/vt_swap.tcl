@@ -17,8 +17,10 @@ proc vt_swap_lvt_master {master} {
 
 # Returns the number of cells swapped. Each round takes the paths whose setup
 # slack at SS lies below the target and swaps, on each, the combinational RVT
-# cell with the largest delay whose hold allows it.
-proc vt_swap_setup {setup_target hold_margin rounds} {
+# cell with the largest delay whose hold allows it. With a hold table (cell
+# name to its worst hold slack at FF, from a session of that corner alone), a
+# cell is swapped only where the table gives it the margin, and once.
+proc vt_swap_setup {setup_target hold_margin rounds {hold_table {}}} {
   set block [ord::get_db_block]
   set swapped 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -53,10 +55,14 @@ proc vt_swap_setup {setup_target hold_margin rounds} {
       set old [$best getMaster]
       $best swapMaster [vt_swap_lvt_master $old]
       set held 1
-      foreach iterm [$best getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set slack [get_property [sta::db_to_sta_pin $iterm] slack_min]
-        if {$slack < $hold_margin} { set held 0 }
+      if {[dict size $hold_table]} {
+        if {![dict exists $hold_table [$best getName]] || [dict get $hold_table [$best getName]] < $hold_margin} { set held 0 }
+      } else {
+        foreach iterm [$best getITerms] {
+          if {![$iterm isOutputSignal]} continue
+          set slack [get_property [sta::db_to_sta_pin $iterm] slack_min]
+          if {$slack < $hold_margin} { set held 0 }
+        }
       }
       if {$held} {
         incr swapped

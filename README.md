@@ -26,7 +26,7 @@ and the commit that produced it.
 
 | Target | Limit | Measured | Record | Commit |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/port_signoff_3.rst, runs/signoff.csv | 43f49f2 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (29 in a run without `--record`) | runs/port_signoff_4.rst, runs/signoff.csv | f24e0cd |
 | Top sign-off | SIGNOFF PASS | FAIL: slack, electrical and clocks fail, and exceptions on a file changed during the run; every other check passes | runs/top_signoff_4.rst, signoff/pending | b69ab0d |
 | Core clock, setup at SS with 5% OCV | 0.8888 ns, slack >= 0 | partition +46.7 ps; top -3.8 ps (2 endpoints, a reset path); routed trial tree -7.4 ps | runs/top_signoff_4.rst, runs/top_clock_structure.rst | 43f49f2, b69ab0d, 8d8e651 |
 | Hold at FF | slack >= 0 | partition +13.6 ps; top -63.7 ps, only from the MAC ready inputs; routed trial tree -17.9 ps | runs/top_signoff_4.rst, runs/top_clock_structure.rst | 43f49f2, b69ab0d, 8d8e651 |
@@ -53,11 +53,11 @@ routed top with the revision B partition.
 
 | Target | Limit | Measured | Record | Commit |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/port_revb_signoff.rst, runs/signoff.csv | bcb0e39 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/port_revb_signoff.rst, runs/signoff.csv | 5410440 |
 | Top sign-off | SIGNOFF PASS | not run whole; lock, design, bench, equiv, rtl, structure, macros and levels pass | runs/port_revb_signoff.rst | bcb0e39 |
-| Setup at SS, hold at FF (partition) | slack >= 0 | +33.0 ps, +13.6 ps | runs/port_revb_signoff.rst | bcb0e39 |
+| Setup at SS, hold at FF (partition) | slack >= 0 | +15.3 ps, +11.2 ps | runs/port_revb_signoff.rst | 5410440 |
 | Spare cells, stomp signature | at most 30 gates | 0 gates, 0 flops (16 D pins rewired on each stomp register) | runs/port_revb_signoff.rst | bcb0e39 |
-| Spare cells, start threshold | at most 30 gates, a few flops | 20 gates, 2 flops | runs/port_revb_signoff.rst | bcb0e39 |
+| Spare cells, start threshold | at most 30 gates, a few flops | 20 gates, 2 flops | runs/port_revb_signoff.rst | 5410440 |
 | Cells added or moved, clock tree | none; the tree stands | 0 added, removed, resized or moved; frozen check passes | runs/port_revb_signoff.rst | bcb0e39 |
 | Layout XOR against revision A | differences only on M1 and above | partition 4,551 and top 36,408 differences, all on M2 to M6 and V1 to V5 | runs/port_revb_signoff.rst | bcb0e39 |
 | Latency with the start threshold set | as the interface specification states | 12 cycles (11 with it clear) | runs/port_revb_signoff.rst | bcb0e39 |
