@@ -112,6 +112,11 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sum
 	$(TOP_PNR_CMD) $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/cts.log 2>&1 || (tail -30 $(TOP_BUILD)/cts.log; exit 1)
 	@grep -E "^clock|^top cts" $(TOP_BUILD)/cts.log
 
+# Parasitics of the final DEF by OpenROAD's extractor (extract.tcl), into a
+# file of the top's build folder: $(call top_open_extract,FILE)
+top_open_extract = cd $(TOP_BUILD) && TOP_PORT_VIEWS=$(abspath $(TOP_PORT_VIEWS)) EXTRACT_DEF=final.def EXTRACT_SPEF=$(1) \
+  openroad -no_splash -threads $(TOP_THREADS) -exit $(abspath $(TOP_FLOW))/extract.tcl
+
 # Routing: global route and setup repair on it, detailed route with a time
 # limit and repair on extracted wires; then the ECO stage for the last misses,
 # fill, and the final database, DEF, netlist and parasitics
@@ -127,7 +132,7 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.sum
 	@grep -E "^top route|^route:" $(TOP_BUILD)/route.log
 	@grep -E "GRT-9038" $(TOP_BUILD)/route.log | tail -1
 TOP_FINAL_INPUTS = $(TOP_BUILD)/routed.odb $(TOP_SDC) $(TOP_PORT_FILES) $(TOP_PNR_STEPS) \
-  $(addprefix $(TOP_FLOW)/,setup.tcl spares.tcl repeaters.tcl fences.tcl route_steps.tcl eco.tcl vt_swap.tcl vt_final.tcl one_corner.tcl vt_hold.tcl)
+  $(addprefix $(TOP_FLOW)/,setup.tcl spares.tcl repeaters.tcl fences.tcl route_steps.tcl eco.tcl vt_swap.tcl vt_final.tcl one_corner.tcl vt_hold.tcl eco_corners.tcl extract.tcl)
 $(TOP_BUILD)/final.sum: $(TOP_FINAL_INPUTS) FORCE
 	$(call top_sum,$(TOP_THREADS) $(TOP_ROUTE_TIME_LIMIT))
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum
@@ -138,6 +143,11 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum
 	@grep -E "^top final|^vt:" $(TOP_BUILD)/vt_final.log
 	TOP_CORNER=fast $(TOP_PNR_CMD) $(TOP_FLOW)/vt_hold.tcl > $(TOP_BUILD)/vt_hold_final.log 2>&1 || (tail -30 $(TOP_BUILD)/vt_hold_final.log; exit 1)
 	@grep -E "^vt hold:" $(TOP_BUILD)/vt_hold_final.log
+	@for round in 1 2; do \
+	  $(call top_open_extract,corners_$$round.spef) > $(TOP_BUILD)/extract_$$round.log 2>&1 || { tail -20 $(TOP_BUILD)/extract_$$round.log; exit 1; }; \
+	  TOP_OPEN_SPEF=$(TOP_BUILD)/corners_$$round.spef $(TOP_PNR_CMD) $(TOP_FLOW)/eco_corners.tcl > $(TOP_BUILD)/eco_corners_$$round.log 2>&1 || { tail -30 $(TOP_BUILD)/eco_corners_$$round.log; exit 1; }; \
+	  grep -E "^eco corners: (before|[0-9]+ cells|router)" $(TOP_BUILD)/eco_corners_$$round.log; done
+	$(call top_open_extract,final.spef) > $(TOP_BUILD)/extract_final.log 2>&1 || (tail -20 $(TOP_BUILD)/extract_final.log; exit 1)
 
 # GDS: the final DEF streamed by KLayout, with the partition's own GDS as the
 # egr_port cell
