@@ -74,7 +74,9 @@ Review of the plan
      - Global route of the top with no overflow, and its congestion map in the run record. Not met. The top's
        congestion record gives 896 overflowing edges after two rounds of repair on the global routes (commit 64f9e3e),
        and 186 at best in earlier runs. The routed top of 48cb64e's flow, judged by the third whole sign-off run, left
-       216 overflowing global-route edges and 190 router markers.
+       216 overflowing global-route edges and 190 router markers. The layout of 30501b8 ended global routing with 26
+       tracks over on 24 edges and detailed routing with no marker, and the fifth whole sign-off run passed its
+       routing check: met for detailed routing, not for a global route with no overflow.
    * - **One wide M6 band starves its cells.** A single 61 um band leaves only M5 straps to feed the cells under it,
        about 10 mV (1.4%) of drop at mid-band against the partition's share.
      - serious
@@ -92,7 +94,9 @@ Review of the plan
      - IR run of the top at its share, with the partition and top drops added together. The top's third whole
        sign-off run (layout of 48cb64e's flow) measured VSS 3.64% and VDD 2.47% with each partition at its own run's
        power (345 mW in all), against 2.25%, failed. The worst drop is at the repeaters in the channel between
-       partitions 5 and 6, and it stands in the pending list. The two levels' drops have not been added together.
+       partitions 5 and 6. After the grid revision the fifth whole run (layout of 30501b8) measured VDD 2.02% and
+       VSS 2.266% against 2.25%, failed on VSS, at a hold buffer in the west column; it stands in the pending list.
+       The two levels' drops have not been added together.
    * - **Spare coverage at the top.** A group of about 1.7 um2 covers at most about 450 um2 under the 15 um rule. The
        top's cells are spread over about 50,000 um2, so about 150 groups are needed, 13% of the top's cell area against
        2%. The kit has no mux cell.

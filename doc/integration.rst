@@ -454,12 +454,12 @@ M1 and above, none on a base layer.
 Not yet run
 -----------
 
-* The top has no passing sign-off run. Its third whole run failed on LVS, DRC, routing, slack, clocks and IR drop.
-  Later layouts cleared routing (the covered abstract, 0 violations) and IR drop (the grid revision) each on its own
-  layout, with no whole run since. LVS and DRC were not run on them. The open items are in ``signoff/pending``.
-* The MAC ready hold, port 6's repeater gate setup and the clock slew of the third run are open.
-* ``make handoff`` has not been run on record, and revision B has no hand-off target.
-* Revision B lacks the start threshold and has had no whole sign-off run of either level.
+* The top has no passing sign-off run. Its fifth whole run (layout of 30501b8) passed LVS, DRC, routing, grid,
+  electrical and 21 other checks, and failed on setup and hold at port 6's link registers, their clock's port skew at
+  FF and the static drop on VSS. The layout of e572201, repaired at the corners on OpenROAD's extraction, has flow
+  figures only (setup -6.3 ps at SS, hold +5.6 ps at FF). The open items are in ``signoff/pending``.
+* The top of revision B has had no whole sign-off run; its top layout is revision A's.
+* ``make handoff`` has not been run on record.
 * The IR drop and power figures rest on the workload's activity and on 3 mW a SRAM.
 * A capture cycle with ``test_mode`` set, a scan definition file and the contents of the top's abstract and Liberty
   views have not been checked.

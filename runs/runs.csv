@@ -50,3 +50,4 @@ top-33-signoff-4,2026-12-24,b69ab0d,final after ECO (sign-off SS setup and FF ho
 top-34-clock-tree-routed,2026-12-24,8d8e651,final after ECO (sign-off SS setup and FF hold; slack and clocks groups only),-7.4,,-17.9,290,0,46690,6673.6,70.4
 port-revb-signoff,2026-12-24,bcb0e39,revision B ECO (sign-off SS setup and FF hold),33.0,0.0,13.6,,0,34937,6164.2,52.9
 top-35-signoff-5,2026-12-25,30501b8,final after ECO (sign-off SS setup and FF hold),-23.9,,-6.2,26,0,46786,6648.8,70.4
+top-36-corners-eco,2026-12-25,e572201,final after ECO at the corners (flow timer on OpenROAD extraction; not sign-off),-6.3,,5.6,,0,48820,,

@@ -12,26 +12,27 @@ counter readout.
 The RTL is frozen at commit 13274b7. A later RTL change needs a reason from a report, a review or a failing test,
 named in its commit.
 
-The block is **not signed off**. Both revisions of the port partition pass their whole sign-off runs. The top's
-fourth whole sign-off run (revision A, layout of b69ab0d) passes every layout check (LVS, DRC, routing, grid, IR
-drop) and fails on timing and clocks: setup by 3.8 ps on a reset path, hold by 63.7 ps from the MAC ready inputs,
-15 data pins over the slew limit, the clock pins' slew and three port registers' skew. After that run the top's flow
-took the clock tree of runs/top_clock_structure.rst, which lets the flow repair the MAC ready inputs' hold. On its
-routed layout the sign-off's slack and clocks groups read setup -7.4 ps and hold -17.9 ps, and every clock check
-passes; its whole sign-off has not run. The remaining misses stand in `signoff/pending`. Release 1.0 has not been
-made, because it needs SIGNOFF PASS at every level. The tables give each target against the latest measured figure
-and the commit that produced it.
+The block is **not signed off**. Both revisions of the port partition pass their whole sign-off runs, also when
+rebuilt by one make from an empty build folder. The top's fifth whole sign-off run (revision A, the clean rebuild of
+30501b8) passes 26 checks, LVS, DRC, routing, grid, electrical and power among them, and fails on timing at port 6's
+link registers (setup -23.9 ps at SS, hold -6.2 ps at FF), their clock's port skew at FF (45.3 ps against 44.4 ps)
+and the static drop on VSS (2.266% against 2.25%). The flow had read those paths as met: its own extraction reads
+the long link wires faster than the sign-off's. The final stage now repairs at the corners on OpenROAD's extraction,
+which times as the sign-off does; on the layout of e572201 the flow then reads setup -6.3 ps at SS and hold +5.6 ps at
+FF. The whole sign-off of that layout had not ended when these figures were committed. The open items stand in
+`signoff/pending`. Release 1.0 has not been made, because it needs SIGNOFF PASS at every level. The tables give each
+target against the latest measured figure and the commit that produced it.
 
 ### Revision A
 
 | Target | Limit | Measured | Record | Commit |
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (29 in a run without `--record`) | runs/port_signoff_4.rst, runs/signoff.csv | f24e0cd |
-| Top sign-off | SIGNOFF PASS | FAIL: slack, electrical and clocks fail, and exceptions on a file changed during the run; every other check passes | runs/top_signoff_4.rst, signoff/pending | b69ab0d |
-| Core clock, setup at SS with 5% OCV | 0.8888 ns, slack >= 0 | partition +46.7 ps; top -3.8 ps (2 endpoints, a reset path); routed trial tree -7.4 ps | runs/top_signoff_4.rst, runs/top_clock_structure.rst | 43f49f2, b69ab0d, 8d8e651 |
-| Hold at FF | slack >= 0 | partition +13.6 ps; top -63.7 ps, only from the MAC ready inputs; routed trial tree -17.9 ps | runs/top_signoff_4.rst, runs/top_clock_structure.rst | 43f49f2, b69ab0d, 8d8e651 |
-| Slew | at most 320 ps | partition passes; top 405 ps at 15 pins of the eastern links' repeaters | runs/top_signoff_4.rst | b69ab0d |
-| Clock slew, port skew | at most 60 ps, 44.4 ps | partition 32.4 ps, 11.8 ps; top 126.9 ps at TT and 56.4 ps at SS; routed trial tree passes both | runs/top_signoff_4.rst, runs/top_clock_structure.rst | b69ab0d, 8d8e651 |
+| Top sign-off | SIGNOFF PASS | FAIL: slack, clocks (port skew at FF), ir (VSS) and record fail; 26 checks pass | runs/top_signoff_5.rst, signoff/pending | 30501b8 |
+| Core clock, setup at SS with 5% OCV | 0.8888 ns, slack >= 0 | partition +16.6 ps; top -23.9 ps (14 endpoints, port 6's link registers to its repeater); layout of e572201 -6.3 ps by the flow's timer on OpenROAD's extraction, not yet by the sign-off | runs/port_signoff_4.rst, runs/top_signoff_5.rst, runs/top_signoff_6.rst | f24e0cd, 30501b8, e572201 |
+| Hold at FF | slack >= 0 | partition +11.8 ps; top -6.2 ps (79 endpoints, port 6's link inputs); layout of e572201 +5.6 ps by the flow's timer on OpenROAD's extraction, not yet by the sign-off | runs/port_signoff_4.rst, runs/top_signoff_5.rst, runs/top_signoff_6.rst | f24e0cd, 30501b8, e572201 |
+| Slew | at most 320 ps | partition passes; top passes (electrical check of the fifth run) | runs/top_signoff_5.rst | 30501b8 |
+| Clock slew, port skew | at most 60 ps, 44.4 ps | partition 32.4 ps, 11.8 ps; top 31.9 ps at TT, port skew 45.3 ps at FF (port 6's link registers), 34.3 ps at SS | runs/top_signoff_5.rst | 30501b8 |
 | SLVT share | at most 25% of cells | partition 3.8% | runs/port_signoff_3.rst | a9caa50 |
 | Partition outline | near 1:2 at 52%, at most 22,750 um2 | 106.92 x 212.76 um die (22,748 um2), 51.2% placed, 52.9% routed | runs/port_floorplan_sizing.rst | a9caa50 |
 | Block outline | channels at most 10 um, at most 275,310 um2 | 952.29 x 285.12 um (271,517 um2), 8 um channels | doc/plan/top_floorplan.rst | 76b5225 |
@@ -39,9 +40,9 @@ and the commit that produced it.
 | Top cells of its own (estimate 16,000) | synthesized logic at most 48,000 (1.5 times the limits' 32,000) | 8,859 synthesized (8,853 judged by the size check), 33,299 placed, 46,633 routed | runs/top_cell_count.rst, runs/runs.csv (top-28-signoff-3) | 48cb64e |
 | Latency, header cell to port 7 | at most 14 cycles | 11 | sign-off bench, runs/signoff.csv | b69ab0d |
 | Line rate, back-to-back 65-byte frames | at least 100% | 127.5% | sign-off bench, runs/signoff.csv | b69ab0d |
-| Static IR drop | 0.75% partition, 2.25% top | partition 0.25% (37.5 mW); top within its limit (sign-off ir passes) | runs/top_signoff_4.rst, runs/top_ir_1.rst | 43f49f2, b69ab0d |
+| Static IR drop | 0.75% partition, 2.25% top | partition 0.25% (37.5 mW); top VDD 2.02%, VSS 2.266% at a hold buffer in the west column (348.6 mW) | runs/top_signoff_5.rst | 43f49f2, 30501b8 |
 | Spare groups | every cell within 15 um | partition 48 groups, farthest cell 12.9 um; top 369 groups, all within 15 um | runs/port_fifo_depth.rst, runs/top_placement.rst | 2ec3a3e, 76b5225 |
-| DRC and LVS | no error beyond a stock block's | partition 0 DRC, LVS clean; top 0 DRC markers, LVS clean | runs/top_signoff_4.rst | 43f49f2, b69ab0d |
+| DRC and LVS | no error beyond a stock block's | partition 0 DRC, LVS clean; top 0 DRC markers, LVS clean | runs/top_signoff_5.rst | 43f49f2, 30501b8 |
 | Scan shift through every chain | no broken chain | partition 6 chains, top 52 chains intact | runs/top_signoff_3.rst | 48cb64e |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 99.8% lines, 98.8% branches, 96.7% mutants; top mutants check passes with 4 survivors, listed in the verification notes | runs/ci_function_checks.rst, runs/top_signoff_4.rst | a9caa50, b69ab0d |
 
@@ -54,7 +55,7 @@ routed top with the revision B partition.
 | Target | Limit | Measured | Record | Commit |
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/port_revb_signoff.rst, runs/signoff.csv | 5410440 |
-| Top sign-off | SIGNOFF PASS | not run whole; lock, design, bench, equiv, rtl, structure, macros and levels pass | runs/port_revb_signoff.rst | bcb0e39 |
+| Top sign-off | SIGNOFF PASS | not run whole: its top is revision A's, which fails (runs/top_signoff_5.rst); lock, design, bench, equiv, rtl, structure, macros and levels passed in an earlier session | runs/port_revb_signoff.rst | bcb0e39 |
 | Setup at SS, hold at FF (partition) | slack >= 0 | +15.3 ps, +11.2 ps | runs/port_revb_signoff.rst | 5410440 |
 | Spare cells, stomp signature | at most 30 gates | 0 gates, 0 flops (16 D pins rewired on each stomp register) | runs/port_revb_signoff.rst | bcb0e39 |
 | Spare cells, start threshold | at most 30 gates, a few flops | 20 gates, 2 flops | runs/port_revb_signoff.rst | 5410440 |
@@ -103,7 +104,8 @@ result, and `make` rebuilds them from the committed files.
 |---|---|
 | `make ci` | the test command: bench and design checks of both levels, the partition flow through global placement with its checks, equivalence of that netlist with the RTL, and the early sign-off check of both levels |
 | `make port-place`, `make port-gds port-views` | the partition to placement, then to GDS and its hand-off views |
-| `make top-place`, `make top-gds` | the top to placement, then through routing, the ECO stage and GDS, on the partition's views |
+| `make top-place`, `make top-gds` | the top to placement, then through routing, the ECO stages and GDS, on the partition's views once they exist |
+| `make top-gds-views` | the partition's flow and views, then the top to GDS on them (as `make` and `make signoff` do) |
 | `make checks` | the project's own checks on the final netlists: scan shift, four-state reset, flat timing, stomp mask |
 | `make -k signoff` | the whole sign-off runs of both levels of revision A, then of revision B, then the project's own checks and the revision B checks |
 | `make model` | the protocol models (outside CI; needs the Debian package `rumur`) |
