@@ -77,3 +77,13 @@ What the next layout changes
   at FF more than at SS. On this layout four ways qualify (``gate20``, ``gate22``, ``below2_4``, ``below3_4``).
 * The final LVT swap judges setup at SS alone and takes the hold at FF from a session of that corner alone
   (``flow/top/vt_hold.tcl``), as the sign-off times one corner a session.
+
+The project's own clock check
+-----------------------------
+
+``make top-clock-check TOP_CHECK_STAGE=final`` on this layout failed on clock pin slew: 14 clock pins at TT and FF
+(15 at SS) over 60 ps, all clock inputs of the cloned clock gates of port 6's and port 7's repeaters, worst 77.2 ps
+at FF (``g_repeat[6].g_repeater.u_repeater.u_beat_gate.u_icg_clone16/CLK``). Their leaf buffer drives them over 25 to
+42 um of wire from outside their row. The check reads every clock pin, the clock gates' inputs among them; the
+sign-off's clock slew check, which passed (31.9 ps at TT), reads 5,133 pins. It found setup -17.9 ps at SS and hold
+-6.0 ps at FF. Not yet mended.
