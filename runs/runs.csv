@@ -51,3 +51,4 @@ top-34-clock-tree-routed,2026-12-24,8d8e651,final after ECO (sign-off SS setup a
 port-revb-signoff,2026-12-24,bcb0e39,revision B ECO (sign-off SS setup and FF hold),33.0,0.0,13.6,,0,34937,6164.2,52.9
 top-35-signoff-5,2026-12-25,30501b8,final after ECO (sign-off SS setup and FF hold),-23.9,,-6.2,26,0,46786,6648.8,70.4
 top-36-corners-eco,2026-12-25,e572201,final after ECO at the corners (flow timer on OpenROAD extraction; not sign-off),-6.3,,5.6,,0,48820,,
+top-37-signoff-6-part,2026-12-25,e572201,final after ECO at the corners (sign-off slack check; whole run not ended),-6.2,,3.6,,0,48820,,

@@ -95,3 +95,24 @@ Open
   add about 4,000 hold buffers, most of them on the link inputs in that column, so the drop there is likely higher.
 
 ``runs/top_routed.png`` shows this layout as its routing stage left it (``routed.def``, before the ECO stages).
+
+The whole run, as far as it had come
+------------------------------------
+
+``signoff run signoff/egr_top.toml -j 14`` on the layout of e572201, 43 minutes in, when this record was written
+(ir, clocks, routing and the checks after them had not ended)::
+
+    PASS  lvs          7 of 7 items passed, 1286 s
+    PASS  drc          3 of 3 items passed, 2225 s
+    PASS  parasitics   3 of 3 items passed, 2521 s
+    FAIL  electrical   11 of 13 items passed, 2521 s
+            fail slew/func/SS: 1 pins over; worst repeater9807/A 0.3292 ns (at most 0.32)
+            fail slew/shift/SS: the same pin
+    FAIL  slack        38 of 39 items passed, 2521 s
+            fail setup/func/SS: -0.006246 ns (at least 0), link2_data[196] to g_link[2].u_edge.out_beat[196]$_DFF_P_/D;
+                 2 of 12602 endpoints miss, by 0.008386 ns in all
+    PASS  corners      11 of 11 items passed, 2521 s
+
+The sign-off read what the flow's rounds had read: setup -6.2 ps at SS on the same two link inputs, and hold met at
+FF in both modes (+3.6 ps in the hold reports). The one slew miss (329 ps against 320 ps) is on a repeater input that
+the rounds' rerouting lengthened; the flow's slew mend runs before the rounds, not after them.

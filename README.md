@@ -18,8 +18,9 @@ rebuilt by one make from an empty build folder. The top's fifth whole sign-off r
 link registers (setup -23.9 ps at SS, hold -6.2 ps at FF), their clock's port skew at FF (45.3 ps against 44.4 ps)
 and the static drop on VSS (2.266% against 2.25%). The flow had read those paths as met: its own extraction reads
 the long link wires faster than the sign-off's. The final stage now repairs at the corners on OpenROAD's extraction,
-which times as the sign-off does; on the layout of e572201 the flow then reads setup -6.3 ps at SS and hold +5.6 ps at
-FF. The whole sign-off of that layout had not ended when these figures were committed. The open items stand in
+which times as the sign-off does. On the layout of e572201 the sixth whole run's slack check reads setup -6.2 ps at
+SS (two endpoints) and hold met at FF, and one pin misses the slew limit by 9 ps; that run had not ended (IR drop,
+clocks and routing outstanding) when these figures were committed. The open items stand in
 `signoff/pending`. Release 1.0 has not been made, because it needs SIGNOFF PASS at every level. The tables give each
 target against the latest measured figure and the commit that produced it.
 
@@ -28,10 +29,10 @@ target against the latest measured figure and the commit that produced it.
 | Target | Limit | Measured | Record | Commit |
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (29 in a run without `--record`) | runs/port_signoff_4.rst, runs/signoff.csv | f24e0cd |
-| Top sign-off | SIGNOFF PASS | FAIL: slack, clocks (port skew at FF), ir (VSS) and record fail; 26 checks pass | runs/top_signoff_5.rst, signoff/pending | 30501b8 |
-| Core clock, setup at SS with 5% OCV | 0.8888 ns, slack >= 0 | partition +16.6 ps; top -23.9 ps (14 endpoints, port 6's link registers to its repeater); layout of e572201 -6.3 ps by the flow's timer on OpenROAD's extraction, not yet by the sign-off | runs/port_signoff_4.rst, runs/top_signoff_5.rst, runs/top_signoff_6.rst | f24e0cd, 30501b8, e572201 |
-| Hold at FF | slack >= 0 | partition +11.8 ps; top -6.2 ps (79 endpoints, port 6's link inputs); layout of e572201 +5.6 ps by the flow's timer on OpenROAD's extraction, not yet by the sign-off | runs/port_signoff_4.rst, runs/top_signoff_5.rst, runs/top_signoff_6.rst | f24e0cd, 30501b8, e572201 |
-| Slew | at most 320 ps | partition passes; top passes (electrical check of the fifth run) | runs/top_signoff_5.rst | 30501b8 |
+| Top sign-off | SIGNOFF PASS | fifth run FAIL: slack, clocks (port skew at FF), ir (VSS) and record fail, 26 checks pass; sixth run not ended at commit, slack (-6.2 ps setup) and electrical (one pin) failed, LVS and DRC passed | runs/top_signoff_5.rst, runs/top_signoff_6.rst, signoff/pending | 30501b8, e572201 |
+| Core clock, setup at SS with 5% OCV | 0.8888 ns, slack >= 0 | partition +16.6 ps; top -23.9 ps (14 endpoints, port 6's link registers to its repeater); layout of e572201 -6.2 ps (2 endpoints, link inputs of ports 2 and 3) in the sixth whole run's slack check | runs/port_signoff_4.rst, runs/top_signoff_5.rst, runs/top_signoff_6.rst | f24e0cd, 30501b8, e572201 |
+| Hold at FF | slack >= 0 | partition +11.8 ps; top -6.2 ps (79 endpoints, port 6's link inputs); layout of e572201 met (+3.6 ps) in the sixth whole run's slack check | runs/port_signoff_4.rst, runs/top_signoff_5.rst, runs/top_signoff_6.rst | f24e0cd, 30501b8, e572201 |
+| Slew | at most 320 ps | partition passes; top passes in the fifth run, one pin at 329 ps in the sixth (repeater9807/A) | runs/top_signoff_5.rst, runs/top_signoff_6.rst | 30501b8, e572201 |
 | Clock slew, port skew | at most 60 ps, 44.4 ps | partition 32.4 ps, 11.8 ps; top 31.9 ps at TT, port skew 45.3 ps at FF (port 6's link registers), 34.3 ps at SS | runs/top_signoff_5.rst | 30501b8 |
 | SLVT share | at most 25% of cells | partition 3.8% | runs/port_signoff_3.rst | a9caa50 |
 | Partition outline | near 1:2 at 52%, at most 22,750 um2 | 106.92 x 212.76 um die (22,748 um2), 51.2% placed, 52.9% routed | runs/port_floorplan_sizing.rst | a9caa50 |
