@@ -601,6 +601,11 @@ has M7 straps that land on those pins, and an M8 and M9 mesh fed at assumed bump
 about 80 sites per rail over the block. The top's sources are modelled as bumps, with supply points along the M9 straps
 under each bump's footprint. Modelling each bump as a single point would put about 2.5% of drop in the top alone.
 
+The top's own M6 straps keep out of the reserved bands east of the west column, where links 6 and 7 cross. In the
+west column each band holds one pair of M6 straps, at its middle: without them the column's rails under a band,
+26 um tall, reached M6 only along M5, and the VSS drop peaked there, at port 6's link registers in the lowest band
+(2.266% in the fifth whole run of the top).
+
 Spare gates
 -----------
 

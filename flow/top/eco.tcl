@@ -75,40 +75,6 @@ for {set round 0} {$round < 3} {incr round} {
 # read within 15 ps of the flow's on the routed top of 8d8e651, and the mark
 # stands 30 ps under the limit.
 set slew_mend_at 290
-set partition_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend partition_boxes [$inst getBBox] }
-}
-proc on_partition {x y} {
-  global partition_boxes dbu
-  foreach box $partition_boxes {
-    if {$x * $dbu > [$box xMin] && $x * $dbu < [$box xMax] && $y * $dbu > [$box yMin] && $y * $dbu < [$box yMax]} { return 1 }
-  }
-  return 0
-}
-# Half-way along an L from a to b, upright leg first or level leg first,
-# whichever lands off the partitions; the straight midpoint if neither does
-proc half_way {ax ay bx by} {
-  set dx [expr {$bx - $ax}]
-  set dy [expr {$by - $ay}]
-  set half [expr {(abs($dx) + abs($dy)) / 2.0}]
-  set sx [expr {$dx < 0 ? -1 : 1}]
-  set sy [expr {$dy < 0 ? -1 : 1}]
-  if {$half <= abs($dy)} {
-    set upright [list $ax [expr {$ay + $sy * $half}]]
-  } else {
-    set upright [list [expr {$ax + $sx * ($half - abs($dy))}] $by]
-  }
-  if {$half <= abs($dx)} {
-    set level [list [expr {$ax + $sx * $half}] $ay]
-  } else {
-    set level [list $bx [expr {$ay + $sy * ($half - abs($dx))}]]
-  }
-  foreach point [list $upright $level] {
-    if {![on_partition {*}$point]} { return $point }
-  }
-  return [list [expr {($ax + $bx) / 2.0}] [expr {($ay + $by) / 2.0}]]
-}
 # Two rounds, since the first round's wires crowd others: on the routed top of the
 # MAC ready budget, one clock gate test-enable net that read under the mark before
 # the first round read 347 ps after it.

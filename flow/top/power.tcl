@@ -7,14 +7,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Reserved M6 bands, as the floorplan read them from the partition's obstructions
-# M6 straps of the top must stay out of the bands at their full width, in the
-# channels too, because links 6 and 7 cross there. pdngen keeps out of routing
-# obstructions, so the bands are covered for the time it runs.
+# M6 straps of the top must stay out of the bands at their full width east of
+# the west column, in the channels too, because links 6 and 7 cross there.
+# pdngen keeps out of routing obstructions, so the bands are covered for the
+# time it runs. In the west column the bands are covered too, but for one pair
+# of straps each (below): the column's rails there had no M6 over 26 um, and
+# the VSS drop peaked at the registers of port 6 in the lowest band.
+set column_east [expr {$margin + $column}]
 set band_covers {}
 foreach band $bands {
   lassign $band y_low y_high
   puts "reserved M6 band: [format %.3f $y_low] to [format %.3f $y_high] um"
-  lappend band_covers [create_obstruction -layer M6 -region [list $margin $y_low [expr {$margin + $core_width}] $y_high]]
+  lappend band_covers [create_obstruction -layer M6 -region [list $column_east $y_low [expr {$margin + $core_width}] $y_high]]
 }
 
 # Core grid
@@ -79,6 +83,18 @@ set pairs [expr {int(($spine_y - $margin - $first_row - 0.5) / 8.64) + 1}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7 -number_of_straps 1
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 8.64 -spacing [expr {$vdd_low - $vss_low - 0.288}] \
   -offset $first_row -starts_with GROUND -number_of_straps $pairs
+# West column: in each band, the pair nearest its middle is left open
+set pair_height [expr {$vdd_low - $vss_low + 0.288}]
+foreach band $bands {
+  lassign $band y_low y_high
+  set middle [expr {($y_low + $y_high) / 2}]
+  set k [expr {round(($middle - $pair_height / 2 + 0.144 - $margin - $first_row) / 8.64)}]
+  set pair_low [expr {$margin + $first_row + 8.64 * $k - 0.144 - 0.1}]
+  set pair_high [expr {$pair_low + $pair_height + 0.2}]
+  lappend band_covers [create_obstruction -layer M6 -region [list $margin $y_low $column_east $pair_low]]
+  lappend band_covers [create_obstruction -layer M6 -region [list $margin $pair_high $column_east $y_high]]
+  puts "west column M6 pair in band [format %.3f $y_low]: [format %.3f $pair_low] to [format %.3f $pair_high] um"
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset [expr {2.7 + 10.8 * ceil(($spine_y - $margin - 2.7) / 10.8)}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
 # M8 and M9 carry no signals, so they are laid as dense as their spacing allows.

@@ -76,3 +76,159 @@ proc split_long_clock_wires {limit} {
   }
   return $split
 }
+
+# Names, masters and places of the placed cells, fillers left out
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
+}
+
+# The buffers named go: each one's loads move onto its input net, and the
+# buffer and its output net are deleted. Returns the input nets, whose wires
+# no longer fit them. A buffer that drives a port stays.
+proc remove_buffer_cells {names} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "remove_buffer_cells: no instance $name" }
+    set in [$inst findITerm A]
+    set out [$inst findITerm Y]
+    if {$in eq "NULL" || $out eq "NULL" || [$in getNet] eq "NULL" || [$out getNet] eq "NULL"} {
+      error "remove_buffer_cells: $name is no connected buffer"
+    }
+    set in_net [$in getNet]
+    set out_net [$out getNet]
+    if {[llength [$out_net getBTerms]]} {
+      puts "remove_buffer_cells: $name drives a port and stays"
+      continue
+    }
+    # dont-touch marks (the clock tree's) are lifted for the moves and kept
+    set net_held [$in_net isDoNotTouch]
+    $inst setDoNotTouch 0
+    $in_net setDoNotTouch 0
+    $out_net setDoNotTouch 0
+    foreach load [$out_net getITerms] {
+      set load_inst [$load getInst]
+      if {$load_inst eq $inst} continue
+      set held [$load_inst isDoNotTouch]
+      $load_inst setDoNotTouch 0
+      $load disconnect
+      $load connect $in_net
+      $load_inst setDoNotTouch $held
+    }
+    $in disconnect
+    $out disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    $in_net setDoNotTouch $net_held
+    dict set nets [$in_net getName] $in_net
+  }
+  return [dict values $nets]
+}
+
+# The end of an ECO on the routed top, after global_route -start_incremental
+# and the edits: cells legalized in their fences, the nets of every cell that
+# is new, resized or moved routed again with those given, fill, and the final
+# database, DEF and netlist written.
+proc eco_route_and_write {before tag {cut_nets {}}} {
+  set block [ord::get_db_block]
+  set report_dir $::env(TOP_BUILD)/reports
+  puts "fences: [join_fences] cells joined"
+  detailed_placement
+  set after [cell_states]
+  set changed {}
+  foreach net $cut_nets { dict set changed [$net getName] $net }
+  dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+    }
+  }
+  foreach net [dict values $changed] { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
+  global_route -end_incremental
+  set cells [expr {[dict size $after] - [dict size $before]}]
+  puts "$tag: $cells cells added, [dict size $changed] nets routed again"
+  layout_detailed_route $::env(TOP_ROUTE_TIME_LIMIT) -output_drc $report_dir/route_drc.rpt
+  for {set round 0} {$round < 3} {incr round} {
+    layout_route_check $report_dir/route_drc.rpt
+    if {[reroute_shorts $report_dir/route_drc.rpt] == 0} break
+  }
+  puts "$tag: [layout_finish_route] router markers left"
+  puts "$tag: [layout_check_wiring] wiring faults"
+  layout_route_check $report_dir/route_drc.rpt
+  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  global_connect
+  check_placement
+  write_db $::env(TOP_BUILD)/final.odb
+  write_def $::env(TOP_BUILD)/final.def
+  write_verilog $::env(TOP_BUILD)/final.v
+  set markers [llength [regexp -all -inline {violation type} [read [open $report_dir/route_drc.rpt]]]]
+  puts "$tag: router markers $markers"
+  return $markers
+}
+
+# Whether a point (um) lies on a partition
+proc on_partition {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {![info exists ::partition_boxes]} {
+    set ::partition_boxes {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} { lappend ::partition_boxes [$inst getBBox] }
+    }
+  }
+  foreach box $::partition_boxes {
+    if {$x * $dbu > [$box xMin] && $x * $dbu < [$box xMax] && $y * $dbu > [$box yMin] && $y * $dbu < [$box yMax]} { return 1 }
+  }
+  return 0
+}
+# Half-way along an L from a to b, upright leg first or level leg first,
+# whichever lands off the partitions; the straight midpoint if neither does
+proc half_way {ax ay bx by} {
+  set dx [expr {$bx - $ax}]
+  set dy [expr {$by - $ay}]
+  set half [expr {(abs($dx) + abs($dy)) / 2.0}]
+  set sx [expr {$dx < 0 ? -1 : 1}]
+  set sy [expr {$dy < 0 ? -1 : 1}]
+  if {$half <= abs($dy)} {
+    set upright [list $ax [expr {$ay + $sy * $half}]]
+  } else {
+    set upright [list [expr {$ax + $sx * ($half - abs($dy))}] $by]
+  }
+  if {$half <= abs($dx)} {
+    set level [list [expr {$ax + $sx * $half}] $ay]
+  } else {
+    set level [list $bx [expr {$ay + $sy * ($half - abs($dx))}]]
+  }
+  foreach point [list $upright $level] {
+    if {![on_partition {*}$point]} { return $point }
+  }
+  return [list [expr {($ax + $bx) / 2.0}] [expr {($ay + $by) / 2.0}]]
+}
+
+# The cells on a clock pin's way back to the root, walked from driver to
+# driver, nearest first
+proc clock_path_cells {iterm} {
+  set cells {}
+  for {set step 0} {$step < 100} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    lappend cells [$inst getName]
+    set iterm ""
+    foreach pin {A CLK} {
+      set found [$inst findITerm $pin]
+      if {$found ne "NULL" && [$found getNet] ne "NULL"} { set iterm $found; break }
+    }
+    if {$iterm eq ""} break
+  }
+  return $cells
+}

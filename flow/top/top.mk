@@ -114,8 +114,8 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sum
 
 # Parasitics of the final DEF by OpenROAD's extractor (extract.tcl), into a
 # file of the top's build folder: $(call top_open_extract,FILE)
-top_open_extract = cd $(TOP_BUILD) && TOP_PORT_VIEWS=$(abspath $(TOP_PORT_VIEWS)) EXTRACT_DEF=final.def EXTRACT_SPEF=$(1) \
-  openroad -no_splash -threads $(TOP_THREADS) -exit $(abspath $(TOP_FLOW))/extract.tcl
+top_open_extract = (cd $(TOP_BUILD) && TOP_PORT_VIEWS=$(abspath $(TOP_PORT_VIEWS)) EXTRACT_DEF=final.def EXTRACT_SPEF=$(1) \
+  openroad -no_splash -threads $(TOP_THREADS) -exit $(abspath $(TOP_FLOW))/extract.tcl)
 
 # Routing: global route and setup repair on it, detailed route with a time
 # limit and repair on extracted wires; then the ECO stage for the last misses,
@@ -132,7 +132,7 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.sum
 	@grep -E "^top route|^route:" $(TOP_BUILD)/route.log
 	@grep -E "GRT-9038" $(TOP_BUILD)/route.log | tail -1
 TOP_FINAL_INPUTS = $(TOP_BUILD)/routed.odb $(TOP_SDC) $(TOP_PORT_FILES) $(TOP_PNR_STEPS) \
-  $(addprefix $(TOP_FLOW)/,setup.tcl spares.tcl repeaters.tcl fences.tcl route_steps.tcl eco.tcl vt_swap.tcl vt_final.tcl one_corner.tcl vt_hold.tcl eco_corners.tcl extract.tcl)
+  $(addprefix $(TOP_FLOW)/,setup.tcl spares.tcl repeaters.tcl fences.tcl route_steps.tcl eco.tcl vt_swap.tcl vt_final.tcl one_corner.tcl vt_hold.tcl eco_corners.tcl extract.tcl clock_mend.tcl trim.tcl)
 $(TOP_BUILD)/final.sum: $(TOP_FINAL_INPUTS) FORCE
 	$(call top_sum,$(TOP_THREADS) $(TOP_ROUTE_TIME_LIMIT))
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum
@@ -143,11 +143,22 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum
 	@grep -E "^top final|^vt:" $(TOP_BUILD)/vt_final.log
 	TOP_CORNER=fast $(TOP_PNR_CMD) $(TOP_FLOW)/vt_hold.tcl > $(TOP_BUILD)/vt_hold_final.log 2>&1 || (tail -30 $(TOP_BUILD)/vt_hold_final.log; exit 1)
 	@grep -E "^vt hold:" $(TOP_BUILD)/vt_hold_final.log
+	$(call top_open_extract,mend.spef) > $(TOP_BUILD)/extract_mend.log 2>&1 || (tail -20 $(TOP_BUILD)/extract_mend.log; exit 1)
+	TOP_CORNER=fast TOP_OPEN_SPEF=$(TOP_BUILD)/mend.spef $(TOP_PNR_CMD) $(TOP_FLOW)/clock_mend.tcl > $(TOP_BUILD)/clock_mend.log 2>&1 || (tail -30 $(TOP_BUILD)/clock_mend.log; exit 1)
+	@grep -E "^clock mend: (group|[0-9]+ (pads|cells)|router)" $(TOP_BUILD)/clock_mend.log
 	@for round in 1 2; do \
 	  $(call top_open_extract,corners_$$round.spef) > $(TOP_BUILD)/extract_$$round.log 2>&1 || { tail -20 $(TOP_BUILD)/extract_$$round.log; exit 1; }; \
 	  TOP_OPEN_SPEF=$(TOP_BUILD)/corners_$$round.spef $(TOP_PNR_CMD) $(TOP_FLOW)/eco_corners.tcl > $(TOP_BUILD)/eco_corners_$$round.log 2>&1 || { tail -30 $(TOP_BUILD)/eco_corners_$$round.log; exit 1; }; \
 	  grep -E "^eco corners: (before|[0-9]+ cells|router)" $(TOP_BUILD)/eco_corners_$$round.log; done
+	$(call top_open_extract,trim.spef) > $(TOP_BUILD)/extract_trim.log 2>&1 || (tail -20 $(TOP_BUILD)/extract_trim.log; exit 1)
+	TOP_CORNER=fast TOP_HOLD_SPEF=$(TOP_BUILD)/trim.spef $(TOP_PNR_CMD) $(TOP_FLOW)/vt_hold.tcl > $(TOP_BUILD)/vt_hold_trim.log 2>&1 || (tail -30 $(TOP_BUILD)/vt_hold_trim.log; exit 1)
+	TOP_CORNER=slow TOP_OPEN_SPEF=$(TOP_BUILD)/trim.spef $(TOP_PNR_CMD) $(TOP_FLOW)/trim.tcl > $(TOP_BUILD)/trim.log 2>&1 || (tail -30 $(TOP_BUILD)/trim.log; exit 1)
+	@grep -E "^trim: (before|[0-9]+ (endpoints|cells|pins)|router)" $(TOP_BUILD)/trim.log
 	$(call top_open_extract,final.spef) > $(TOP_BUILD)/extract_final.log 2>&1 || (tail -20 $(TOP_BUILD)/extract_final.log; exit 1)
+	TOP_CORNER=slow TOP_HOLD_SPEF=$(TOP_BUILD)/final.spef $(TOP_PNR_CMD) $(TOP_FLOW)/vt_hold.tcl > $(TOP_BUILD)/final_slow.log 2>&1 || (tail -30 $(TOP_BUILD)/final_slow.log; exit 1)
+	@grep -E "^vt hold: setup" $(TOP_BUILD)/final_slow.log
+	TOP_CORNER=fast TOP_HOLD_SPEF=$(TOP_BUILD)/final.spef $(TOP_PNR_CMD) $(TOP_FLOW)/vt_hold.tcl > $(TOP_BUILD)/vt_hold_last.log 2>&1 || (tail -30 $(TOP_BUILD)/vt_hold_last.log; exit 1)
+	@grep -E "^vt hold:" $(TOP_BUILD)/vt_hold_last.log
 
 # GDS: the final DEF streamed by KLayout, with the partition's own GDS as the
 # egr_port cell
