@@ -95,7 +95,9 @@ Review of the plan
        sign-off run (layout of 48cb64e's flow) measured VSS 3.64% and VDD 2.47% with each partition at its own run's
        power (345 mW in all), against 2.25%, failed. The worst drop is at the repeaters in the channel between
        partitions 5 and 6. After the grid revision the fifth whole run (layout of 30501b8) measured VDD 2.02% and
-       VSS 2.266% against 2.25%, failed on VSS, at a hold buffer in the west column; it stands in the pending list.
+       VSS 2.266% against 2.25%, failed on VSS, at a hold buffer in the west column. With one pair of M6 straps in
+       each reserved band inside the west column, the seventh whole run (layout of 8da17e0) measured VSS 1.96% and
+       VDD 1.90% (353.9 mW), passed.
        The two levels' drops have not been added together.
    * - **Spare coverage at the top.** A group of about 1.7 um2 covers at most about 450 um2 under the 15 um rule. The
        top's cells are spread over about 50,000 um2, so about 150 groups are needed, 13% of the top's cell area against

@@ -52,3 +52,5 @@ port-revb-signoff,2026-12-24,bcb0e39,revision B ECO (sign-off SS setup and FF ho
 top-35-signoff-5,2026-12-25,30501b8,final after ECO (sign-off SS setup and FF hold),-23.9,,-6.2,26,0,46786,6648.8,70.4
 top-36-corners-eco,2026-12-25,e572201,final after ECO at the corners (flow timer on OpenROAD extraction; not sign-off),-6.3,,5.6,,0,48820,,
 top-37-signoff-6-part,2026-12-25,e572201,final after ECO at the corners (sign-off slack check; whole run not ended),-6.2,,3.6,,0,48820,,
+top-38-trim-trial-v6,2026-12-25,8da17e0,copy of the layout of e572201 with the clock mend two ECO rounds and the trim (flow timer on OpenROAD extraction; not sign-off),7.7,0.0,5.7,,0,,,
+top-39-signoff-7,2026-12-25,8da17e0,final after clock mend ECO rounds and trim (sign-off SS setup and FF hold),-44.0,-743.5,3.2,2097,0,,7625.6,
