@@ -144,3 +144,16 @@ the fifth layout: 30 to 36 clock gate clock pins over 60 ps at each corner, the 
 repeater gate clones, on leaf wires of 20 to 45 um. Moving the leaf buffers to their loads was tried on a copy of the
 sixth layout: the repeater and column fences are full, legalizing moved other cells up to 12 rows, and the router
 then ran with over 10,000 violations; not kept.
+
+Open
+----
+
+* Setup at SS on port 7's repeater enables (-44.0 ps): the capture clock of that repeater, or the enable's fan-out
+  (a chain of seven buffers before its 32 gate clones), has to change; neither has been tried.
+* 22 slew pins: a slew check after the trim's own rerouting, with a second half-way buffer round, has not been tried.
+* ``scan_in[51]`` needs its port buffer back from the routing stage on; not yet traced to the step that took it.
+* The project's clock check reads the SDC once, before its SPEF, so the reference pin of its link window lines is
+  chosen on unextracted clocks; its slew and insertion lines do not depend on it.
+* The final stage's results on this layout were made by its recipe's commands run by hand in the recipe's order
+  (the clock mend step first ran after the make had stopped on a fault of the extraction command's log path, fixed
+  in 8da17e0); the stage inputs' sums were refreshed for two later edits that only moved procs between files.
