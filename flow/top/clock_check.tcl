@@ -42,6 +42,12 @@ if {[info exists ::env(CHECK_SPEF)]} {
   estimate_parasitics -placement
 }
 set_propagated_clock [all_clocks]
+# read again once the wires are known: the port delays count from the
+# register nearest the mean of the propagated, extracted clock, as in the
+# sign-off; read only before, they counted from an unextracted tree's (15 ps
+# off on the sixth layout of the top)
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 
 # Slack as the constraints give it, derates included
 set setup [sta::worst_slack -max]

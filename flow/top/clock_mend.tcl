@@ -14,20 +14,7 @@
 # The nets of removed pads are routed again, and the final database written;
 # the ECO rounds at the corners then repair what this moved.
 
-source $::env(TOP_FLOW)/one_corner.tcl
-source $::env(TOP_FLOW)/setup.tcl
-source $::env(TOP_FLOW)/spares.tcl
-source $::env(TOP_FLOW)/repeaters.tcl
-source $::env(TOP_FLOW)/fences.tcl
-source $::env(TOP_PNR_STEPS)
-source $::env(TOP_FLOW)/route_steps.tcl
-read_stage final
-set ::clock_tree_built 1
-read_spef $::env(TOP_OPEN_SPEF)
-# read once the wires are known: the port delays count from the extracted
-# clock arrival at the registers' mean
-read_constraints
-set_propagated_clock [all_clocks]
+source $::env(TOP_FLOW)/eco_session.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

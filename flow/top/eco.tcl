@@ -2,12 +2,7 @@
 # repaired on extracted wires with only the changed nets routed again, then
 # fill, the final database, DEF, netlist and parasitics
 
-source $::env(TOP_FLOW)/setup.tcl
-source $::env(TOP_FLOW)/spares.tcl
-source $::env(TOP_FLOW)/repeaters.tcl
-source $::env(TOP_FLOW)/fences.tcl
-source $::env(TOP_PNR_STEPS)
-source $::env(TOP_FLOW)/route_steps.tcl
+source $::env(TOP_FLOW)/route_session.tcl
 read_stage routed
 set ::clock_tree_built 1
 read_constraints

@@ -5,12 +5,7 @@
 # their fences, their nets routed again, and the final database, DEF and
 # netlist written anew.
 
-source $::env(TOP_FLOW)/setup.tcl
-source $::env(TOP_FLOW)/spares.tcl
-source $::env(TOP_FLOW)/repeaters.tcl
-source $::env(TOP_FLOW)/fences.tcl
-source $::env(TOP_PNR_STEPS)
-source $::env(TOP_FLOW)/route_steps.tcl
+source $::env(TOP_FLOW)/route_session.tcl
 read_stage final
 set ::clock_tree_built 1
 read_constraints

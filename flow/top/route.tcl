@@ -1,12 +1,7 @@
 # Top routing: global route with setup repair on the routes, detailed route
 # with a time limit, and repair on extracted wires
 
-source $::env(TOP_FLOW)/setup.tcl
-source $::env(TOP_FLOW)/spares.tcl
-source $::env(TOP_FLOW)/repeaters.tcl
-source $::env(TOP_FLOW)/fences.tcl
-source $::env(TOP_PNR_STEPS)
-source $::env(TOP_FLOW)/route_steps.tcl
+source $::env(TOP_FLOW)/route_session.tcl
 read_stage cts
 set ::clock_tree_built 1
 read_constraints

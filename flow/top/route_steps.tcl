@@ -134,12 +134,27 @@ proc remove_buffer_cells {names} {
 # The end of an ECO on the routed top, after global_route -start_incremental
 # and the edits: cells legalized in their fences, the nets of every cell that
 # is new, resized or moved routed again with those given, fill, and the final
-# database, DEF and netlist written.
-proc eco_route_and_write {before tag {cut_nets {}}} {
+# database, DEF and netlist written. With hold_placed, the cells that were
+# there before stay where they stand, and only new cells are legalized. With
+# give_up, a route that leaves more markers than that writes nothing and
+# returns -1: on a trial of the layout of 8da17e0 a route left 23,430 markers,
+# and the shorts' reroute that followed had 172,546 in its first pass.
+proc eco_route_and_write {before tag {cut_nets {}} {hold_placed 0} {give_up 0}} {
   set block [ord::get_db_block]
   set report_dir $::env(TOP_BUILD)/reports
   puts "fences: [join_fences] cells joined"
+  set held {}
+  if {$hold_placed} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+      if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
   detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
   set after [cell_states]
   set changed {}
   foreach net $cut_nets { dict set changed [$net getName] $net }
@@ -155,6 +170,13 @@ proc eco_route_and_write {before tag {cut_nets {}}} {
   set cells [expr {[dict size $after] - [dict size $before]}]
   puts "$tag: $cells cells added, [dict size $changed] nets routed again"
   layout_detailed_route $::env(TOP_ROUTE_TIME_LIMIT) -output_drc $report_dir/route_drc.rpt
+  if {$give_up > 0} {
+    set left [llength [regexp -all -inline {violation type} [read [open $report_dir/route_drc.rpt]]]]
+    if {$left > $give_up} {
+      puts "$tag: $left router markers after the route, over $give_up: nothing written"
+      return -1
+    }
+  }
   for {set round 0} {$round < 3} {incr round} {
     layout_route_check $report_dir/route_drc.rpt
     if {[reroute_shorts $report_dir/route_drc.rpt] == 0} break
@@ -231,4 +253,229 @@ proc clock_path_cells {iterm} {
     if {$iterm eq ""} break
   }
   return $cells
+}
+
+# The buffers that a net reaches through buffers alone, and the other pins it
+# so reaches: {buffer_names sink_iterms}. Repeaters, and buffers that drive a
+# port, end the walk as sinks.
+proc buffer_tree {net} {
+  set buffers {}
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set out [$inst findITerm Y]
+      if {[string match BUF* [[$inst getMaster] getName]] && ![string match repeater* [$inst getName]]
+          && $out ne "NULL" && [$out getNet] ne "NULL" && ![llength [[$out getNet] getBTerms]]} {
+        lappend buffers [$inst getName]
+        lappend queue [$out getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+# The enable of a clock gate and its clones, fed by a chain of buffers that
+# the timing repair grew one load at a time, rebuilt as one level: the
+# smallest buffer tree that reaches every clone's ENA is taken out, and its
+# pins, split in runs of at most max_loads along the longer side of their
+# spread, each get a buffer at their centre, driven from the tree's root net.
+# On the layout of 8da17e0 the enable of port 7's repeater went through seven
+# buffers in series along its column of 32 clones (240 ps at SS) and missed
+# setup by 44 ps. Returns the number of buffers put in, or 0 with a message.
+proc rebuild_enable_tree {gate max_loads buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set enables {}
+  # the database escapes the brackets of the timer's names
+  set db_gate [string map {[ \\[ ] \\]} $gate]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {$name ne $db_gate && !([string first ${db_gate}_clone $name] == 0 && [regexp {_clone[0-9]+$} $name])} continue
+    set ena [$inst findITerm ENA]
+    if {$ena ne "NULL" && [$ena getNet] ne "NULL"} { lappend enables $ena }
+  }
+  if {![llength $enables]} { error "rebuild_enable_tree: $gate has no connected ENA" }
+  # up from one enable until the tree below reaches them all
+  set net [[lindex $enables 0] getNet]
+  set root ""
+  for {set step 0} {$step < 30} {incr step} {
+    lassign [buffer_tree $net] buffers sinks
+    set reached 1
+    foreach ena $enables { if {[lsearch -exact $sinks $ena] < 0} { set reached 0; break } }
+    if {$reached} { set root $net; break }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match repeater* [$inst getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  if {$root eq ""} {
+    puts "rebuild_enable_tree: $gate, no buffer tree reaches all [llength $enables] enables"
+    return 0
+  }
+  if {![llength $buffers]} {
+    puts "rebuild_enable_tree: $gate, its enables already share one net"
+    return 0
+  }
+  if {[llength [lsearch -all -inline -not -glob $buffers enable_tree*]] == 0} {
+    puts "rebuild_enable_tree: $gate, its tree is one level already"
+    return 0
+  }
+  set points {}
+  foreach sink $sinks {
+    set box [[$sink getInst] getBBox]
+    lappend points [list $sink [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set points [lsort -real -index $axis $points]
+  set runs [expr {([llength $points] + $max_loads - 1) / $max_loads}]
+  set size [expr {([llength $points] + $runs - 1) / $runs}]
+  remove_buffer_cells $buffers
+  set count 0
+  for {set first 0} {$first < [llength $points]} {incr first $size} {
+    set run [lrange $points $first [expr {$first + $size - 1}]]
+    set x 0.0
+    set y 0.0
+    foreach point $run { set x [expr {$x + [lindex $point 1]}]; set y [expr {$y + [lindex $point 2]}] }
+    set x [expr {$x / [llength $run]}]
+    set y [expr {$y / [llength $run]}]
+    set pins [lmap point $run { sta::db_to_sta_pin [lindex $point 0] }]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
+      -buffer_name enable_tree -net_name enable_tree
+    incr count
+  }
+  puts "rebuild_enable_tree: $gate, [llength $buffers] buffers out, $count in, [llength $points] pins from [[[$root getFirstOutput] getInst] getName]"
+  return $count
+}
+
+# Input pins over their slew limit on the current parasitics, clock nets
+# left out, each get a buffer half-way from their net's driver, in front of
+# them alone. Returns the number of buffers put in.
+proc mend_slew_pins {report tag} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  report_check_types -max_slew -violators > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set slew_pins {}
+  foreach {all pin} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $text] {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    if {[$iterm isOutputSignal]} continue
+    lappend slew_pins [list $pin $iterm [$net getFirstOutput]]
+  }
+  puts "$tag: [llength $slew_pins] pins over their slew limit"
+  foreach entry $slew_pins {
+    lassign $entry pin iterm driver
+    set ax [expr {[[$driver getBBox] xCenter] / double($dbu)}]
+    set ay [expr {[[$driver getBBox] yCenter] / double($dbu)}]
+    set bx [expr {[[$iterm getBBox] xCenter] / double($dbu)}]
+    set by [expr {[[$iterm getBBox] yCenter] / double($dbu)}]
+    [$iterm getNet] setDoNotTouch 0
+    [$iterm getInst] setDoNotTouch 0
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [list [get_pins $pin]] \
+      -location [half_way $ax $ay $bx $by] -buffer_name slew_mend -net_name slew_mend
+    puts "$tag: a buffer half-way to $pin"
+  }
+  return [llength $slew_pins]
+}
+
+# Every input port that meets logic with no buffer between gets one beside
+# its pin. Returns the number put in.
+proc mend_port_buffers {buffer_cell tag} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set bare {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [string match BUF* [[$inst getMaster] getName]]} continue
+      lappend bare [sta::db_to_sta_pin $iterm]
+    }
+    if {![llength $bare]} continue
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $bare \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+      -buffer_name port_mend -net_name port_mend
+    puts "$tag: a buffer at port [$bterm getName] for [llength $bare] pins"
+    incr count
+  }
+  return $count
+}
+
+# A leaf buffer of the clock tree whose loads' clock pins read over limit (ps) of slew moves to
+# the centre of those loads, when that lies over min_move (um) away. On the
+# layout of 8da17e0 the tree builder's leaf buffers of the repeaters' and
+# west links' gate clones stood 20 to 40 um from their eight to eleven
+# clones, and the clones' clock pins read up to 85 ps at SS against 60 ps.
+# Returns the number of buffers moved.
+proc move_clock_leaves {limit min_move tag} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set drivers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    # leaves only: every load a register or a clock gate (a partition's
+    # clock tap stands where the tree was balanced for it)
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [string match {[BI][UN][FV]*} [$master getName]]} { set leaf 0; break }
+    }
+    if {!$leaf} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [sta::db_to_sta_pin $iterm]
+      set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+      if {$slew > $limit} { dict set drivers [$inst getName] $net; break }
+    }
+  }
+  set moved 0
+  dict for {name net} $drivers {
+    set inst [$block findInst $name]
+    set x 0.0
+    set y 0.0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + [$box xCenter]}]
+      set y [expr {$y + [$box yCenter]}]
+      incr loads
+    }
+    set box [$inst getBBox]
+    set x [expr {$x / $loads - ([$box xMax] - [$box xMin]) / 2.0}]
+    set y [expr {$y / $loads - ([$box yMax] - [$box yMin]) / 2.0}]
+    set distance [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / $dbu}]
+    if {$distance < $min_move} continue
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch $held
+    puts [format "%s: clock buffer %s moved %.1f um to its %d loads" $tag $name $distance $loads]
+    incr moved
+  }
+  return $moved
 }

@@ -124,7 +124,7 @@ TOP_ROUTE_TIME_LIMIT ?= 1200
 export TOP_ROUTE_TIME_LIMIT
 top-route: $(TOP_BUILD)/final.odb
 TOP_ROUTED_INPUTS = $(TOP_BUILD)/cts.odb $(TOP_SDC) $(TOP_PORT_FILES) $(TOP_PNR_STEPS) \
-  $(addprefix $(TOP_FLOW)/,setup.tcl spares.tcl repeaters.tcl fences.tcl route_steps.tcl route.tcl)
+  $(addprefix $(TOP_FLOW)/,setup.tcl spares.tcl repeaters.tcl fences.tcl route_steps.tcl route_session.tcl route.tcl)
 $(TOP_BUILD)/routed.sum: $(TOP_ROUTED_INPUTS) FORCE
 	$(call top_sum,$(TOP_THREADS) $(TOP_ROUTE_TIME_LIMIT))
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.sum
@@ -132,7 +132,7 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.sum
 	@grep -E "^top route|^route:" $(TOP_BUILD)/route.log
 	@grep -E "GRT-9038" $(TOP_BUILD)/route.log | tail -1
 TOP_FINAL_INPUTS = $(TOP_BUILD)/routed.odb $(TOP_SDC) $(TOP_PORT_FILES) $(TOP_PNR_STEPS) \
-  $(addprefix $(TOP_FLOW)/,setup.tcl spares.tcl repeaters.tcl fences.tcl route_steps.tcl eco.tcl vt_swap.tcl vt_final.tcl one_corner.tcl vt_hold.tcl eco_corners.tcl extract.tcl clock_mend.tcl trim.tcl)
+  $(addprefix $(TOP_FLOW)/,setup.tcl spares.tcl repeaters.tcl fences.tcl route_steps.tcl route_session.tcl eco.tcl vt_swap.tcl vt_final.tcl one_corner.tcl vt_hold.tcl eco_corners.tcl extract.tcl eco_session.tcl clock_mend.tcl trim.tcl finish.tcl)
 $(TOP_BUILD)/final.sum: $(TOP_FINAL_INPUTS) FORCE
 	$(call top_sum,$(TOP_THREADS) $(TOP_ROUTE_TIME_LIMIT))
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum
@@ -154,6 +154,10 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum
 	TOP_CORNER=fast TOP_HOLD_SPEF=$(TOP_BUILD)/trim.spef $(TOP_PNR_CMD) $(TOP_FLOW)/vt_hold.tcl > $(TOP_BUILD)/vt_hold_trim.log 2>&1 || (tail -30 $(TOP_BUILD)/vt_hold_trim.log; exit 1)
 	TOP_CORNER=slow TOP_OPEN_SPEF=$(TOP_BUILD)/trim.spef $(TOP_PNR_CMD) $(TOP_FLOW)/trim.tcl > $(TOP_BUILD)/trim.log 2>&1 || (tail -30 $(TOP_BUILD)/trim.log; exit 1)
 	@grep -E "^trim: (before|[0-9]+ (endpoints|cells|pins)|router)" $(TOP_BUILD)/trim.log
+	@for round in 1 2; do \
+	  $(call top_open_extract,finish_$$round.spef) > $(TOP_BUILD)/extract_finish_$$round.log 2>&1 || { tail -20 $(TOP_BUILD)/extract_finish_$$round.log; exit 1; }; \
+	  TOP_CORNER=slow TOP_OPEN_SPEF=$(TOP_BUILD)/finish_$$round.spef $(TOP_PNR_CMD) $(TOP_FLOW)/finish.tcl > $(TOP_BUILD)/finish_$$round.log 2>&1 || { tail -30 $(TOP_BUILD)/finish_$$round.log; exit 1; }; \
+	  grep -E "^finish: (before|gate|nothing|round|[0-9]+ (clock|enable|slew|port|cells|router))" $(TOP_BUILD)/finish_$$round.log; done
 	$(call top_open_extract,final.spef) > $(TOP_BUILD)/extract_final.log 2>&1 || (tail -20 $(TOP_BUILD)/extract_final.log; exit 1)
 	TOP_CORNER=slow TOP_HOLD_SPEF=$(TOP_BUILD)/final.spef $(TOP_PNR_CMD) $(TOP_FLOW)/vt_hold.tcl > $(TOP_BUILD)/final_slow.log 2>&1 || (tail -30 $(TOP_BUILD)/final_slow.log; exit 1)
 	@grep -E "^vt hold: setup" $(TOP_BUILD)/final_slow.log

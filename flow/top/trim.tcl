@@ -15,20 +15,7 @@
 # inputs from 3.9 ps to -13.1 ps on a trial of the layout of e572201; the
 # ECO rounds repair slew before their timing repair instead.
 
-source $::env(TOP_FLOW)/one_corner.tcl
-source $::env(TOP_FLOW)/setup.tcl
-source $::env(TOP_FLOW)/spares.tcl
-source $::env(TOP_FLOW)/repeaters.tcl
-source $::env(TOP_FLOW)/fences.tcl
-source $::env(TOP_PNR_STEPS)
-source $::env(TOP_FLOW)/route_steps.tcl
-read_stage final
-set ::clock_tree_built 1
-read_spef $::env(TOP_OPEN_SPEF)
-# read once the wires are known: the port delays count from the extracted
-# clock arrival at the registers' mean
-read_constraints
-set_propagated_clock [all_clocks]
+source $::env(TOP_FLOW)/eco_session.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set report_dir $::env(TOP_BUILD)/reports
@@ -90,35 +77,10 @@ puts "trim: [llength $ends] endpoints within $setup_margin ps, [dict size $taken
 # tool's extraction. A general slew repair here cost setup: on that trial it
 # added 864 buffers for 322 pins near the limit and took setup at SS from
 # +2.9 to -130 ps.
-report_check_types -max_slew -violators > $report_dir/trim_slew.rpt
-set file [open $report_dir/trim_slew.rpt]
-set text [read $file]
-close $file
-set dbu [$block getDbUnitsPerMicron]
-set slew_pins {}
-foreach {all pin} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $text] {
-  set iterm [sta::sta_to_db_pin [get_pins $pin]]
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
-  lappend slew_pins [list $pin $iterm [$net getFirstOutput]]
-}
-puts "trim: [llength $slew_pins] pins over their slew limit"
-
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
-foreach entry $slew_pins {
-  lassign $entry pin iterm driver
-  set ax [expr {[[$driver getBBox] xCenter] / double($dbu)}]
-  set ay [expr {[[$driver getBBox] yCenter] / double($dbu)}]
-  set bx [expr {[[$iterm getBBox] xCenter] / double($dbu)}]
-  set by [expr {[[$iterm getBBox] yCenter] / double($dbu)}]
-  [$iterm getNet] setDoNotTouch 0
-  [$iterm getInst] setDoNotTouch 0
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [list [get_pins $pin]] \
-    -location [half_way $ax $ay $bx $by] -buffer_name slew_mend -net_name slew_mend
-  puts "trim: a buffer half-way to $pin"
-}
+mend_slew_pins $report_dir/trim_slew.rpt trim
 set cut {}
 if {[dict size $taken]} { set cut [remove_buffer_cells [dict keys $taken]] }
 eco_route_and_write $before "trim" $cut
