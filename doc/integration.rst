@@ -454,10 +454,10 @@ M1 and above, none on a base layer.
 Not yet run
 -----------
 
-* The top has no passing sign-off run. Its seventh whole run (layout of 8da17e0) passed LVS, DRC, routing, grid,
-  IR drop (VSS 1.96%, VDD 1.90%), port skew (38.8 ps at FF), hold (+3.2 ps at FF) and 18 other checks, and failed on
-  setup at SS (-44.0 ps at the clock gate enables of port 7's repeater), on 22 pins over the slew limit and on a port
-  buffer missing at ``scan_in[51]``. The open items are in ``signoff/pending``.
+* The top has no passing sign-off run. Its eighth whole run (layout of c4c023a) passed every check but one, setup at
+  SS (+1.6 ps), hold at FF (+0.2 ps), port skew, LVS, DRC, routing and IR drop among them, and left the slew limit
+  open on 21 repeater inputs in the west column (worst 369 ps at SS against 320 ps). The open item is in
+  ``signoff/pending``.
 * The top of revision B has had no whole sign-off run; its top layout is revision A's.
 * ``make handoff`` has not been run on record.
 * The IR drop and power figures rest on the workload's activity and on 3 mW a SRAM.

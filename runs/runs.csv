@@ -54,3 +54,5 @@ top-36-corners-eco,2026-12-25,e572201,final after ECO at the corners (flow timer
 top-37-signoff-6-part,2026-12-25,e572201,final after ECO at the corners (sign-off slack check; whole run not ended),-6.2,,3.6,,0,48820,,
 top-38-trim-trial-v6,2026-12-25,8da17e0,copy of the layout of e572201 with the clock mend two ECO rounds and the trim (flow timer on OpenROAD extraction; not sign-off),7.7,0.0,5.7,,0,,,
 top-39-signoff-7,2026-12-25,8da17e0,final after clock mend ECO rounds and trim (sign-off SS setup and FF hold),-44.0,-743.5,3.2,2097,0,,7625.6,
+top-40-finish,2026-12-25,c4c023a,final after two finish rounds (enable trees clock leaves slew and port buffers; flow timer on OpenROAD extraction),1.6,0.0,0.5,,0,,,
+top-41-signoff-8,2026-12-25,c4c023a,final after two finish rounds (sign-off SS setup and FF hold),1.6,0.0,0.2,,0,,7634,
