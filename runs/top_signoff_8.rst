@@ -129,7 +129,29 @@ Open
 * **Slew on the west column's repeater wires.** The repeater step is 150 um (``flow/top/repeaters.tcl``); the
   column's upright chains cross the link registers' fences of ports 4 to 7 (y 2 to 143 um) and the gap above them,
   and about 170 of their wires read 260 to 320 ps at SS. Mending pins one round at a time has not converged
-  (22, then 34, then 21 pins over), since each round's route moves neighbouring long wires. Planned: a shorter step
-  for upright runs in the west column, which needs a new layout from placement on; not tried.
+  (22, then 34, then 21 pins over), since each round's route moves neighbouring long wires. A shorter step for the
+  upright runs in the west column (110 um, in ``repeater_points``) was tried from synthesis to the route check stage
+  (``make top-route-check``, 4 threads, in a separate checkout), beside the committed flow run the same way:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Flow
+       - Placed cells
+       - Overflow, first and second global route (tracks)
+       - Setup at the route check
+     * - committed, 150 um step
+       - 33,395
+       - 1,495 and 17
+       - -71.6 ps
+     * - 110 um step in the west column
+       - 33,828
+       - 9 and 1,504
+       - -69.2 ps
+
+  The two global routes of each run ended far apart, so global routing shows no clear cost of the shorter step; the
+  slew it would give needs the detailed route and the final stage of a new layout (about three hours), not run.
+  Not kept; the next change to weigh.
+
 * Hold at FF is +0.2 ps: no margin is left on the scan shift paths of port 7's repeater.
 * The revision B top's whole run is recorded in its own run record once made.

@@ -17,8 +17,9 @@ rebuilt by one make from an empty build folder. The top's eighth whole sign-off 
 passes every check but one: setup at SS (+1.6 ps), hold at FF (+0.2 ps), port skew, LVS, DRC, routing, IR drop and
 the port buffers among them. It misses the slew limit on 21 repeater inputs in the west column (worst 369 ps against
 320 ps at SS), on upright repeater wires whose 150 um step crosses the link registers' fences; each ECO round's
-route takes other such wires over the limit as it mends the ones it is given. A shorter repeater step in the west
-column, on a new layout, is the planned fix. The open item stands in `signoff/pending`. Release 1.0 has not been
+route takes other such wires over the limit as it mends the ones it is given. A shorter repeater step in the
+column showed no clear cost at global routing and is the next change to weigh, on a new layout. The open item stands
+in `signoff/pending`. Release 1.0 has not been
 made, because it needs SIGNOFF PASS at every level. The tables give each target against the latest measured figure
 and the commit that produced it.
 
