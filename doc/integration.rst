@@ -458,7 +458,8 @@ Not yet run
   SS (+1.6 ps), hold at FF (+0.2 ps), port skew, LVS, DRC, routing and IR drop among them, and left the slew limit
   open on 21 repeater inputs in the west column (worst 369 ps at SS against 320 ps). The open item is in
   ``signoff/pending``.
-* The top of revision B has had no whole sign-off run; its top layout is revision A's.
+* The top of revision B (revision A's top layout with the revision B partition) had its first whole run on the
+  layout of c4c023a: every check but the same slew item passes, which stands open under its own pending row.
 * ``make handoff`` has not been run on record.
 * The IR drop and power figures rest on the workload's activity and on 3 mW a SRAM.
 * A capture cycle with ``test_mode`` set, a scan definition file and the contents of the top's abstract and Liberty

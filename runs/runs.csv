@@ -56,3 +56,4 @@ top-38-trim-trial-v6,2026-12-25,8da17e0,copy of the layout of e572201 with the c
 top-39-signoff-7,2026-12-25,8da17e0,final after clock mend ECO rounds and trim (sign-off SS setup and FF hold),-44.0,-743.5,3.2,2097,0,,7625.6,
 top-40-finish,2026-12-25,c4c023a,final after two finish rounds (enable trees clock leaves slew and port buffers; flow timer on OpenROAD extraction),1.6,0.0,0.5,,0,,,
 top-41-signoff-8,2026-12-25,c4c023a,final after two finish rounds (sign-off SS setup and FF hold),1.6,0.0,0.2,,0,,7634,
+top-42-signoff-revb-1,2026-12-25,c4c023a,revision B top: revision A's routed top with the revision B partition (sign-off SS setup and FF hold),1.6,0.0,0.2,,0,,7634,

@@ -123,6 +123,27 @@ unextracted tree); hold +0.5 ps at FF; clock pin slew at most 58.0 ps at SS, 49.
 pins over 60 ps at any corner or mode, so that check passes on this layout (it read up to 91 ps on the seventh).
 The three corners ran by hand with the commands of ``make top-clock-check TOP_CHECK_STAGE=final``.
 
+Revision B's top
+----------------
+
+``signoff run signoff/egr_top_revb.toml --record`` (revision A's routed top of c4c023a with the revision B
+partition's abstract and GDS, and the revision B top netlist; 90 minutes, after the revision A run)::
+
+    PASS  lvs          7 of 7 items passed, 1428 s
+    PASS  drc          3 of 3 items passed, 2340 s
+    OPEN  electrical   7 of 13 items passed, 2680 s
+            fail slew/func/SS: 21 pins over; worst repeater5626/A 0.3686 ns (at most 0.32) [open]
+    PASS  slack        39 of 39 items passed, 2681 s
+            setup/func/SS pass 0.001587 ns; hold/func/FF pass 0.000182 ns
+    PASS  clocks       16 of 16 items passed, 3839 s
+    PASS  ir           2 of 2 items passed, 4725 s
+    PASS  routing      5 of 5 items passed
+    SIGNOFF OPEN egr_top_revb (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+The same figures as revision A's top, and the same 21 slew pins, open under their own pending row. This is the
+first whole run of revision B's top. Its bench also measured the start threshold's latency (12 cycles).
+
 Open
 ----
 
@@ -149,9 +170,37 @@ Open
        - 9 and 1,504
        - -69.2 ps
 
-  The two global routes of each run ended far apart, so global routing shows no clear cost of the shorter step; the
-  slew it would give needs the detailed route and the final stage of a new layout (about three hours), not run.
-  Not kept; the next change to weigh.
+  The two global routes of each run ended far apart, so global routing shows no clear cost of the shorter step. The
+  trial then ran on through the clock tree and routing stages (6 threads): global routing ended with 349 tracks of
+  overflow on 335 edges, and the routing stage's last line read setup -109.6 ps. Its routed DEF and the committed
+  layout's (the routing stage of c4c023a, which is the seventh layout's) were both extracted by OpenROAD's extractor
+  and timed at SS, before either's ECO and final steps:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Routed DEF
+       - Pins over 320 ps
+       - Of them west of x = 40 um
+       - Slew there
+       - West pins at 260 to 320 ps
+       - Setup at SS
+     * - committed, 150 um step
+       - 261
+       - 219
+       - up to 680 ps (128 pins at 600 to 680)
+       - 60
+       - -30.2 ps
+     * - 110 um step in the west column
+       - 111
+       - 64
+       - up to 560 ps
+       - 4
+       - -32.9 ps
+
+  The final stage's repairs mend most pins far over the limit; what stayed open on this layout were the many wires
+  just under it, and with the shorter step few west wires lie there. The final stage, its finish rounds and a sign-off
+  of such a layout (about three more hours) were not run. Not committed: the next change to weigh, in
+  ``repeater_points``, a step of 110 um where a way runs upright (x1 = x2) west of the partitions.
 
 * Hold at FF is +0.2 ps: no margin is left on the scan shift paths of port 7's repeater.
-* The revision B top's whole run is recorded in its own run record once made.

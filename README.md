@@ -14,14 +14,15 @@ named in its commit.
 
 The block is **not signed off**. Both revisions of the port partition pass their whole sign-off runs, also when
 rebuilt by one make from an empty build folder. The top's eighth whole sign-off run (revision A, layout of c4c023a)
-passes every check but one: setup at SS (+1.6 ps), hold at FF (+0.2 ps), port skew, LVS, DRC, routing, IR drop and
-the port buffers among them. It misses the slew limit on 21 repeater inputs in the west column (worst 369 ps against
-320 ps at SS), on upright repeater wires whose 150 um step crosses the link registers' fences; each ECO round's
-route takes other such wires over the limit as it mends the ones it is given. A shorter repeater step in the
-column showed no clear cost at global routing and is the next change to weigh, on a new layout. The open item stands
-in `signoff/pending`. Release 1.0 has not been
-made, because it needs SIGNOFF PASS at every level. The tables give each target against the latest measured figure
-and the commit that produced it.
+passes every check but one: setup at SS (+1.6 ps), hold at FF (+0.2 ps), port skew, LVS, DRC, routing, IR drop and the
+port buffers among them. It misses the slew limit on 21 repeater inputs in the west column (worst 369 ps against 320
+ps at SS), on upright repeater wires whose 150 um step crosses the link registers' fences; each ECO round's route
+takes other such wires over the limit as it mends the ones it is given. A shorter repeater step in the column showed
+no clear cost at global routing and halved the pins over the limit on the routed wires of a trial; it is the next
+change to weigh, on a new layout. The open item stands in `signoff/pending`. Revision B's top (revision A's layout
+with the revision B partition) had its first whole run, with the same result. Release 1.0 has not been made, because
+it needs SIGNOFF PASS at every level. The tables give each target against the latest measured figure and the commit
+that produced it.
 
 ### Revision A
 
@@ -55,7 +56,7 @@ routed top with the revision B partition.
 | Target | Limit | Measured | Record | Commit |
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/port_revb_signoff.rst, runs/signoff.csv | 5410440 |
-| Top sign-off | SIGNOFF PASS | seventh run FAIL: setup at SS (open), electrical (slew, one port buffer); 25 checks pass, LVS, DRC, routing, IR and port skew among them | runs/top_signoff_7.rst, signoff/pending | 8da17e0 |
+| Top sign-off | SIGNOFF PASS | first run OPEN: 28 checks pass; electrical open on slew alone (the same 21 west-column repeater inputs as revision A's top, pending) | runs/top_signoff_8.rst, signoff/pending | c4c023a |
 | Setup at SS, hold at FF (partition) | slack >= 0 | +15.3 ps, +11.2 ps | runs/port_revb_signoff.rst | 5410440 |
 | Spare cells, stomp signature | at most 30 gates | 0 gates, 0 flops (16 D pins rewired on each stomp register) | runs/port_revb_signoff.rst | bcb0e39 |
 | Spare cells, start threshold | at most 30 gates, a few flops | 20 gates, 2 flops | runs/port_revb_signoff.rst | 5410440 |
