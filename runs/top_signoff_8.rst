@@ -121,7 +121,10 @@ The project's clock check on the same layout, after its change to read the const
 at SS as the sign-off reads it (it had read -22.0 ps before the change, with its reference register chosen on the
 unextracted tree); hold +0.5 ps at FF; clock pin slew at most 58.0 ps at SS, 49.5 ps at TT and 45.8 ps at FF, 0
 pins over 60 ps at any corner or mode, so that check passes on this layout (it read up to 91 ps on the seventh).
-The three corners ran by hand with the commands of ``make top-clock-check TOP_CHECK_STAGE=final``.
+The three corners ran by hand with the commands of ``make top-clock-check TOP_CHECK_STAGE=final``. With the
+weakest clock gates of the kit swapped in (``tests/cases/weak_clock_gates.tcl``, as ``make top-clock-check-bad``
+does), the changed check fails at SS on the same layout: 4,183 clock pins over 60 ps in each mode, up to 169.9 ps,
+exit 1.
 
 Revision B's top
 ----------------
