@@ -8,6 +8,7 @@
 # is near its least there, about 0.5 ps/um, against 0.7 with BUFx4 every 100 um.
 set repeater_master BUFx8_ASAP7_75t_L
 set repeater_step 150.0
+set column_step 110.0
 
 proc pin_point {iterm} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -102,11 +103,15 @@ proc repeater_points {way} {
       set walked 0.0
       continue
     }
-    for {set d [expr {$repeater_step - $walked}]} {$d < $length - 5} {set d [expr {$d + $repeater_step}]} {
+    # Upright runs in the west column take a shorter step: their wires cross
+    # the link registers' fences and detour round them.
+    set step [expr {$x1 == $x2 && $x1 < $::column_x ? $::column_step : $repeater_step}]
+    if {$walked > $step} { set walked $step }
+    for {set d [expr {$step - $walked}]} {$d < $length - 5} {set d [expr {$d + $step}]} {
       set f [expr {$d / $length}]
       lappend points [list [expr {$x1 + $f * ($x2 - $x1)}] [expr {$y1 + $f * ($y2 - $y1)}]]
     }
-    set walked [expr {fmod($walked + $length, $repeater_step)}]
+    set walked [expr {fmod($walked + $length, $step)}]
     # A buffer where a way from the partition row turns, so that the wire
     # after the turn is straight and the router cannot cut the corner through
     # a partition's bands

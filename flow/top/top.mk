@@ -9,7 +9,9 @@ include $(TOP_ROOT)/tools/top_tools.mk
 
 TOP_BUILD ?= build/egr_top
 TOP_FLOW = $(TOP_ROOT)/flow/top
-TOP_THREADS ?= 8
+# The router's and placer's results depend on the thread count: the committed
+# layout is made at 6 threads, so a clean make repeats it.
+TOP_THREADS ?= 6
 TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_ROOT)/designs/egr_top.json"))["files"]))')
 TOP_SDC = $(TOP_ROOT)/constraints/egr_top_func.sdc
 TOP_SHIFT_SDC = $(TOP_ROOT)/constraints/egr_top_shift.sdc
