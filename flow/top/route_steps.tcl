@@ -403,16 +403,21 @@ proc mend_port_buffers {buffer_cell tag} {
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
     set bare {}
+    set held {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] isBlock] || [string match BUF* [[$inst getMaster] getName]]} continue
       lappend bare [sta::db_to_sta_pin $iterm]
+      # A held cell (a spare flop on scan_en, say) keeps its hold; only the
+      # net at its pin changes, so the hold is lifted for the insertion alone.
+      if {[$inst isDoNotTouch]} { lappend held $inst; $inst setDoNotTouch 0 }
     }
     if {![llength $bare]} continue
     set box [$bterm getBBox]
     insert_buffer -buffer_cell $buffer_cell -load_pins $bare \
       -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
       -buffer_name port_mend -net_name port_mend
+    foreach inst $held { $inst setDoNotTouch 1 }
     puts "$tag: a buffer at port [$bterm getName] for [llength $bare] pins"
     incr count
   }

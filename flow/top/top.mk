@@ -160,6 +160,10 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum
 	  $(call top_open_extract,finish_$$round.spef) > $(TOP_BUILD)/extract_finish_$$round.log 2>&1 || { tail -20 $(TOP_BUILD)/extract_finish_$$round.log; exit 1; }; \
 	  TOP_CORNER=slow TOP_OPEN_SPEF=$(TOP_BUILD)/finish_$$round.spef $(TOP_PNR_CMD) $(TOP_FLOW)/finish.tcl > $(TOP_BUILD)/finish_$$round.log 2>&1 || { tail -30 $(TOP_BUILD)/finish_$$round.log; exit 1; }; \
 	  grep -E "^finish: (before|gate|nothing|round|[0-9]+ (clock|enable|slew|port|cells|router))" $(TOP_BUILD)/finish_$$round.log; done
+	$(call top_open_extract,trim_wide.spef) > $(TOP_BUILD)/extract_trim_wide.log 2>&1 || (tail -20 $(TOP_BUILD)/extract_trim_wide.log; exit 1)
+	TOP_CORNER=fast TOP_HOLD_SPEF=$(TOP_BUILD)/trim_wide.spef $(TOP_PNR_CMD) $(TOP_FLOW)/vt_hold.tcl > $(TOP_BUILD)/vt_hold_wide.log 2>&1 || (tail -30 $(TOP_BUILD)/vt_hold_wide.log; exit 1)
+	TOP_TRIM_WIDE=1 TOP_CORNER=slow TOP_OPEN_SPEF=$(TOP_BUILD)/trim_wide.spef $(TOP_PNR_CMD) $(TOP_FLOW)/trim.tcl > $(TOP_BUILD)/trim_wide.log 2>&1 || (tail -30 $(TOP_BUILD)/trim_wide.log; exit 1)
+	@grep -E "^trim wide: (before|[0-9]+ (endpoints|cells|pins|slow|scan)|router|nothing|dropped)" $(TOP_BUILD)/trim_wide.log
 	$(call top_open_extract,final.spef) > $(TOP_BUILD)/extract_final.log 2>&1 || (tail -20 $(TOP_BUILD)/extract_final.log; exit 1)
 	TOP_CORNER=slow TOP_HOLD_SPEF=$(TOP_BUILD)/final.spef $(TOP_PNR_CMD) $(TOP_FLOW)/vt_hold.tcl > $(TOP_BUILD)/final_slow.log 2>&1 || (tail -30 $(TOP_BUILD)/final_slow.log; exit 1)
 	@grep -E "^vt hold: setup" $(TOP_BUILD)/final_slow.log

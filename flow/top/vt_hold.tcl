@@ -1,8 +1,8 @@
 # Hold at FF alone on the final database and its parasitics (TOP_HOLD_SPEF,
 # the final SPEF by default): the worst hold slack through each cell's
 # outputs, for the LVT swap at SS, which sees no FF; each buffer's delay at FF
-# beside it, for the hold buffer trim at SS; and the final hold report and
-# figure.
+# beside it, for the hold buffer trim at SS; the endpoints within 10 ps of
+# hold; and the final hold report and figure.
 
 source $::env(TOP_FLOW)/one_corner.tcl
 source $::env(TOP_FLOW)/setup.tcl
@@ -47,6 +47,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 close $file
 close $buffer_file
+# Endpoints within 10 ps of hold, for the wide trim's hold mend
+set end_file [open $report_dir/hold_ends.txt w]
+foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 10.0] {
+  puts $end_file "[get_full_name [get_property $end endpoint]] [get_property $end slack]"
+}
+close $end_file
 report_checks -path_delay min -group_path_count 3 > $report_dir/final_hold.rpt
 puts [format "vt hold: %d cells, %d buffers, hold at FF %.1f ps" $cells $buffers [sta::worst_slack -min]]
 puts [format "vt hold: setup %.1f ps, tns %.1f ps at the %s corner" [sta::worst_slack -max] [sta::total_negative_slack -max] $::env(TOP_CORNER)]
