@@ -167,24 +167,24 @@ link inputs' hold.
      -
      - third partition sign-off run
    * - Top, registers after the block's ``clk`` pin
-     - 614.5 to 701.2 ps
-     - 459.8 to 542.1 ps
-     - 366.3 to 453.3 ps
-     - layout of the third top sign-off run (48cb64e)
-   * - Top, partitions' registers above the top registers' mean
-     - 10.3 ps
-     - 14.6 ps
-     - 18.8 ps
+     - 586.4 to 704.4 ps
+     - 433.9 to 557.9 ps
+     - 346.5 to 473.1 ps
+     - layout of the ninth top sign-off run (35dd1dc), the project's clock check
+   * - Top, partitions' registers against the top registers' mean
+     - -18.9 ps
+     - -5.6 ps
+     - +3.0 ps
      - same
    * - Top, mean arrival of the registers
-     - 650.6 ps
-     -
-     - 410.8 ps
-     - final layout of the top clock tree record (9ad3c4e)
+     - 628.0 ps
+     - 487.3 ps
+     - 406.0 ps
+     - same
 
-The top's figures are from those runs only and will change with the final tree. In the third top sign-off run the
-clock check failed on slew alone, 105.4 ps at TT on 604 of 5,131 register clock pins against 60 ps. ``pclk`` reaches
-92 clock sinks near the middle of the spine.
+The top's figures are from that layout only and change with each layout of the top. On it the project's clock
+check reads clock pin slew at most 57.9 ps at SS, 51.6 ps at TT and 49.1 ps at FF, in both modes, against 60 ps.
+``pclk`` reaches 92 clock sinks near the middle of the spine.
 
 Resets
 ------
@@ -454,12 +454,13 @@ M1 and above, none on a base layer.
 Not yet run
 -----------
 
-* The top has no passing sign-off run. Its eighth whole run (layout of c4c023a) passed every check but one, setup at
-  SS (+1.6 ps), hold at FF (+0.2 ps), port skew, LVS, DRC, routing and IR drop among them, and left the slew limit
-  open on 21 repeater inputs in the west column (worst 369 ps at SS against 320 ps). The open item is in
-  ``signoff/pending``.
+* The top has no passing sign-off run. Its ninth whole run (layout of 35dd1dc) passed 26 checks, setup at SS
+  (+1.9 ps), hold at FF (+5.1 ps), the slew limit, LVS, DRC and routing among them, and failed on the VSS drop
+  (2.32% against 2.25%) and on port skew at FF (46.3 ps against 44.4 ps, one link register of port 4). The open
+  items are in ``signoff/pending``.
 * The top of revision B (revision A's top layout with the revision B partition) had its first whole run on the
-  layout of c4c023a: every check but the same slew item passes, which stands open under its own pending row.
+  layout of c4c023a, where every check but the slew limit passed; on the layout of 35dd1dc its pending rows name the
+  same two items as revision A's.
 * ``make handoff`` has not been run on record.
 * The IR drop and power figures rest on the workload's activity and on 3 mW a SRAM.
 * A capture cycle with ``test_mode`` set, a scan definition file and the contents of the top's abstract and Liberty

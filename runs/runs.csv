@@ -57,3 +57,6 @@ top-39-signoff-7,2026-12-25,8da17e0,final after clock mend ECO rounds and trim (
 top-40-finish,2026-12-25,c4c023a,final after two finish rounds (enable trees clock leaves slew and port buffers; flow timer on OpenROAD extraction),1.6,0.0,0.5,,0,,,
 top-41-signoff-8,2026-12-25,c4c023a,final after two finish rounds (sign-off SS setup and FF hold),1.6,0.0,0.2,,0,,7634,
 top-42-signoff-revb-1,2026-12-25,c4c023a,revision B top: revision A's routed top with the revision B partition (sign-off SS setup and FF hold),1.6,0.0,0.2,,0,,7634,
+top-43-colstep-finish,2026-12-25,8331ef4,final after two finish rounds with the 110 um west-column step (flow timer on OpenROAD extraction),-11.8,-31.7,-16.4,,0,,,
+top-44-wide-trim,2026-12-25,35dd1dc,final after the wide trim (flow timer on OpenROAD extraction),1.7,0.0,5.1,,0,,,
+top-45-signoff-9,2026-12-25,35dd1dc,final after the wide trim (sign-off SS setup and FF hold),1.9,0.0,5.1,,0,,7585,

@@ -13,27 +13,26 @@ The RTL is frozen at commit 13274b7. A later RTL change needs a reason from a re
 named in its commit.
 
 The block is **not signed off**. Both revisions of the port partition pass their whole sign-off runs, also when
-rebuilt by one make from an empty build folder. The top's eighth whole sign-off run (revision A, layout of c4c023a)
-passes every check but one: setup at SS (+1.6 ps), hold at FF (+0.2 ps), port skew, LVS, DRC, routing, IR drop and the
-port buffers among them. It misses the slew limit on 21 repeater inputs in the west column (worst 369 ps against 320
-ps at SS), on upright repeater wires whose 150 um step crosses the link registers' fences; each ECO round's route
-takes other such wires over the limit as it mends the ones it is given. A shorter repeater step in the column showed
-no clear cost at global routing and halved the pins over the limit on the routed wires of a trial; it is the next
-change to weigh, on a new layout. The open item stands in `signoff/pending`. Revision B's top (revision A's layout
-with the revision B partition) had its first whole run, with the same result. Release 1.0 has not been made, because
-it needs SIGNOFF PASS at every level. The tables give each target against the latest measured figure and the commit
-that produced it.
+rebuilt by one make from an empty build folder. The top's ninth whole sign-off run (revision A, layout of 35dd1dc)
+passes 26 checks: setup at SS (+1.9 ps), hold at FF (+5.1 ps), the slew limit at every corner (for the first time
+on the top), LVS, DRC, routing and grid among them. It fails on two items that had passed on the eighth layout: the
+VSS drop (2.32% against 2.25%, at input and hold buffers on the die's west edge north of the partition row) and port
+skew at FF (46.3 ps against 44.4 ps on one link register of port 4, which the flow's own clock mend reads 10 ps
+lower); its electrical check fails only on the pending row that the slew no longer needs. This layout takes a 110 um
+repeater step on the west column's upright runs and a second, wider trim after the final stage's finish rounds.
+Both open items stand in `signoff/pending`. Release 1.0 has not been made, because it needs SIGNOFF PASS at every
+level. The tables give each target against the latest measured figure and the commit that produced it.
 
 ### Revision A
 
 | Target | Limit | Measured | Record | Commit |
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (29 in a run without `--record`) | runs/port_signoff_4.rst, runs/signoff.csv | f24e0cd |
-| Top sign-off | SIGNOFF PASS | eighth run OPEN: 28 checks pass; electrical open on slew alone (21 west-column repeater inputs, pending) | runs/top_signoff_8.rst, signoff/pending | c4c023a |
-| Core clock, setup at SS with 5% OCV | 0.8888 ns, slack >= 0 | partition +16.6 ps; top +1.6 ps (link5_data[174] into port 5's link register) | runs/port_signoff_4.rst, runs/top_signoff_8.rst | f24e0cd, c4c023a |
-| Hold at FF | slack >= 0 | partition +11.8 ps; top +0.2 ps (a scan shift path inside port 7's repeater) | runs/port_signoff_4.rst, runs/top_signoff_8.rst | f24e0cd, c4c023a |
-| Slew | at most 320 ps | partition passes; top 21 pins over at SS (8 at TT, 7 at FF), worst 369 ps (repeater5626/A), all on the west column's repeater wires | runs/top_signoff_8.rst | c4c023a |
-| Clock slew, port skew | at most 60 ps, 44.4 ps | partition 32.4 ps, 11.8 ps; top 38.7 ps at TT, port skew 38.2 ps at FF (port 5's link registers); the project's own clock check reads clock pin slew at most 58.0 ps at SS and passes | runs/top_signoff_8.rst | c4c023a |
+| Top sign-off | SIGNOFF PASS | ninth run FAIL: 26 checks pass; ir (VSS drop) and clocks (port skew at FF) fail, and electrical on a pending row left over from the slew (pending) | runs/top_signoff_9.rst, signoff/pending | 35dd1dc |
+| Core clock, setup at SS with 5% OCV | 0.8888 ns, slack >= 0 | partition +16.6 ps; top +1.9 ps | runs/port_signoff_4.rst, runs/top_signoff_9.rst | f24e0cd, 35dd1dc |
+| Hold at FF | slack >= 0 | partition +11.8 ps; top +5.1 ps | runs/port_signoff_4.rst, runs/top_signoff_9.rst | f24e0cd, 35dd1dc |
+| Slew | at most 320 ps | partition passes; top passes at SS, TT and FF (0 pins over) | runs/top_signoff_9.rst | 35dd1dc |
+| Clock slew, port skew | at most 60 ps, 44.4 ps | partition 32.4 ps, 11.8 ps; top clock slew passes, port skew 46.3 ps at FF (g_link[4].u_edge.out_valid, 1 of 2,312 port registers; fails, pending); the project's own clock check reads clock pin slew at most 57.9 ps at SS and passes | runs/top_signoff_9.rst | 35dd1dc |
 | SLVT share | at most 25% of cells | partition 3.8% | runs/port_signoff_3.rst | a9caa50 |
 | Partition outline | near 1:2 at 52%, at most 22,750 um2 | 106.92 x 212.76 um die (22,748 um2), 51.2% placed, 52.9% routed | runs/port_floorplan_sizing.rst | a9caa50 |
 | Block outline | channels at most 10 um, at most 275,310 um2 | 952.29 x 285.12 um (271,517 um2), 8 um channels | doc/plan/top_floorplan.rst | 76b5225 |
@@ -41,9 +40,9 @@ that produced it.
 | Top cells of its own (estimate 16,000) | synthesized logic at most 48,000 (1.5 times the limits' 32,000) | 8,859 synthesized (8,853 judged by the size check), 33,299 placed, 46,633 routed | runs/top_cell_count.rst, runs/runs.csv (top-28-signoff-3) | 48cb64e |
 | Latency, header cell to port 7 | at most 14 cycles | 11 | sign-off bench, runs/signoff.csv | b69ab0d |
 | Line rate, back-to-back 65-byte frames | at least 100% | 127.5% | sign-off bench, runs/signoff.csv | b69ab0d |
-| Static IR drop | 0.75% partition, 2.25% top | partition 0.25% (37.5 mW); top VSS 1.96%, VDD 1.90% (354.0 mW) | runs/top_signoff_8.rst | 43f49f2, c4c023a |
+| Static IR drop | 0.75% partition, 2.25% top | partition 0.25% (37.5 mW); top VSS 2.32% (fails, pending), VDD 1.67% (354.6 mW) | runs/top_signoff_9.rst | 43f49f2, 35dd1dc |
 | Spare groups | every cell within 15 um | partition 48 groups, farthest cell 12.9 um; top 369 groups, all within 15 um | runs/port_fifo_depth.rst, runs/top_placement.rst | 2ec3a3e, 76b5225 |
-| DRC and LVS | no error beyond a stock block's | partition 0 DRC, LVS clean; top 0 DRC markers, LVS clean | runs/top_signoff_8.rst | 43f49f2, c4c023a |
+| DRC and LVS | no error beyond a stock block's | partition 0 DRC, LVS clean; top 0 DRC markers, LVS clean | runs/top_signoff_9.rst | 43f49f2, 35dd1dc |
 | Scan shift through every chain | no broken chain | partition 6 chains, top 52 chains intact | runs/top_signoff_3.rst | 48cb64e |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 99.8% lines, 98.8% branches, 96.7% mutants; top mutants check passes with 4 survivors, listed in the verification notes | runs/ci_function_checks.rst, runs/top_signoff_4.rst | a9caa50, b69ab0d |
 
