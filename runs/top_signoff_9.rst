@@ -171,3 +171,24 @@ Open
   tap. A mend after the wide trim, as a last step, would keep the
   later steps from moving the register again.
 * Revision B's top on this layout: see below.
+
+Clock mend against the sign-off's mean (trial, after the sign-off)
+------------------------------------------------------------------
+
+The constraints' helper ``mean_clock_arrival clk`` reads 400.07 ps at FF on this layout in the flow's timer, and
+``g_link[4].u_edge.out_valid`` reads 417.8 ps early and 475.1 ps late, midway 446.5 ps: the sign-off's figures
+(mean 0.4 ns, register at 0.4464 ns). ``flow/top/clock_mend.tcl`` now takes that mean. Run on a copy of the final
+database of 35dd1dc, as a last step after the wide trim (the flow runs it before the ECO rounds at the corners)::
+
+    clock mend: 2357 port registers, mean arrival 400.1 ps at FF, limit 44.4 ps, aim 36.4 ps
+    clock mend: group below3_4      1 port registers, +46.4 to +46.4 ps from the mean
+    clock mend: group below3_4 loses pad clock_pad_below3_4_1, 17.2 ps
+    clock mend: group below2_4      1 port registers, +37.5 to +37.5 ps from the mean
+    clock mend: group below2_4 loses pad clock_pad_below2_4_0, 21.7 ps
+    clock mend: router markers 0
+    vt hold: setup -2.5 ps, tns -2.5 ps at the slow corner
+    vt hold: 47310 cells, 41568 buffers, hold at FF -8.8 ps
+
+As a last step it costs setup and hold that nothing after it repairs; in its place in the final stage, before the
+ECO rounds at the corners, the rounds repair what it moves. That needs the final stage again, which this session
+did not run: the change is committed for the next layout, and the layout of 35dd1dc was made without it.

@@ -3,7 +3,7 @@
 #
 # Port skew: each register that a top input port feeds is a port register,
 # and its clock arrival (midway between early and late) counts against the
-# port registers' mean. The tree was balanced at SS on estimated wires; at FF
+# mean clock arrival that the port budgets count from. The tree was balanced at SS on estimated wires; at FF
 # on extracted wires a group may lie later than the limit allows (port 6's
 # link registers, 45.3 ps after the mean against 44.4 ps, in the sign-off of
 # the layout of 30501b8). A group whose latest port register lies more than
@@ -43,7 +43,13 @@ foreach pin [get_fanout -from $inputs -endpoints_only] {
   dict set registers [$inst getName] [clock_arrival [sta::db_to_sta_pin $clock_pin]]
 }
 if {![dict size $registers]} { error "clock mend: no port register found" }
-set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
+# The mean is the one that the port budgets count from (mean_clock_arrival of
+# the constraints' helper), as the sign-off measures port skew against it. The
+# mean of the port registers alone read 410.3 ps at FF on the layout of
+# 35dd1dc against 400.1 ps, and left g_link[4].u_edge.out_valid 46.3 ps after
+# the sign-off's mean while it read 36.2 ps here.
+set mean [mean_clock_arrival clk]
+if {![string is double -strict $mean]} { error "clock mend: no mean clock arrival ($mean)" }
 
 # Each register's pad group, from the pads on its clock path
 set groups {}
