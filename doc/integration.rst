@@ -458,9 +458,8 @@ Not yet run
   (+1.9 ps), hold at FF (+5.1 ps), the slew limit, LVS, DRC and routing among them, and failed on the VSS drop
   (2.32% against 2.25%) and on port skew at FF (46.3 ps against 44.4 ps, one link register of port 4). The open
   items are in ``signoff/pending``.
-* The top of revision B (revision A's top layout with the revision B partition) had its first whole run on the
-  layout of c4c023a, where every check but the slew limit passed; on the layout of 35dd1dc its pending rows name the
-  same two items as revision A's.
+* The top of revision B (revision A's top layout with the revision B partition) had its second whole run on the
+  layout of 35dd1dc: SIGNOFF OPEN, with the same two items as revision A's top open under their own pending rows.
 * ``make handoff`` has not been run on record.
 * The IR drop and power figures rest on the workload's activity and on 3 mW a SRAM.
 * A capture cycle with ``test_mode`` set, a scan definition file and the contents of the top's abstract and Liberty

@@ -60,3 +60,4 @@ top-42-signoff-revb-1,2026-12-25,c4c023a,revision B top: revision A's routed top
 top-43-colstep-finish,2026-12-25,8331ef4,final after two finish rounds with the 110 um west-column step (flow timer on OpenROAD extraction),-11.8,-31.7,-16.4,,0,,,
 top-44-wide-trim,2026-12-25,35dd1dc,final after the wide trim (flow timer on OpenROAD extraction),1.7,0.0,5.1,,0,,,
 top-45-signoff-9,2026-12-25,35dd1dc,final after the wide trim (sign-off SS setup and FF hold),1.9,0.0,5.1,,0,,7585,
+top-46-signoff-revb-2,2026-12-25,35dd1dc,revision B top: revision A's routed top with the revision B partition (sign-off SS setup and FF hold),1.9,0.0,5.1,,0,,7585,

@@ -170,7 +170,7 @@ Open
   and make the clock mend take the same; with its mean at 400 ps the mend would take a pad off this register's
   tap. A mend after the wide trim, as a last step, would keep the
   later steps from moving the register again.
-* Revision B's top on this layout: see below.
+* Revision B's top on this layout: see below; it stands open on the same two items.
 
 Clock mend against the sign-off's mean (trial, after the sign-off)
 ------------------------------------------------------------------
@@ -192,3 +192,24 @@ database of 35dd1dc, as a last step after the wide trim (the flow runs it before
 As a last step it costs setup and hold that nothing after it repairs; in its place in the final stage, before the
 ECO rounds at the corners, the rounds repair what it moves. That needs the final stage again, which this session
 did not run: the change is committed for the next layout, and the layout of 35dd1dc was made without it.
+
+Revision B's top
+----------------
+
+``signoff run signoff/egr_top_revb.toml --record`` (the layout of 35dd1dc with the revision B partition's abstract
+and GDS, and the revision B top netlist; 74 minutes, after the revision A run)::
+
+    PASS  lvs          7 of 7 items passed, 1981 s
+    PASS  drc          3 of 3 items passed, 1638 s
+    OPEN  ir           1 of 2 items passed, 2770 s
+            fail drop/VSS: 2.3201 % (at most 2.25), 16.2 mV at input150 (1.323, 260.82) [open]
+    PASS  electrical   13 of 13 items passed, 2921 s
+    PASS  slack        39 of 39 items passed, 2921 s
+    OPEN  clocks       15 of 16 items passed, 3984 s
+            fail port_skew/func/FF/clk: 0.046348 ns (at most 0.04444), g_link[4].u_edge.out_valid$_DFF_P_/CLK [open]
+    figures: ... power_mw=354.67 setup_slack_ns=0.001894 hold_slack_ns=0.005124 bench_threshold_latency_cycles=12
+    SIGNOFF OPEN egr_top_revb (not signed off): 27 passed; open: ir, clocks; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+The same two items as revision A's top, each open under its own pending row, written before this run started; the
+slew limit passes. Setup at SS reads +1.9 ps, hold at FF +5.1 ps.

@@ -20,7 +20,7 @@ VSS drop (2.32% against 2.25%, at input and hold buffers on the die's west edge 
 skew at FF (46.3 ps against 44.4 ps on one link register of port 4, which the flow's own clock mend reads 10 ps
 lower); its electrical check fails only on the pending row that the slew no longer needs. This layout takes a 110 um
 repeater step on the west column's upright runs and a second, wider trim after the final stage's finish rounds.
-Both open items stand in `signoff/pending`. Release 1.0 has not been made, because it needs SIGNOFF PASS at every
+Both open items stand in `signoff/pending`; revision B's top, on the same layout, stands open on the same two (SIGNOFF OPEN, 27 checks pass). The clock mend now measures port skew from the sign-off's mean (7950ce1), which the next layout will carry. Release 1.0 has not been made, because it needs SIGNOFF PASS at every
 level. The tables give each target against the latest measured figure and the commit that produced it.
 
 ### Revision A
@@ -55,7 +55,7 @@ routed top with the revision B partition.
 | Target | Limit | Measured | Record | Commit |
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/port_revb_signoff.rst, runs/signoff.csv | 5410440 |
-| Top sign-off | SIGNOFF PASS | first run OPEN: 28 checks pass; electrical open on slew alone (the same 21 west-column repeater inputs as revision A's top, pending) | runs/top_signoff_8.rst, signoff/pending | c4c023a |
+| Top sign-off | SIGNOFF PASS | second run OPEN: 27 checks pass, slew among them; ir (VSS drop 2.32%) and clocks (port skew 46.3 ps at FF) open as on revision A's top (pending) | runs/top_signoff_9.rst, signoff/pending | 35dd1dc |
 | Setup at SS, hold at FF (partition) | slack >= 0 | +15.3 ps, +11.2 ps | runs/port_revb_signoff.rst | 5410440 |
 | Spare cells, stomp signature | at most 30 gates | 0 gates, 0 flops (16 D pins rewired on each stomp register) | runs/port_revb_signoff.rst | bcb0e39 |
 | Spare cells, start threshold | at most 30 gates, a few flops | 20 gates, 2 flops | runs/port_revb_signoff.rst | 5410440 |
