@@ -190,8 +190,8 @@ database of 35dd1dc, as a last step after the wide trim (the flow runs it before
     vt hold: 47310 cells, 41568 buffers, hold at FF -8.8 ps
 
 As a last step it costs setup and hold that nothing after it repairs; in its place in the final stage, before the
-ECO rounds at the corners, the rounds repair what it moves. That needs the final stage again, which this session
-did not run: the change is committed for the next layout, and the layout of 35dd1dc was made without it.
+ECO rounds at the corners, the rounds repair what it moves. That needs the final stage again, which has not run
+yet: the change is committed for the next layout, and the layout of 35dd1dc was made without it.
 
 Revision B's top
 ----------------
@@ -207,6 +207,7 @@ and GDS, and the revision B top netlist; 74 minutes, after the revision A run)::
     PASS  slack        39 of 39 items passed, 2921 s
     OPEN  clocks       15 of 16 items passed, 3984 s
             fail port_skew/func/FF/clk: 0.046348 ns (at most 0.04444), g_link[4].u_edge.out_valid$_DFF_P_/CLK [open]
+    PASS  routing      5 of 5 items passed, 4210 s
     figures: ... power_mw=354.67 setup_slack_ns=0.001894 hold_slack_ns=0.005124 bench_threshold_latency_cycles=12
     SIGNOFF OPEN egr_top_revb (not signed off): 27 passed; open: ir, clocks; not applicable: frozen, antenna,
     rebuilt, faults, record
