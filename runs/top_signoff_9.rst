@@ -175,7 +175,7 @@ Open
 Clock mend against the sign-off's mean (trial, after the sign-off)
 ------------------------------------------------------------------
 
-The constraints' helper ``mean_clock_arrival clk`` reads 400.07 ps at FF on this layout in the flow's timer, and
+The constraints' procedure ``mean_clock_arrival clk`` reads 400.07 ps at FF on this layout in the flow's timer, and
 ``g_link[4].u_edge.out_valid`` reads 417.8 ps early and 475.1 ps late, midway 446.5 ps: the sign-off's figures
 (mean 0.4 ns, register at 0.4464 ns). ``flow/top/clock_mend.tcl`` now takes that mean. Run on a copy of the final
 database of 35dd1dc, as a last step after the wide trim (the flow runs it before the ECO rounds at the corners)::

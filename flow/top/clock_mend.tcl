@@ -44,7 +44,7 @@ foreach pin [get_fanout -from $inputs -endpoints_only] {
 }
 if {![dict size $registers]} { error "clock mend: no port register found" }
 # The mean is the one that the port budgets count from (mean_clock_arrival of
-# the constraints' helper), as the sign-off measures port skew against it. The
+# the constraints' procedure), as the sign-off measures port skew against it. The
 # mean of the port registers alone read 410.3 ps at FF on the layout of
 # 35dd1dc against 400.1 ps, and left g_link[4].u_edge.out_valid 46.3 ps after
 # the sign-off's mean while it read 36.2 ps here.
