@@ -1,5 +1,5 @@
 Top sign-off, ninth whole run: shorter west-column repeater step and a wide trim
-==============================================================================
+================================================================================
 
 What changed
 ------------
