@@ -97,9 +97,10 @@ The block has two supply nets, ``VDD`` and ``VSS``, and no supply ports in its n
 ``VDD`` and ``VSS`` pins of its abstract, so that the chip's bump plan can see them. In the committed grid, M9 carries
 straps 1.6 um wide, one of each net every 10 um, and M8 carries straps every 6 um beneath them.
 
-The IR analysis assumes a bump for each rail on a 50 um pitch, 95 a rail, standing on every fifth M9 strap of its net.
-Each bump is modelled as five supply points 4 um apart along its strap, under a 16 um pad. The chip's bump plan must
-provide these sites, or a supply at least as stiff.
+The IR analysis assumes a bump for each rail on a 50 um pitch, 95 a rail, standing on every fifth M9 strap of its net,
+in five rows centred on the die's height (one on its middle line, y = 142.56 um). Each bump is modelled as five supply
+points 4 um apart along its strap, under a 16 um pad. The chip's bump plan must provide these sites, or a supply at
+least as stiff.
 
 .. list-table::
    :header-rows: 1
@@ -109,10 +110,10 @@ provide these sites, or a supply at least as stiff.
      - Bump rows, y (um)
    * - ``VDD``
      - 24.2 + 50 k, k = 0 to 18
-     - 25, 75, 125, 175, 225
+     - 42.56, 92.56, 142.56, 192.56, 242.56
    * - ``VSS``
      - 49.2 + 50 k, k = 0 to 18
-     - 25, 75, 125, 175, 225
+     - 42.56, 92.56, 142.56, 192.56, 242.56
 
 Static IR drop is held within 3% per rail, split as 0.75% inside a partition and 2.25% in the top, because the top
 carries the whole block's current from the bumps to the partitions' pins. Every SRAM is counted at 3 mW.

@@ -4,6 +4,12 @@
 # 49.2 um plus multiples of 50, on every fifth M9 strap of their net. A bump's
 # 16 um pad feeds its strap along its whole footprint, so each bump is written
 # as five points 4 um apart on the strap.
+#
+# The rows are centred on the die's height: one row on its middle line and one
+# every 50 um from it, as far as the M9 straps hold a whole pad. Rows from
+# y = 25 um left 60 um at the north edge without a row against 17 um at the
+# south, and the VSS drop peaked at the north-west corner, 48 um from the
+# nearest VSS column and 35 um above the last row.
 
 source $::env(TOP_FLOW)/setup.tcl
 read_stage floorplan
@@ -29,13 +35,16 @@ foreach name {VDD VSS} {
   }
 }
 
+set die [$block getDieArea]
+set middle [expr {round(([$die yMin] + [$die yMax]) / 2.0) / double($dbu)}]
 set out [open $::env(TOP_BUMPS) w]
 puts $out "\[power\]"
 foreach name {VDD VSS} {
   set points {}
   foreach x [dict get $straps $name] {
-    for {set y 25.0} {$y + 8.0 <= $high} {set y [expr {$y + 50.0}]} {
-      if {$y - 8.0 < $low} continue
+    for {set k -10} {$k <= 10} {incr k} {
+      set y [expr {$middle + 50.0 * $k}]
+      if {$y - 8.0 < $low || $y + 8.0 > $high} continue
       for {set d -8.0} {$d <= 8.0} {set d [expr {$d + 4.0}]} {
         lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $d}]]
       }
