@@ -134,7 +134,7 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.sum
 	@grep -E "^top route|^route:" $(TOP_BUILD)/route.log
 	@grep -E "GRT-9038" $(TOP_BUILD)/route.log | tail -1
 TOP_FINAL_INPUTS = $(TOP_BUILD)/routed.odb $(TOP_SDC) $(TOP_PORT_FILES) $(TOP_PNR_STEPS) \
-  $(addprefix $(TOP_FLOW)/,setup.tcl spares.tcl repeaters.tcl fences.tcl route_steps.tcl route_session.tcl eco.tcl vt_swap.tcl vt_final.tcl one_corner.tcl vt_hold.tcl eco_corners.tcl extract.tcl eco_session.tcl clock_mend.tcl trim.tcl finish.tcl)
+  $(addprefix $(TOP_FLOW)/,setup.tcl spares.tcl repeaters.tcl fences.tcl route_steps.tcl route_session.tcl eco.tcl vt_swap.tcl vt_final.tcl one_corner.tcl vt_hold.tcl eco_corners.tcl extract.tcl eco_session.tcl clock_mend.tcl trim.tcl finish.tcl last_mend.tcl)
 $(TOP_BUILD)/final.sum: $(TOP_FINAL_INPUTS) FORCE
 	$(call top_sum,$(TOP_THREADS) $(TOP_ROUTE_TIME_LIMIT))
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum
@@ -164,6 +164,9 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum
 	TOP_CORNER=fast TOP_HOLD_SPEF=$(TOP_BUILD)/trim_wide.spef $(TOP_PNR_CMD) $(TOP_FLOW)/vt_hold.tcl > $(TOP_BUILD)/vt_hold_wide.log 2>&1 || (tail -30 $(TOP_BUILD)/vt_hold_wide.log; exit 1)
 	TOP_TRIM_WIDE=1 TOP_CORNER=slow TOP_OPEN_SPEF=$(TOP_BUILD)/trim_wide.spef $(TOP_PNR_CMD) $(TOP_FLOW)/trim.tcl > $(TOP_BUILD)/trim_wide.log 2>&1 || (tail -30 $(TOP_BUILD)/trim_wide.log; exit 1)
 	@grep -E "^trim wide: (before|[0-9]+ (endpoints|cells|pins|slow|scan)|router|nothing|dropped)" $(TOP_BUILD)/trim_wide.log
+	$(call top_open_extract,last.spef) > $(TOP_BUILD)/extract_last.log 2>&1 || (tail -20 $(TOP_BUILD)/extract_last.log; exit 1)
+	TOP_CORNER=slow TOP_OPEN_SPEF=$(TOP_BUILD)/last.spef $(TOP_PNR_CMD) $(TOP_FLOW)/last_mend.tcl > $(TOP_BUILD)/last_mend.log 2>&1 || (tail -30 $(TOP_BUILD)/last_mend.log; exit 1)
+	@grep -E "^last mend: (before|g_|[0-9-]+ (enable|cells)|router|nothing|round)" $(TOP_BUILD)/last_mend.log
 	$(call top_open_extract,final.spef) > $(TOP_BUILD)/extract_final.log 2>&1 || (tail -20 $(TOP_BUILD)/extract_final.log; exit 1)
 	TOP_CORNER=slow TOP_HOLD_SPEF=$(TOP_BUILD)/final.spef $(TOP_PNR_CMD) $(TOP_FLOW)/vt_hold.tcl > $(TOP_BUILD)/final_slow.log 2>&1 || (tail -30 $(TOP_BUILD)/final_slow.log; exit 1)
 	@grep -E "^vt hold: setup" $(TOP_BUILD)/final_slow.log
