@@ -5,10 +5,11 @@
 # Enable trunks. The finish rounds rebuild a clock gate's enable as one level of buffers, one
 # for each run of at most ten clones, driven from the root net of its old tree.
 # On the layout of 379b7d3 that root was driven from 80 um south of port 7's
-# repeater gate column (x = 838 um, y = 130 to 208 um), and the wide trim then
-# took out the level's buffer of the northern six clones, whose own net spans
-# under 15 um: the root net ran 156 um up the column with three buffers and six
-# enables on it (48 fF), and 25 enables missed setup, by up to 32.0 ps.
+# repeater gate column (x = 838 um, y = 130 to 208 um), and after the rebuild
+# the enables missed setup by up to 37.6 ps. The wide trim then took out the
+# level's buffer of the northern six clones, whose own net spans under 15 um:
+# the root net ran 156 um up the column with three buffers and six enables on
+# it (48 fF), and 25 enables missed setup, by up to 32.0 ps.
 #
 # On the layout of 35dd1dc, before the finish rounds rebuilt it, that enable
 # went from the same root driver to one buffer at the column's south end that
