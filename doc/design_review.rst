@@ -97,7 +97,10 @@ Review of the plan
        partitions 5 and 6. After the grid revision the fifth whole run (layout of 30501b8) measured VDD 2.02% and
        VSS 2.266% against 2.25%, failed on VSS, at a hold buffer in the west column. With one pair of M6 straps in
        each reserved band inside the west column, the seventh whole run (layout of 8da17e0) measured VSS 1.96% and
-       VDD 1.90% (353.9 mW), passed.
+       VDD 1.90% (353.9 mW), passed. The ninth (layout of 35dd1dc) measured VSS 2.32%, failed, at port input buffers
+       at the die's west edge north of the partition row, 48 um from the nearest VSS bump column and 35 um above the
+       last bump row. With the bump rows centred on the die's height (same 95 bumps a rail), the tenth (layout of
+       c67bade) measured VSS 2.00% and VDD 1.79% (354.7 mW), passed.
        The two levels' drops have not been added together.
    * - **Spare coverage at the top.** A group of about 1.7 um2 covers at most about 450 um2 under the 15 um rule. The
        top's cells are spread over about 50,000 um2, so about 150 groups are needed, 13% of the top's cell area against

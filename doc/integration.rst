@@ -131,11 +131,11 @@ carries the whole block's current from the bumps to the partitions' pins. Every 
      - third partition sign-off run
    * - Top
      - 2.25%
-     - VDD 1.80% (12.6 mV), VSS 2.01% (14.1 mV), 345 mW for the block
-     - sign-off ``ir`` group on the grid revision (``top_ir_1``)
+     - VDD 1.79% (12.5 mV), VSS 2.00% (14.0 mV), 354.7 mW for the block
+     - tenth top sign-off run (layout of c67bade)
 
-The top's figures come from the layout of the grid revision, which has had no whole sign-off run. Its worst points are
-at the west column's east edge beside partition 0, and VSS keeps 0.24% of margin.
+On that layout the worst VSS point is a port input buffer at the die's west edge north of the partition row
+(1.3, 260.8 um), and the worst VDD point a repeater in the channel at (725.0, 47.8 um); VSS keeps 0.25% of margin.
 
 Clock
 -----
@@ -168,23 +168,28 @@ link inputs' hold.
      -
      - third partition sign-off run
    * - Top, registers after the block's ``clk`` pin
-     - 586.4 to 704.4 ps
-     - 433.9 to 557.9 ps
-     - 346.5 to 473.1 ps
-     - layout of the ninth top sign-off run (35dd1dc), the project's clock check
+     - 586.3 to 696.8 ps
+     - 433.8 to 550.7 ps
+     - 346.4 to 465.7 ps
+     - layout of the tenth top sign-off run (c67bade), the project's clock check
    * - Top, partitions' registers against the top registers' mean
-     - -18.9 ps
+     - -18.8 ps
      - -5.6 ps
-     - +3.0 ps
+     - +3.1 ps
      - same
    * - Top, mean arrival of the registers
-     - 628.0 ps
-     - 487.3 ps
-     - 406.0 ps
+     - 627.5 ps
+     - 486.9 ps
+     - 405.6 ps
      - same
+   * - Top, port skew against the mean clock arrival (2,312 port registers)
+     - 20.1 ps
+     - 31.8 ps
+     - 38.3 ps
+     - tenth top sign-off run, ``clocks`` group
 
 The top's figures are from that layout only and change with each layout of the top. On it the project's clock
-check reads clock pin slew at most 57.9 ps at SS, 51.6 ps at TT and 49.1 ps at FF, in both modes, against 60 ps.
+check reads clock pin slew at most 58.1 ps at SS, 51.9 ps at TT and 49.5 ps at FF, in both modes, against 60 ps.
 ``pclk`` reaches 92 clock sinks near the middle of the spine.
 
 Resets
@@ -455,13 +460,11 @@ M1 and above, none on a base layer.
 Not yet run
 -----------
 
-* The top has no passing sign-off run. Its ninth whole run (layout of 35dd1dc) passed 26 checks, setup at SS
-  (+1.9 ps), hold at FF (+5.1 ps), the slew limit, LVS, DRC and routing among them, and failed on the VSS drop
-  (2.32% against 2.25%) and on port skew at FF (46.3 ps against 44.4 ps, one link register of port 4). The open
-  items are in ``signoff/pending``.
-* The top of revision B (revision A's top layout with the revision B partition) had its second whole run on the
-  layout of 35dd1dc: SIGNOFF OPEN, with the same two items as revision A's top open under their own pending rows.
-* ``make handoff`` has not been run on record.
+* The top of revision A passes its whole sign-off run (eleventh run, layout of c67bade, SIGNOFF PASS).
+* The top of revision B (revision A's top layout with the revision B partition) last ran on the layout of 35dd1dc:
+  SIGNOFF OPEN, on the VSS drop and port skew that revision A's top then failed. Its run on the layout of c67bade
+  has not finished.
+* Release 1.0, one ``make signoff`` from a clean checkout, has not been run.
 * The IR drop and power figures rest on the workload's activity and on 3 mW a SRAM.
 * A capture cycle with ``test_mode`` set, a scan definition file and the contents of the top's abstract and Liberty
   views have not been checked.

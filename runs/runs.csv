@@ -61,3 +61,6 @@ top-43-colstep-finish,2026-12-25,8331ef4,final after two finish rounds with the 
 top-44-wide-trim,2026-12-25,35dd1dc,final after the wide trim (flow timer on OpenROAD extraction),1.7,0.0,5.1,,0,,,
 top-45-signoff-9,2026-12-25,35dd1dc,final after the wide trim (sign-off SS setup and FF hold),1.9,0.0,5.1,,0,,7585,
 top-46-signoff-revb-2,2026-12-25,35dd1dc,revision B top: revision A's routed top with the revision B partition (sign-off SS setup and FF hold),1.9,0.0,5.1,,0,,7585,
+top-47-last-mend,2026-12-25,c67bade,final after the last mend: enable trunk and detoured wires (flow timer on OpenROAD extraction),3.7,0.0,5.4,,0,,,
+top-48-signoff-10,2026-12-25,c67bade,final after the last mend (sign-off SS setup and FF hold; failed only on two stale pending rows),3.7,0.0,5.4,,0,,7587,
+top-49-signoff-11,2026-12-26,c67bade,final after the last mend (sign-off SS setup and FF hold; SIGNOFF PASS),3.7,0.0,5.4,,0,,7587,

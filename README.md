@@ -12,27 +12,27 @@ counter readout.
 The RTL is frozen at commit 13274b7. A later RTL change needs a reason from a report, a review or a failing test,
 named in its commit.
 
-The block is **not signed off**. Both revisions of the port partition pass their whole sign-off runs, also when
-rebuilt by one make from an empty build folder. The top's ninth whole sign-off run (revision A, layout of 35dd1dc)
-passes 26 checks: setup at SS (+1.9 ps), hold at FF (+5.1 ps), the slew limit at every corner (for the first time
-on the top), LVS, DRC, routing and grid among them. It fails on two items that had passed on the eighth layout: the
-VSS drop (2.32% against 2.25%, at input and hold buffers on the die's west edge north of the partition row) and port
-skew at FF (46.3 ps against 44.4 ps on one link register of port 4, which the flow's own clock mend reads 10 ps
-lower); its electrical check fails only on the pending row that the slew no longer needs. This layout takes a 110 um
-repeater step on the west column's upright runs and a second, wider trim after the final stage's finish rounds.
-Both open items stand in `signoff/pending`; revision B's top, on the same layout, stands open on the same two (SIGNOFF OPEN, 27 checks pass). The clock mend now measures port skew from the sign-off's mean (7950ce1), which the next layout will carry. Release 1.0 has not been made, because it needs SIGNOFF PASS at every
-level. The tables give each target against the latest measured figure and the commit that produced it.
+The block is **not released**. Both revisions of the port partition pass their whole sign-off runs, also when
+rebuilt by one make from an empty build folder. The top of revision A passes its whole sign-off run (eleventh run,
+layout of c67bade, SIGNOFF PASS, 29 checks): setup at SS +3.7 ps, hold at FF +5.4 ps, VSS drop 2.00% and port skew at
+FF 38.3 ps, the two items that the ninth run had failed. The bump rows are now centred on the die's height (same
+95 bumps a rail, see the integration notes), the clock mend measures port skew from the mean clock arrival that the
+port budgets use, and a last mend after the wide trim rebuilds a failing clock gate enable as one trunk and routes
+detoured wires again. Revision B's top, revision A's layout with the revision B partition, last ran on the layout of
+35dd1dc (SIGNOFF OPEN); its run on the layout of c67bade has not finished, and `signoff/pending` is empty. Release 1.0
+has not been made: it needs SIGNOFF PASS at every level from one `make signoff` in a clean checkout. The tables give
+each target against the latest measured figure and the commit that produced it.
 
 ### Revision A
 
 | Target | Limit | Measured | Record | Commit |
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (29 in a run without `--record`) | runs/port_signoff_4.rst, runs/signoff.csv | f24e0cd |
-| Top sign-off | SIGNOFF PASS | ninth run FAIL: 26 checks pass; ir (VSS drop) and clocks (port skew at FF) fail, and electrical on a pending row left over from the slew (pending) | runs/top_signoff_9.rst, signoff/pending | 35dd1dc |
-| Core clock, setup at SS with 5% OCV | 0.8888 ns, slack >= 0 | partition +16.6 ps; top +1.9 ps | runs/port_signoff_4.rst, runs/top_signoff_9.rst | f24e0cd, 35dd1dc |
-| Hold at FF | slack >= 0 | partition +11.8 ps; top +5.1 ps | runs/port_signoff_4.rst, runs/top_signoff_9.rst | f24e0cd, 35dd1dc |
-| Slew | at most 320 ps | partition passes; top passes at SS, TT and FF (0 pins over) | runs/top_signoff_9.rst | 35dd1dc |
-| Clock slew, port skew | at most 60 ps, 44.4 ps | partition 32.4 ps, 11.8 ps; top clock slew passes, port skew 46.3 ps at FF (g_link[4].u_edge.out_valid, 1 of 2,312 port registers; fails, pending); the project's own clock check reads clock pin slew at most 57.9 ps at SS and passes | runs/top_signoff_9.rst | 35dd1dc |
+| Top sign-off | SIGNOFF PASS | eleventh run SIGNOFF PASS, 29 checks (the tenth, on the same layout, failed only on two pending rows that nothing failed under) | runs/top_signoff_10.rst, runs/signoff.csv | c67bade |
+| Core clock, setup at SS with 5% OCV | 0.8888 ns, slack >= 0 | partition +16.6 ps; top +3.7 ps | runs/port_signoff_4.rst, runs/top_signoff_10.rst | f24e0cd, c67bade |
+| Hold at FF | slack >= 0 | partition +11.8 ps; top +5.4 ps | runs/port_signoff_4.rst, runs/top_signoff_10.rst | f24e0cd, c67bade |
+| Slew | at most 320 ps | partition passes; top passes at SS, TT and FF (0 pins over, worst 306.4 ps at SS) | runs/top_signoff_10.rst | c67bade |
+| Clock slew, port skew | at most 60 ps, 44.4 ps | partition 32.4 ps, 11.8 ps; top clock slew 38.7 ps at TT, port skew 20.1 / 31.8 / 38.3 ps at SS / TT / FF (0 of 2,312 port registers over); the project's own clock check reads clock pin slew at most 58.1 ps at SS and passes | runs/top_signoff_10.rst | c67bade |
 | SLVT share | at most 25% of cells | partition 3.8% | runs/port_signoff_3.rst | a9caa50 |
 | Partition outline | near 1:2 at 52%, at most 22,750 um2 | 106.92 x 212.76 um die (22,748 um2), 51.2% placed, 52.9% routed | runs/port_floorplan_sizing.rst | a9caa50 |
 | Block outline | channels at most 10 um, at most 275,310 um2 | 952.29 x 285.12 um (271,517 um2), 8 um channels | doc/plan/top_floorplan.rst | 76b5225 |
@@ -40,9 +40,10 @@ level. The tables give each target against the latest measured figure and the co
 | Top cells of its own (estimate 16,000) | synthesized logic at most 48,000 (1.5 times the limits' 32,000) | 8,859 synthesized (8,853 judged by the size check), 33,299 placed, 46,633 routed | runs/top_cell_count.rst, runs/runs.csv (top-28-signoff-3) | 48cb64e |
 | Latency, header cell to port 7 | at most 14 cycles | 11 | sign-off bench, runs/signoff.csv | b69ab0d |
 | Line rate, back-to-back 65-byte frames | at least 100% | 127.5% | sign-off bench, runs/signoff.csv | b69ab0d |
-| Static IR drop | 0.75% partition, 2.25% top | partition 0.25% (37.5 mW); top VSS 2.32% (fails, pending), VDD 1.67% (354.6 mW) | runs/top_signoff_9.rst | 43f49f2, 35dd1dc |
+| Static IR drop | 0.75% partition, 2.25% top | partition 0.25% (37.5 mW); top VSS 2.00%, VDD 1.79% (354.7 mW), with the bump rows centred | runs/top_signoff_10.rst | 43f49f2, c67bade |
 | Spare groups | every cell within 15 um | partition 48 groups, farthest cell 12.9 um; top 369 groups, all within 15 um | runs/port_fifo_depth.rst, runs/top_placement.rst | 2ec3a3e, 76b5225 |
-| DRC and LVS | no error beyond a stock block's | partition 0 DRC, LVS clean; top 0 DRC markers, LVS clean | runs/top_signoff_9.rst | 43f49f2, 35dd1dc |
+| DRC and LVS | no error beyond a stock block's | partition 0 DRC, LVS clean; top 0 DRC markers, LVS clean | runs/top_signoff_10.rst | 43f49f2, c67bade |
+| Hand-off views | built by `make handoff` | both levels and revisions: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode | runs/handoff_1.rst | c67bade |
 | Scan shift through every chain | no broken chain | partition 6 chains, top 52 chains intact | runs/top_signoff_3.rst | 48cb64e |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 99.8% lines, 98.8% branches, 96.7% mutants; top mutants check passes with 4 survivors, listed in the verification notes | runs/ci_function_checks.rst, runs/top_signoff_4.rst | a9caa50, b69ab0d |
 
@@ -55,7 +56,7 @@ routed top with the revision B partition.
 | Target | Limit | Measured | Record | Commit |
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/port_revb_signoff.rst, runs/signoff.csv | 5410440 |
-| Top sign-off | SIGNOFF PASS | second run OPEN: 27 checks pass, slew among them; ir (VSS drop 2.32%) and clocks (port skew 46.3 ps at FF) open as on revision A's top (pending) | runs/top_signoff_9.rst, signoff/pending | 35dd1dc |
+| Top sign-off | SIGNOFF PASS | second run (layout of 35dd1dc) OPEN: 27 checks pass; ir (VSS drop 2.32%) and clocks (port skew 46.3 ps at FF) open as on revision A's top; the third run, on the layout of c67bade, has not finished | runs/top_signoff_9.rst | 35dd1dc |
 | Setup at SS, hold at FF (partition) | slack >= 0 | +15.3 ps, +11.2 ps | runs/port_revb_signoff.rst | 5410440 |
 | Spare cells, stomp signature | at most 30 gates | 0 gates, 0 flops (16 D pins rewired on each stomp register) | runs/port_revb_signoff.rst | bcb0e39 |
 | Spare cells, start threshold | at most 30 gates, a few flops | 20 gates, 2 flops | runs/port_revb_signoff.rst | 5410440 |
