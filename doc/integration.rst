@@ -460,10 +460,8 @@ M1 and above, none on a base layer.
 Not yet run
 -----------
 
-* The top of revision A passes its whole sign-off run (eleventh run, layout of c67bade, SIGNOFF PASS).
-* The top of revision B (revision A's top layout with the revision B partition) last ran on the layout of 35dd1dc:
-  SIGNOFF OPEN, on the VSS drop and port skew that revision A's top then failed. Its run on the layout of c67bade
-  has not finished.
+* The tops of both revisions pass their whole sign-off runs on the layout of c67bade (SIGNOFF PASS, 29 checks
+  each), run one at a time on a build folder that held the stages already; no clean-checkout run has passed yet.
 * Release 1.0, one ``make signoff`` from a clean checkout, has not been run.
 * The IR drop and power figures rest on the workload's activity and on 3 mW a SRAM.
 * A capture cycle with ``test_mode`` set, a scan definition file and the contents of the top's abstract and Liberty

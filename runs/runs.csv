@@ -64,3 +64,4 @@ top-46-signoff-revb-2,2026-12-25,35dd1dc,revision B top: revision A's routed top
 top-47-last-mend,2026-12-25,c67bade,final after the last mend: enable trunk and detoured wires (flow timer on OpenROAD extraction),3.7,0.0,5.4,,0,,,
 top-48-signoff-10,2026-12-25,c67bade,final after the last mend (sign-off SS setup and FF hold; failed only on two stale pending rows),3.7,0.0,5.4,,0,,7587,
 top-49-signoff-11,2026-12-26,c67bade,final after the last mend (sign-off SS setup and FF hold; SIGNOFF PASS),3.7,0.0,5.4,,0,,7587,
+top-50-signoff-revb-3,2026-12-26,c67bade,revision B top: revision A's routed top with the revision B partition (sign-off SS setup and FF hold; SIGNOFF PASS),3.7,0.0,5.4,,0,,7587,

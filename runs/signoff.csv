@@ -46,16 +46,16 @@ egr_top,wire_length_um,1.9754e+06
 egr_top_revb,bench_latency_cycles,11
 egr_top_revb,bench_line_rate_pct,127.5
 egr_top_revb,bench_threshold_latency_cycles,12
-egr_top_revb,cell_area_um2,7585.01
+egr_top_revb,cell_area_um2,7587.02
 egr_top_revb,core_area_um2,268849
 egr_top_revb,die_area_um2,271517
 egr_top_revb,excepted_endpoints,460
 egr_top_revb,exceptions,17
-egr_top_revb,hold_slack_ns,0.005124
+egr_top_revb,hold_slack_ns,0.005366
 egr_top_revb,max_delays_ns,0.8888
 egr_top_revb,period_ns,0.8888
-egr_top_revb,power_mw,354.674
-egr_top_revb,setup_slack_ns,0.001894
+egr_top_revb,power_mw,354.748
+egr_top_revb,setup_slack_ns,0.003665
 egr_top_revb,synth_cells,8859
 egr_top_revb,timed_endpoints,30035
-egr_top_revb,wire_length_um,1.97299e+06
+egr_top_revb,wire_length_um,1.9754e+06

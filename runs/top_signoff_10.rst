@@ -229,6 +229,29 @@ The same command on the same layout with those rows gone (626c280), started at o
 Its figures are those of the tenth run. The worst slew is 306.4 ps at SS on ``repeater2025/A`` (limit 320 ps);
 clock pin slew at most 38.7 ps at TT; 0 of 58,007 signal nets open, no short, no router marker.
 
+Revision B's top
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/egr_top_revb.toml --record`` on the same layout with the revision B partition's abstract and
+GDS (``make top-revb-gds top-revb-synth`` after the final stage), its pending rows taken out first (0e7d645),
+83 minutes::
+
+    PASS  bench        16 of 16 items passed, 230 s
+    PASS  drc          3 of 3 items passed, 1956 s
+    PASS  electrical   13 of 13 items passed, 2000 s
+    PASS  slack        39 of 39 items passed, 2001 s
+    PASS  lvs          7 of 7 items passed, 2167 s
+    PASS  power        4 of 4 items passed, 3079 s
+    PASS  clocks       16 of 16 items passed, 3943 s
+    PASS  grid         7 of 7 items passed, 4136 s
+    PASS  ir           2 of 2 items passed, 4476 s
+    PASS  routing      5 of 5 items passed, 4982 s
+    figures: ... bench_threshold_latency_cycles=12 ... power_mw=354.75 period_ns=0.8888 setup_slack_ns=0.003665
+    hold_slack_ns=0.005366 ...
+    SIGNOFF PASS egr_top_revb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+VSS drop 1.9959%, VDD 1.7896%, port skew at FF 38.3 ps: the figures of revision A's top on this layout.
+
 Open
 ----
 
@@ -236,6 +259,5 @@ Open
   stands, and the wide trim may take out a run's buffer (its output net is short) although its input net is long
   and shared. Both took port 7's enable from a pass to -37.6 and -32.0 ps on this layout; the last mend repairs
   the result, but neither step has been changed.
-* Revision B's top on this layout: its own record below, once run.
 * The project's own checks and revision B are rebuilt by ``make signoff`` from a clean checkout for release 1.0,
   which has not been run.

@@ -18,9 +18,9 @@ layout of c67bade, SIGNOFF PASS, 29 checks): setup at SS +3.7 ps, hold at FF +5.
 FF 38.3 ps, the two items that the ninth run had failed. The bump rows are now centred on the die's height (same
 95 bumps a rail, see the integration notes), the clock mend measures port skew from the mean clock arrival that the
 port budgets use, and a last mend after the wide trim rebuilds a failing clock gate enable as one trunk and routes
-detoured wires again. Revision B's top, revision A's layout with the revision B partition, last ran on the layout of
-35dd1dc (SIGNOFF OPEN); its run on the layout of c67bade has not finished, and `signoff/pending` is empty. Release 1.0
-has not been made: it needs SIGNOFF PASS at every level from one `make signoff` in a clean checkout. The tables give
+detoured wires again. Revision B's top, revision A's layout with the revision B partition, passes its whole run on the same
+layout too (SIGNOFF PASS, 29 checks), and `signoff/pending` is empty. Release 1.0 has not been made: it needs SIGNOFF
+PASS at every level from one `make signoff` in a clean checkout, which has not been run. The tables give
 each target against the latest measured figure and the commit that produced it.
 
 ### Revision A
@@ -56,7 +56,7 @@ routed top with the revision B partition.
 | Target | Limit | Measured | Record | Commit |
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/port_revb_signoff.rst, runs/signoff.csv | 5410440 |
-| Top sign-off | SIGNOFF PASS | second run (layout of 35dd1dc) OPEN: 27 checks pass; ir (VSS drop 2.32%) and clocks (port skew 46.3 ps at FF) open as on revision A's top; the third run, on the layout of c67bade, has not finished | runs/top_signoff_9.rst | 35dd1dc |
+| Top sign-off | SIGNOFF PASS | third run SIGNOFF PASS, 29 checks: setup +3.7 ps at SS, hold +5.4 ps at FF, VSS drop 2.00%, port skew 38.3 ps at FF | runs/top_signoff_10.rst, runs/signoff.csv | c67bade |
 | Setup at SS, hold at FF (partition) | slack >= 0 | +15.3 ps, +11.2 ps | runs/port_revb_signoff.rst | 5410440 |
 | Spare cells, stomp signature | at most 30 gates | 0 gates, 0 flops (16 D pins rewired on each stomp register) | runs/port_revb_signoff.rst | bcb0e39 |
 | Spare cells, start threshold | at most 30 gates, a few flops | 20 gates, 2 flops | runs/port_revb_signoff.rst | 5410440 |
