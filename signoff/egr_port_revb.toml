@@ -41,7 +41,7 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = ["mac_tready"]
 modes = ["func"]
-input_ns = [0.0, 0.455]
+input_ns = [-0.060, 0.500]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
