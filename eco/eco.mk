@@ -94,7 +94,13 @@ signoff-top-revb: signoff-port-revb top-revb-gds top-revb-synth
 # Checks of revision B against revision A: spare cells used by each change,
 # and a layout XOR of both levels that must find nothing below M1
 REVB_CHECKS_DIR := build/checks/revb
-checks-revb: checks-revb-spares checks-revb-xor
+checks-revb: checks-revb-spares checks-revb-xor checks-revb-vt-share
+
+# SLVT share of revision B's partition after its ECO, and of the block with it
+checks-revb-vt-share:
+	@mkdir -p $(REVB_CHECKS_DIR)
+	@$(call vt_share_run,$(REVB_PORT_DIR)/6_final.odb,$(REVB_CHECKS_DIR)/vt_share_port.log)
+	@$(call vt_share_run,$(TOP_BUILD)/final.odb,$(REVB_CHECKS_DIR)/vt_share_top.log,CHECK_PARTS=egr_port=$(REVB_CHECKS_DIR)/vt_share_port.log)
 
 checks-revb-spares:
 	python3 scripts/spare_use.py $(PORT_DIR)/6_final.v $(REVB_PORT_DIR)/6_final.v $(REVB_PORT_DIR)/eco_spares.txt
@@ -113,4 +119,4 @@ checks-revb-bad:
 	$(PYTHON_EXE) tests/cases/base_layer_edit.py $(REVB_PORT_DIR)/6_final.gds $(REVB_CHECKS_DIR)/egr_port_base_edit.gds egr_port
 	! $(PYTHON_EXE) scripts/layout_xor.py $(PORT_DIR)/6_final.gds $(REVB_CHECKS_DIR)/egr_port_base_edit.gds egr_port
 
-.PHONY: checks-revb checks-revb-spares checks-revb-xor checks-revb-bad
+.PHONY: checks-revb checks-revb-spares checks-revb-xor checks-revb-vt-share checks-revb-bad

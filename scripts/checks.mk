@@ -16,9 +16,23 @@ CHECKS_SRAM_MODEL := tb/models/fakeram_256x128.sv
 CHECKS_TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/egr_top.json"))["files"]))')
 
 .PHONY: checks checks-stomp-mask checks-scan-shift checks-scan-shift-port checks-scan-shift-top checks-xprop checks-xprop-rtl \
-    checks-xprop-port checks-flat-timing checks-flat-timing-placed checks-bad checks-bad-abstract
+    checks-xprop-port checks-flat-timing checks-flat-timing-placed checks-bad checks-bad-abstract \
+    checks-vt-share checks-vt-share-port checks-vt-share-top
 
-checks: checks-scan-shift checks-xprop checks-flat-timing checks-stomp-mask
+checks: checks-scan-shift checks-xprop checks-flat-timing checks-stomp-mask checks-vt-share
+
+# SLVT share of the delivered layouts: the partition's and the top's final
+# databases, and the block as a whole with the top's eight partitions
+vt_share_run = CHECK_DB=$(1) $(3) $(call pnr,scripts/vt_share.tcl,$(2)) && grep -h "^vt_share" $(2)
+
+checks-vt-share: checks-vt-share-port checks-vt-share-top
+
+checks-vt-share-port:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call vt_share_run,$(PORT_DIR)/6_final.odb,$(CHECKS_DIR)/vt_share_port.log)
+
+checks-vt-share-top: checks-vt-share-port
+	@$(call vt_share_run,$(TOP_BUILD)/final.odb,$(CHECKS_DIR)/vt_share_top.log,CHECK_PARTS=egr_port=$(CHECKS_DIR)/vt_share_port.log)
 
 # Kept stomp mask inverters, which the revision B signature rewires
 checks-stomp-mask:
@@ -101,6 +115,9 @@ checks-bad: checks-bad-abstract
 	@mkdir -p $(CHECKS_BAD)/flat_missing
 	! ( mode=func; corner=slow; $(call flat_run,$(CHECKS_BAD)/flat_missing,FLAT_TOP_NETLIST=$(CHECKS_BAD)/no_such_top.v FLAT_TOP_SPEF=$(CHECKS_BAD)/no_such_top.spef) )
 	! $(MAKE) --no-print-directory top-ir-estimate TOP_IR_BUMPS=tests/cases/top_bumps_east.toml TOP_IR_OUT=$(CHECKS_BAD)/ir_one_bump
+	printf 'vt_share: 1000 cells, RVT 600, LVT 100, SLVT 300 (30.0%%, limit 25%%) in a partition\n' > $(CHECKS_BAD)/vt_share_port_slvt.log
+	! ( $(call vt_share_run,$(TOP_BUILD)/final.odb,$(CHECKS_BAD)/vt_share_top_slvt.log,CHECK_PARTS=egr_port=$(CHECKS_BAD)/vt_share_port_slvt.log) )
+	! ( $(call vt_share_run,$(TOP_BUILD)/final.odb,$(CHECKS_BAD)/vt_share_top_no_log.log,CHECK_PARTS=egr_port=$(CHECKS_BAD)/no_such.log) )
 
 # The abstract's check on copies with M4 partly open and a signal pin covered
 checks-bad-abstract:
