@@ -54,7 +54,10 @@ Both clocks run during reset.
 
 A reset of ``rst_n`` alone clears all ``clk`` logic. Every frame in the buffer is lost, and a frame that was being sent
 on a MAC port is cut off: ``mac<p>_tvalid`` falls during the reset without a ``tlast`` beat, and the MAC must discard that
-frame. All per-port registers, the global ``SCRATCH`` register and all counters return to their reset values. The APB side
+frame. The reset reaches the MAC ports through register stages, so they go on for the first three ``clk`` edges after
+``rst_n`` falls at ports 0 to 3 and the first four at ports 4 to 7: in those edges a frame can still end with a correct
+``tlast`` beat, or start and then be cut, and ``mac<p>_tvalid`` is low after them. Credit pulses stop and link beats are
+dropped from the first edge. All per-port registers, the global ``SCRATCH`` register and all counters return to their reset values. The APB side
 keeps running. While the ``clk`` logic is in reset, every APB transfer ends in its first or second access cycle with
 ``apb_pslverr`` high and ``apb_prdata`` zero. A transfer that was already waiting for the ``clk`` side when ``rst_n``
 fell ends within four ``pclk`` cycles, with ``apb_pslverr`` unless the ``clk`` side had already answered it. Either way
@@ -66,7 +69,8 @@ normally.
 A reset of ``presetn`` alone clears the APB slave and the request and acknowledge handshake on both sides. Registers keep
 their values and traffic goes on. From the first ``pclk`` edge after ``presetn`` falls until it rises, ``apb_pready`` and
 ``apb_pslverr`` are low and no transfer is accepted. A transfer in flight when ``presetn`` falls is abandoned, and whether its write has taken effect is not
-specified. A transfer whose setup phase begins on the first ``pclk`` edge after ``presetn`` rises is served normally.
+specified. A transfer whose setup phase begins on the first ``pclk`` edge after ``presetn`` rises is served normally, unless
+``rst_n`` rose less than four ``pclk`` cycles earlier, when the rules for ``rst_n`` apply.
 
 Cell link
 ---------
@@ -133,7 +137,7 @@ The metadata fields:
 A credit stands for one free cell of 256 bytes in the port's buffer, which holds 64 cells. The traffic manager must hold a
 credit for each cell before it sends the cell's first beat, and the beat uses up the credit. While ``rst_n`` is low no credit pulse is sent and the
 traffic manager clears its credit count, and the port returns its 64 credits after its reset ends: the first pulse on
-``link<p>_credit`` comes 5 to 10 ``clk`` cycles after ``rst_n`` rises, and the 64 pulses come on consecutive cycles. After
+``link<p>_credit`` is driven after the fifth to tenth ``clk`` edge that follows the rise of ``rst_n``, and the 64 pulses come on consecutive cycles. After
 that, each cell whose beats have all been read out of the buffer returns one pulse. Pulses of several cells may come in
 consecutive cycles. A credit whose pulse is seen at the port in cycle n may be used by a beat in cycle n+1.
 
@@ -238,15 +242,17 @@ The interface follows AXI4-Stream. A beat is taken on an edge where ``tvalid`` a
 beat is presented, ``tvalid`` stays high until its ``tlast`` beat is taken, outside reset, so the MAC sees either the next
 beat or a stomped ending. Bytes whose ``tkeep`` bit is low are zero. ``tvalid`` may be low between frames. The port sends
 one beat per cycle while ``tready`` is high, and can start a new frame every third cycle, which covers 200GbE line rate for
-every frame size.
+every frame size: while ``tready`` is high, a frame starts at most max(3, n) cycles after the frame ahead of it, which
+has n beats and was not ended by an underrun, if its header cell's last beat was captured at least 14 cycles before
+that.
 
 A frame starts when its header cell (its first cell, or the whole frame if it has only one) has been captured at the
 link ports in full: its first beat is presented on the MAC port only after the edge that captures the header cell's
 last beat.
 
 Latency. Counted in ``clk`` edges from the one that captures a header cell's last beat at the link ports to the one that
-first presents the frame's first beat on the MAC port, with the buffer otherwise empty and the MAC ready, the latency is
-at most 14 at every port.
+first presents the frame's first beat on the MAC port, with no other frame ahead of it in the port and the MAC ready,
+also while later frames arrive, the latency is at most 14 at every port.
 
 Registers
 ---------
@@ -254,7 +260,8 @@ Registers
 The APB4 slave runs on ``pclk``. Addresses are byte addresses, and ``apb_paddr[1:0]`` is ignored. Every transfer has at
 least one wait state, except those that end at once with ``apb_pslverr``, and ``apb_pready`` rises within 12 ``pclk`` cycles of the access phase. ``apb_pprot`` is ignored. A
 write whose ``apb_pstrb`` is not 0xF ends with ``apb_pslverr`` and changes nothing. A read of an address that holds no
-register returns zero, a write to it is ignored, and neither reports an error.
+register returns zero, a write to it is ignored, and neither reports an error. Writes to ``ID`` and to the counters are
+ignored and report no error either.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -333,16 +340,15 @@ Port ``p`` has a window of 256 bytes at 0x1000 + 0x100 p. Offsets within the win
 
 Addresses. A 48-bit address is written low word first. A write to an ``_LO`` register goes to the port's staging
 register, which ``rst_n`` clears, and changes nothing that the pipe uses. A write to an ``_HI`` register commits its bits 15:0 together with the
-staging register to the whole 48-bit register in one cycle. Software must therefore write ``_LO`` and then ``_HI`` of the
+staging register to the whole 48-bit register in one cycle. A commit leaves the staging register as it is. Software must therefore write ``_LO`` and then ``_HI`` of the
 same register, with no other ``_LO`` write to that port between them. Reads return the committed value, never the staging
 register. The pipe takes ``CTRL``, ``SA`` and the DA entry for a frame in one cycle, while the frame's first beat is
 rewritten, so a frame never carries a mix of an old and a new address.
 
 Counters. The counters are 64 bits wide, count up, wrap, and are cleared only by ``rst_n``. A counter is updated within
 eight cycles of the edge on which the MAC takes the frame's ``tlast`` beat. Reading a counter's ``_LO`` word also captures
-its high word into the port's holding register in the same cycle, and any ``_HI`` read returns the holding register. A
+its high word into the port's holding register in the same cycle, and any ``_HI`` read returns the holding register, which ``rst_n`` clears. A
 64-bit value is therefore read as ``_LO`` and then ``_HI``. Reading another counter's ``_LO`` word replaces the capture.
-Writes to counters are ignored.
 
 Configuration bus
 -----------------
@@ -364,8 +370,9 @@ Where requests meet
      - The read returns the value before or after the change, and the low and high words always belong to the same
        64-bit value.
    * - ``CTRL``, ``SA`` or a DA entry is written while frames pass.
-     - Each frame uses the whole old or the whole new value. Frames whose first beat is rewritten more than 16 cycles after
-       the configuration bus write use the new value.
+     - Each frame uses the whole old or the whole new value. A frame whose header cell's last beat is captured at the
+       link ports after the APB write has completed uses the new value, and one whose first beat is presented on the MAC
+       port before the write's setup phase uses the old value.
    * - A credit pulse and a beat in the same cycle.
      - They are independent. The credit can be used from the next cycle.
    * - A cell's last beat is read in the same cycle as another cell's first beat is written.
@@ -431,11 +438,12 @@ from 1 within the frame, so beat 8 ends the header cell and beat 16 ends the sec
      - beat 8
      - beat 16
 
-The first beat is presented only after the edge that captures that link beat at the link ports. With the buffer
-otherwise empty and the MAC ready, it is presented at most 14 edges after that edge, which is the latency bound above
+The first beat is presented only after the edge that captures that link beat at the link ports. With no other
+frame ahead of it in the port and the MAC ready, also while later frames arrive, it is presented at most 14 edges after
+that edge, which is the latency bound above
 counted from the awaited beat. With the bit set, a frame that is longer than one cell therefore starts later by the time
-its second cell takes to arrive: 8 cycles for a frame of 16 beats or more sent at one beat a cycle, and k cycles for a
-frame whose second cell holds k beats. With the bit set, every beat of a frame of one or two cells is in the port
+its second cell takes to arrive: 8 cycles for a frame of 16 beats or more sent at one beat a cycle, and k cycles, or k + 1
+when k is odd, for a frame whose second cell holds k beats. With the bit set, every beat of a frame of one or two cells is in the port
 before the frame starts, so such a frame never underruns.
 
 The port reads the bit once for each frame, when it takes in the last beat of the frame's header cell. A frame whose

@@ -326,8 +326,8 @@ Port 7 is the farthest port.
    * - Total
      - 10 to 13
 
-The write takes a second edge only when the last beat is the first of a pair and the next beat follows on the link, so
-that it waits one cycle for its partner. The worst case at port 7 is 13 edges and at ports 0 to 3 it is 12, against the
+The write takes a second edge whenever the last beat is the first of a pair, because it waits one cycle in the hold
+register. The worst case at port 7 is 13 edges and at ports 0 to 3 it is 12, against the
 specification's limit of 14.
 
 The same chain bounds the underrun margin. A beat of a frame that is already being read reaches the reader stream at

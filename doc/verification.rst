@@ -45,7 +45,10 @@ Every MAC frame is compared with the reference model's bytes for its link frame.
 or a DA entry while frames pass, so the scoreboard keeps each configuration with the cycles in which its APB write
 started and ended. A frame may use any configuration whose write had started before the frame was presented, unless a
 later write had ended more than 16 cycles before the frame's first link beat was captured. It must match one of them
-completely, so a frame with half an old and half a new address fails.
+completely, so a frame with half an old and half a new address fails. This window is looser than the specification's
+rule, under which a frame whose header cell's last beat is captured after the APB write has completed uses the new
+value: the scoreboard also accepts the old value for such a frame when the write ended 16 cycles or less before the
+frame's first link beat was captured.
 
 A frame ends in one of three ways, and the scoreboard accepts an ending only where the specification allows it:
 
