@@ -3,6 +3,7 @@
 # fill, the final database, DEF, netlist and parasitics
 
 source $::env(TOP_FLOW)/route_session.tcl
+source $::env(TOP_FLOW)/route_close.tcl
 read_stage routed
 set ::clock_tree_built 1
 read_constraints

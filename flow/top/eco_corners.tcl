@@ -6,6 +6,7 @@
 # netlist written anew.
 
 source $::env(TOP_FLOW)/route_session.tcl
+source $::env(TOP_FLOW)/route_close.tcl
 read_stage final
 set ::clock_tree_built 1
 read_constraints

@@ -2,6 +2,7 @@
 # on OpenROAD's extraction (TOP_OPEN_SPEF) with the flow's procs loaded.
 source $::env(TOP_FLOW)/one_corner.tcl
 source $::env(TOP_FLOW)/route_session.tcl
+source $::env(TOP_FLOW)/route_close.tcl
 read_stage final
 set ::clock_tree_built 1
 read_spef $::env(TOP_OPEN_SPEF)

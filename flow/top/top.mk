@@ -134,7 +134,7 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.sum
 	@grep -E "^top route|^route:" $(TOP_BUILD)/route.log
 	@grep -E "GRT-9038" $(TOP_BUILD)/route.log | tail -1
 TOP_FINAL_INPUTS = $(TOP_BUILD)/routed.odb $(TOP_SDC) $(TOP_PORT_FILES) $(TOP_PNR_STEPS) \
-  $(addprefix $(TOP_FLOW)/,setup.tcl spares.tcl repeaters.tcl fences.tcl route_steps.tcl route_session.tcl eco.tcl vt_swap.tcl vt_final.tcl one_corner.tcl vt_hold.tcl eco_corners.tcl extract.tcl eco_session.tcl clock_mend.tcl trim.tcl finish.tcl last_mend.tcl)
+  $(addprefix $(TOP_FLOW)/,setup.tcl spares.tcl repeaters.tcl fences.tcl route_steps.tcl route_session.tcl eco.tcl vt_swap.tcl vt_final.tcl one_corner.tcl vt_hold.tcl eco_corners.tcl extract.tcl eco_session.tcl clock_mend.tcl trim.tcl finish.tcl last_mend.tcl route_close.tcl)
 $(TOP_BUILD)/final.sum: $(TOP_FINAL_INPUTS) FORCE
 	$(call top_sum,$(TOP_THREADS) $(TOP_ROUTE_TIME_LIMIT))
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum
