@@ -1,6 +1,30 @@
 Revision B partition: both changes, whole sign-off
 ==================================================
 
+Third run, with MAC ready's budget of -60 to 500 ps
+---------------------------------------------------
+
+Revision B's configuration had given ``mac_tready`` an input window of 0 to 455 ps, which held the SDC to neither end
+of the plan's partition budget; it now gives -60 to 500 ps, as revision A's does (commit ab45fc4). Both revisions read
+the same SDC, which already had those figures. The build folder was empty at the start of this session: one make
+rebuilt revision A's partition from the committed files, then ``make revb`` its ECO. Revision A's partition sign-off on
+the rebuilt layout (``signoff run signoff/egr_port.toml``, commit 761c347) passed with the figures on record::
+
+    SIGNOFF PASS egr_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... setup_slack_ns=0.016571 hold_slack_ns=0.011761 timed_endpoints=38452 ...
+
+Then ``signoff run signoff/egr_port_revb.toml --record`` on the revision B partition (commit 761c347, 16 minutes);
+``runs/signoff.csv`` came out unchanged::
+
+    PASS  sdc          20 of 20 items passed, 415 s
+    PASS  slack        36 of 36 items passed, 169 s
+    PASS  frozen       13 of 13 items passed, 202 s
+    SIGNOFF PASS egr_port_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.015261 hold_slack_ns=0.011217 timed_endpoints=38456 ...
+
+The worst setup path at SS and the worst hold path at FF both start at ``mac_tready`` (to ``u_mac_tx.ev_error`` and
+``u_mac_tx.ev_underrun``), +15.3 ps and +11.2 ps, as in the second run.
+
 Second run, on the partition of the MAC ready budget
 ----------------------------------------------------
 

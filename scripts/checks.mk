@@ -17,9 +17,15 @@ CHECKS_TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open(
 
 .PHONY: checks checks-stomp-mask checks-scan-shift checks-scan-shift-port checks-scan-shift-top checks-xprop checks-xprop-rtl \
     checks-xprop-port checks-flat-timing checks-flat-timing-placed checks-bad checks-bad-abstract \
-    checks-vt-share checks-vt-share-port checks-vt-share-top
+    checks-vt-share checks-vt-share-port checks-vt-share-top checks-clock
 
-checks: checks-scan-shift checks-xprop checks-flat-timing checks-stomp-mask checks-vt-share
+checks: checks-scan-shift checks-xprop checks-flat-timing checks-stomp-mask checks-vt-share checks-clock
+
+# Clock trees of the delivered layouts: the partition's insertion delay and
+# skew, the top's insertion delay, skew and clock pin slew, at SS, TT and FF
+checks-clock:
+	$(MAKE) --no-print-directory port-clock-check
+	$(MAKE) --no-print-directory top-clock-check TOP_CHECK_STAGE=final TOP_CHECK_LOGS=$(CHECKS_DIR)/clock_top
 
 # SLVT share of the delivered layouts: the partition's and the top's final
 # databases, and the block as a whole with the top's eight partitions
