@@ -121,7 +121,7 @@ checks-bad: checks-bad-abstract
 	@mkdir -p $(CHECKS_BAD)/flat_missing
 	! ( mode=func; corner=slow; $(call flat_run,$(CHECKS_BAD)/flat_missing,FLAT_TOP_NETLIST=$(CHECKS_BAD)/no_such_top.v FLAT_TOP_SPEF=$(CHECKS_BAD)/no_such_top.spef) )
 	! $(MAKE) --no-print-directory top-ir-estimate TOP_IR_BUMPS=tests/cases/top_bumps_east.toml TOP_IR_OUT=$(CHECKS_BAD)/ir_one_bump
-	printf 'vt_share: 1000 cells, RVT 600, LVT 100, SLVT 300 (30.0%%, limit 25%%) in a partition\n' > $(CHECKS_BAD)/vt_share_port_slvt.log
+	printf 'vt_share: 100000 cells, RVT 50000, LVT 10000, SLVT 40000 (40.0%%, limit 25%%) in a partition\n' > $(CHECKS_BAD)/vt_share_port_slvt.log
 	! ( $(call vt_share_run,$(TOP_BUILD)/final.odb,$(CHECKS_BAD)/vt_share_top_slvt.log,CHECK_PARTS=egr_port=$(CHECKS_BAD)/vt_share_port_slvt.log) )
 	! ( $(call vt_share_run,$(TOP_BUILD)/final.odb,$(CHECKS_BAD)/vt_share_top_no_log.log,CHECK_PARTS=egr_port=$(CHECKS_BAD)/no_such.log) )
 
