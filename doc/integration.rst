@@ -131,11 +131,11 @@ carries the whole block's current from the bumps to the partitions' pins. Every 
      - third partition sign-off run
    * - Top
      - 2.25%
-     - VDD 1.79% (12.5 mV), VSS 2.00% (14.0 mV), 354.7 mW for the block
-     - tenth top sign-off run (layout of c67bade)
+     - VDD 1.80% (12.6 mV), VSS 2.00% (14.0 mV), 354.5 mW for the block
+     - twelfth top sign-off run (layout of ac03836)
 
 On that layout the worst VSS point is a port input buffer at the die's west edge north of the partition row
-(1.3, 260.8 um), and the worst VDD point a repeater in the channel at (725.0, 47.8 um); VSS keeps 0.25% of margin.
+(1.3, 260.8 um), and the worst VDD point a repeater in the channel at (725.0, 48.9 um); VSS keeps 0.25% of margin.
 
 Clock
 -----
@@ -168,28 +168,28 @@ link inputs' hold.
      -
      - third partition sign-off run
    * - Top, registers after the block's ``clk`` pin
-     - 586.3 to 696.8 ps
-     - 433.8 to 550.7 ps
-     - 346.4 to 465.7 ps
-     - layout of the tenth top sign-off run (c67bade), the project's clock check
+     - 586.9 to 702.2 ps
+     - 434.2 to 555.8 ps
+     - 346.9 to 471.1 ps
+     - layout of the twelfth top sign-off run (ac03836), the project's clock check
    * - Top, partitions' registers against the top registers' mean
-     - -18.8 ps
-     - -5.6 ps
-     - +3.1 ps
+     - -18.4 ps
+     - -5.1 ps
+     - +3.5 ps
      - same
    * - Top, mean arrival of the registers
-     - 627.5 ps
-     - 486.9 ps
-     - 405.6 ps
+     - 627.2 ps
+     - 486.6 ps
+     - 405.4 ps
      - same
    * - Top, port skew against the mean clock arrival (2,312 port registers)
-     - 20.1 ps
-     - 31.8 ps
-     - 38.3 ps
-     - tenth top sign-off run, ``clocks`` group
+     - 20.5 ps
+     - 32.5 ps
+     - 38.8 ps
+     - twelfth top sign-off run, ``clocks`` group
 
 The top's figures are from that layout only and change with each layout of the top. On it the project's clock
-check reads clock pin slew at most 58.1 ps at SS, 51.9 ps at TT and 49.5 ps at FF, in both modes, against 60 ps.
+check reads clock pin slew at most 56.3 ps at SS, 49.1 ps at TT and 46.7 ps at FF, in both modes, against 60 ps.
 ``pclk`` reaches 92 clock sinks near the middle of the spine.
 
 Resets
@@ -460,8 +460,10 @@ M1 and above, none on a base layer.
 Not yet run
 -----------
 
-* The tops of both revisions pass their whole sign-off runs on the layout of c67bade (SIGNOFF PASS, 29 checks
-  each), run one at a time on a build folder that held the stages already; no clean-checkout run has passed yet.
+* Revision A's top passes its whole sign-off run on the current layout (twelfth run, layout of ac03836, SIGNOFF PASS,
+  29 checks); revision B's top has had no whole run on that layout (its last passed on the former layout of c67bade,
+  which the flow no longer makes). No clean-checkout run has passed yet, and the hand-off views have not been built
+  again on the current layout.
 * Release 1.0, one ``make signoff`` from a clean checkout, has not been run.
 * The IR drop and power figures rest on the workload's activity and on 3 mW a SRAM.
 * A capture cycle with ``test_mode`` set, a scan definition file and the contents of the top's abstract and Liberty

@@ -65,3 +65,8 @@ top-47-last-mend,2026-12-25,c67bade,final after the last mend: enable trunk and 
 top-48-signoff-10,2026-12-25,c67bade,final after the last mend (sign-off SS setup and FF hold; failed only on two stale pending rows),3.7,0.0,5.4,,0,,7587,
 top-49-signoff-11,2026-12-26,c67bade,final after the last mend (sign-off SS setup and FF hold; SIGNOFF PASS),3.7,0.0,5.4,,0,,7587,
 top-50-signoff-revb-3,2026-12-26,c67bade,revision B top: revision A's routed top with the revision B partition (sign-off SS setup and FF hold; SIGNOFF PASS),3.7,0.0,5.4,,0,,7587,
+port-17-rebuild-signoff,2026-12-26,761c347,sign-off of the partition rebuilt from an empty build folder (sign-off SS setup and FF hold; PASS),16.6,0.0,11.8,,0,,6168.9,
+port-revb-signoff-3,2026-12-26,761c347,revision B ECO with mac_tready at -60 to 500 ps (sign-off SS setup and FF hold; PASS),15.3,0.0,11.2,,0,,6168.9,
+top-51-rebuild-final,2026-12-26,ab45fc4,final stage of the rebuild from an empty build folder (stopped: 1734 router markers; not extracted),,,,349,1734,57019,7518.0,70.7
+top-52-route-close,2026-12-26,ac03836,final after the final stage's second route calls (flow timer on OpenROAD extraction),5.0,0.0,4.4,349,0,,,
+top-53-signoff-12,2026-12-26,3582cd7,final after the second route calls (sign-off SS setup and FF hold; SIGNOFF PASS),4.9,0.0,4.5,349,0,,7581.5,

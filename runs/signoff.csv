@@ -30,19 +30,19 @@ egr_port_revb,timed_endpoints,38456
 egr_port_revb,wire_length_um,283886
 egr_top,bench_latency_cycles,11
 egr_top,bench_line_rate_pct,127.5
-egr_top,cell_area_um2,7587.02
+egr_top,cell_area_um2,7581.47
 egr_top,core_area_um2,268849
 egr_top,die_area_um2,271517
 egr_top,excepted_endpoints,460
 egr_top,exceptions,17
-egr_top,hold_slack_ns,0.005366
+egr_top,hold_slack_ns,0.004499
 egr_top,max_delays_ns,0.8888
 egr_top,period_ns,0.8888
-egr_top,power_mw,354.717
-egr_top,setup_slack_ns,0.003665
+egr_top,power_mw,354.489
+egr_top,setup_slack_ns,0.004921
 egr_top,synth_cells,8859
 egr_top,timed_endpoints,30035
-egr_top,wire_length_um,1.9754e+06
+egr_top,wire_length_um,1.97712e+06
 egr_top_revb,bench_latency_cycles,11
 egr_top_revb,bench_line_rate_pct,127.5
 egr_top_revb,bench_threshold_latency_cycles,12

@@ -12,38 +12,38 @@ counter readout.
 The RTL is frozen at commit 13274b7. A later RTL change needs a reason from a report, a review or a failing test,
 named in its commit.
 
-The block is **not released**. Both revisions of the port partition pass their whole sign-off runs, also when
-rebuilt by one make from an empty build folder. The top of revision A passes its whole sign-off run (eleventh run,
-layout of c67bade, SIGNOFF PASS, 29 checks): setup at SS +3.7 ps, hold at FF +5.4 ps, VSS drop 2.00% and port skew at
-FF 38.3 ps, the two items that the ninth run had failed. The bump rows are now centred on the die's height (same
-95 bumps a rail, see the integration notes), the clock mend measures port skew from the mean clock arrival that the
-port budgets use, and a last mend after the wide trim rebuilds a failing clock gate enable as one trunk and routes
-detoured wires again. Revision B's top, revision A's layout with the revision B partition, passes its whole run on the same
-layout too (SIGNOFF PASS, 29 checks), and `signoff/pending` is empty. Release 1.0 has not been made: it needs SIGNOFF
-PASS at every level from one `make signoff` in a clean checkout, which has not been run. The tables give
-each target against the latest measured figure and the commit that produced it.
+The block is **not released**. The build folder was rebuilt from empty by make. Both revisions of the port partition
+came out with their recorded figures and pass their whole sign-off runs, revision B's now with `mac_tready`'s window at
+-60 to 500 ps as revision A's. The top came through routing as on record, but its final stage no longer repeated the
+layout of c67bade: the layout tool's routed repair parted from the record, one detailed route left 2,360 markers and
+the stage stopped at extraction. The final stage now calls a detailed route again where one call leaves markers
+(ac03836), and the new layout reads setup +5.0 ps at SS and hold +4.4 ps at FF on the flow's timer. Its whole sign-off run (twelfth, `--record`) gives SIGNOFF PASS, 29 checks: setup +4.9 ps at SS, hold +4.5 ps at FF, VSS drop 2.00%, port skew 38.8 ps at FF.
+Revision B's top has not had a whole run on this layout. The SLVT share is measured on the final databases of both
+levels and revisions under `make signoff` (block 3.9%). Release 1.0 has not been made: it needs SIGNOFF PASS at every
+level from one `make signoff` in a clean checkout, which has not been run. The tables give each target against the
+latest measured figure and the commit that produced it.
 
 ### Revision A
 
 | Target | Limit | Measured | Record | Commit |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (29 in a run without `--record`) | runs/port_signoff_4.rst, runs/signoff.csv | f24e0cd |
-| Top sign-off | SIGNOFF PASS | eleventh run SIGNOFF PASS, 29 checks (the tenth, on the same layout, failed only on two pending rows that nothing failed under) | runs/top_signoff_10.rst, runs/signoff.csv | c67bade |
-| Core clock, setup at SS with 5% OCV | 0.8888 ns, slack >= 0 | partition +16.6 ps; top +3.7 ps | runs/port_signoff_4.rst, runs/top_signoff_10.rst | f24e0cd, c67bade |
-| Hold at FF | slack >= 0 | partition +11.8 ps; top +5.4 ps | runs/port_signoff_4.rst, runs/top_signoff_10.rst | f24e0cd, c67bade |
-| Slew | at most 320 ps | partition passes; top passes at SS, TT and FF (0 pins over, worst 306.4 ps at SS) | runs/top_signoff_10.rst | c67bade |
-| Clock slew, port skew | at most 60 ps, 44.4 ps | partition 32.4 ps, 11.8 ps; top clock slew 38.7 ps at TT, port skew 20.1 / 31.8 / 38.3 ps at SS / TT / FF (0 of 2,312 port registers over); the project's own clock check reads clock pin slew at most 58.1 ps at SS and passes | runs/top_signoff_10.rst | c67bade |
-| SLVT share | at most 25% of cells | partition 3.8% | runs/port_signoff_3.rst | a9caa50 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on the partition rebuilt from an empty build folder (figures as recorded) | runs/port_revb_signoff.rst, runs/port_signoff_4.rst, runs/signoff.csv | 761c347 |
+| Top sign-off | SIGNOFF PASS | twelfth run SIGNOFF PASS, 29 checks, on the layout rebuilt with the final stage's second route calls | runs/top_signoff_11.rst, runs/signoff.csv | ac03836 |
+| Core clock, setup at SS with 5% OCV | 0.8888 ns, slack >= 0 | partition +16.6 ps; top +4.9 ps | runs/port_revb_signoff.rst, runs/top_signoff_11.rst | 761c347, ac03836 |
+| Hold at FF | slack >= 0 | partition +11.8 ps; top +4.5 ps | runs/port_revb_signoff.rst, runs/top_signoff_11.rst | 761c347, ac03836 |
+| Slew | at most 320 ps | partition passes; top passes at SS, TT and FF (0 pins over, worst 316.8 ps at SS) | runs/top_signoff_11.rst | ac03836 |
+| Clock slew, port skew | at most 60 ps, 44.4 ps | partition 32.4 ps, 11.8 ps; top clock slew 45.3 ps at TT, port skew 20.5 / 32.5 / 38.8 ps at SS / TT / FF (0 of 2,312 port registers over); the project's own clock check reads clock pin slew at most 56.3 ps at SS and passes | runs/top_signoff_11.rst | ac03836 |
+| SLVT share | at most 25% of cells | final layouts: partition 4.7% (1,662 of 35,120 cells), top's own cells 0.0% (0 of 57,941), block as a whole 3.9% (13,296 of 338,901) | runs/vt_share_final.rst | edd142e, ac03836 |
 | Partition outline | near 1:2 at 52%, at most 22,750 um2 | 106.92 x 212.76 um die (22,748 um2), 51.2% placed, 52.9% routed | runs/port_floorplan_sizing.rst | a9caa50 |
 | Block outline | channels at most 10 um, at most 275,310 um2 | 952.29 x 285.12 um (271,517 um2), 8 um channels | doc/plan/top_floorplan.rst | 76b5225 |
 | Partition cells (estimate 25,000) | ceiling 50,000 | 28,854 synthesized, 31,382 placed, 34,937 routed | runs/runs.csv | 43f49f2 |
 | Top cells of its own (estimate 16,000) | synthesized logic at most 48,000 (1.5 times the limits' 32,000) | 8,859 synthesized (8,853 judged by the size check), 33,299 placed, 46,633 routed | runs/top_cell_count.rst, runs/runs.csv (top-28-signoff-3) | 48cb64e |
 | Latency, header cell to port 7 | at most 14 cycles | 11 | sign-off bench, runs/signoff.csv | b69ab0d |
 | Line rate, back-to-back 65-byte frames | at least 100% | 127.5% | sign-off bench, runs/signoff.csv | b69ab0d |
-| Static IR drop | 0.75% partition, 2.25% top | partition 0.25% (37.5 mW); top VSS 2.00%, VDD 1.79% (354.7 mW), with the bump rows centred | runs/top_signoff_10.rst | 43f49f2, c67bade |
+| Static IR drop | 0.75% partition, 2.25% top | partition 0.25% (37.5 mW); top VSS 2.00%, VDD 1.80% (354.5 mW), with the bump rows centred | runs/top_signoff_11.rst | 43f49f2, ac03836 |
 | Spare groups | every cell within 15 um | partition 48 groups, farthest cell 12.9 um; top 369 groups, all within 15 um | runs/port_fifo_depth.rst, runs/top_placement.rst | 2ec3a3e, 76b5225 |
-| DRC and LVS | no error beyond a stock block's | partition 0 DRC, LVS clean; top 0 DRC markers, LVS clean | runs/top_signoff_10.rst | 43f49f2, c67bade |
-| Hand-off views | built by `make handoff` | both levels and revisions: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode | runs/handoff_1.rst | c67bade |
+| DRC and LVS | no error beyond a stock block's | partition 0 DRC, LVS clean; top 0 DRC markers, LVS clean | runs/top_signoff_11.rst | 761c347, ac03836 |
+| Hand-off views | built by `make handoff` | both levels and revisions: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode; not yet rebuilt on the top layout of ac03836 | runs/handoff_1.rst | c67bade |
 | Scan shift through every chain | no broken chain | partition 6 chains, top 52 chains intact | runs/top_signoff_3.rst | 48cb64e |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 99.8% lines, 98.8% branches, 96.7% mutants; top mutants check passes with 4 survivors, listed in the verification notes | runs/ci_function_checks.rst, runs/top_signoff_4.rst | a9caa50, b69ab0d |
 
@@ -55,13 +55,14 @@ routed top with the revision B partition.
 
 | Target | Limit | Measured | Record | Commit |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/port_revb_signoff.rst, runs/signoff.csv | 5410440 |
-| Top sign-off | SIGNOFF PASS | third run SIGNOFF PASS, 29 checks: setup +3.7 ps at SS, hold +5.4 ps at FF, VSS drop 2.00%, port skew 38.3 ps at FF | runs/top_signoff_10.rst, runs/signoff.csv | c67bade |
-| Setup at SS, hold at FF (partition) | slack >= 0 | +15.3 ps, +11.2 ps | runs/port_revb_signoff.rst | 5410440 |
+| Partition sign-off | SIGNOFF PASS | third run SIGNOFF PASS, 29 checks, with `mac_tready`'s window at -60 to 500 ps as revision A's | runs/port_revb_signoff.rst, runs/signoff.csv | 761c347 |
+| Top sign-off | SIGNOFF PASS | not run on the current top layout (that of ac03836); on the former layout of c67bade, which the flow no longer makes, the third run gave SIGNOFF PASS, 29 checks | runs/top_signoff_10.rst, runs/top_signoff_11.rst | c67bade |
+| Setup at SS, hold at FF (partition) | slack >= 0 | +15.3 ps, +11.2 ps | runs/port_revb_signoff.rst | 761c347 |
+| SLVT share | at most 25% of cells | partition after its ECO 4.7% (1,662 of 35,120 cells), block as a whole 3.9% | runs/vt_share_final.rst | edd142e, ac03836 |
 | Spare cells, stomp signature | at most 30 gates | 0 gates, 0 flops (16 D pins rewired on each stomp register) | runs/port_revb_signoff.rst | bcb0e39 |
 | Spare cells, start threshold | at most 30 gates, a few flops | 20 gates, 2 flops | runs/port_revb_signoff.rst | 5410440 |
 | Cells added or moved, clock tree | none; the tree stands | 0 added, removed, resized or moved; frozen check passes | runs/port_revb_signoff.rst | bcb0e39 |
-| Layout XOR against revision A | differences only on M1 and above | partition 4,551 and top 36,408 differences, all on M2 to M6 and V1 to V5 | runs/port_revb_signoff.rst | bcb0e39 |
+| Layout XOR against revision A | differences only on M1 and above | partition 4,891 and top 39,128 differences, all on M2 to M6 and V1 to V5 | runs/top_signoff_11.rst | ac03836 |
 | Latency with the start threshold set | as the interface specification states | 12 cycles (11 with it clear) | runs/port_revb_signoff.rst | bcb0e39 |
 
 The stomped FCS of revision B is the good FCS XOR 0x5354_4F4D, sent least significant byte first, so the stomped bytes
@@ -107,12 +108,12 @@ result, and `make` rebuilds them from the committed files.
 | `make port-place`, `make port-gds port-views` | the partition to placement, then to GDS and its hand-off views |
 | `make top-place`, `make top-gds` | the top to placement, then through routing, the ECO stages and GDS, on the partition's views once they exist |
 | `make top-gds-views` | the partition's flow and views, then the top to GDS on them (as `make` and `make signoff` do) |
-| `make checks` | the project's own checks on the final netlists: scan shift, four-state reset, flat timing, stomp mask |
+| `make checks` | the project's own checks on the final netlists and layouts: scan shift, four-state reset, flat timing, stomp mask, SLVT share of each level and of the block, clock trees |
 | `make -k signoff` | the whole sign-off runs of both levels of revision A, then of revision B, then the project's own checks and the revision B checks |
 | `make model` | the protocol models (outside CI; needs the Debian package `rumur`) |
 | `make revb` | revision B: the frozen tree copied and patched by `eco/revb/*.patch` into `build/revb`, its synthesis, and the metal-only ECO on revision A's routed partition with its GDS and views in `build/egr_port_revb` |
 | `make top-revb-gds` | revision A's routed top with the revision B partition merged into its GDS |
-| `make checks-revb` | spare cells used by each revision B change, and the layout XOR of both levels against revision A |
+| `make checks-revb` | spare cells used by each revision B change, the layout XOR of both levels against revision A, and the SLVT share of revision B's partition and block |
 | `make signoff-port-revb`, `make signoff-top-revb` | the whole sign-off runs of revision B |
 | `make handoff` | the hand-off views of each level and revision (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) into `build/handoff/LEVEL/REV` (A or B) |
 | `make doc-pins` | the partition's pin table in the integration notes, from the pin order file |
