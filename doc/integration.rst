@@ -462,8 +462,7 @@ Not yet run
 
 * Revision A's top passes its whole sign-off run on the current layout (twelfth run, layout of ac03836, SIGNOFF PASS,
   29 checks); revision B's top has had no whole run on that layout (its last passed on the former layout of c67bade,
-  which the flow no longer makes). No clean-checkout run has passed yet, and the hand-off views have not been built
-  again on the current layout.
+  which the flow no longer makes). No clean-checkout run has passed yet.
 * Release 1.0, one ``make signoff`` from a clean checkout, has not been run.
 * The IR drop and power figures rest on the workload's activity and on 3 mW a SRAM.
 * A capture cycle with ``test_mode`` set, a scan definition file and the contents of the top's abstract and Liberty

@@ -36,3 +36,20 @@ functional setup at SS is 15.6 ps against 15.7 ps)::
 The top's Liberty sessions read the views' constraints (``constraints/egr_top_views.sdc``), not the functional
 mode's; why their setup at SS reads 10.5 ps against the functional mode's 3.7 ps was not looked into. The contents of the abstracts and Liberty views were not checked
 against a chip-level use; no log of the run holds an error.
+
+Second run, on the top layout of ac03836
+----------------------------------------
+
+``make handoff`` on the partition rebuilt from an empty build folder, its revision B ECO and the top's layout of
+ac03836 (2 minutes 16 seconds), after the twelfth top sign-off; the four folders were written afresh::
+
+    handoff: egr_port func worst setup 15.7 ps, worst hold 38.7 ps at SS
+    handoff: egr_top func worst setup 5.0 ps, worst hold 22.8 ps at SS
+    handoff: egr_top shift worst setup 693.0 ps, worst hold 22.8 ps at SS
+    handoff: egr_top fast worst setup 174.6 ps, worst hold 2.8 ps
+    handoff: egr_top slow worst setup 10.1 ps, worst hold 22.8 ps
+    handoff: egr_top typical worst setup 120.3 ps, worst hold 14.7 ps
+
+The top's Liberty session at FF reads hold +2.8 ps on the views' constraints, against +4.5 ps in the sign-off's
+functional mode; as in the first run, the difference between the views' constraints and the functional mode's was not
+looked into.

@@ -43,7 +43,7 @@ latest measured figure and the commit that produced it.
 | Static IR drop | 0.75% partition, 2.25% top | partition 0.25% (37.5 mW); top VSS 2.00%, VDD 1.80% (354.5 mW), with the bump rows centred | runs/top_signoff_11.rst | 43f49f2, ac03836 |
 | Spare groups | every cell within 15 um | partition 48 groups, farthest cell 12.9 um; top 369 groups, all within 15 um | runs/port_fifo_depth.rst, runs/top_placement.rst | 2ec3a3e, 76b5225 |
 | DRC and LVS | no error beyond a stock block's | partition 0 DRC, LVS clean; top 0 DRC markers, LVS clean | runs/top_signoff_11.rst | 761c347, ac03836 |
-| Hand-off views | built by `make handoff` | both levels and revisions: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode; not yet rebuilt on the top layout of ac03836 | runs/handoff_1.rst | c67bade |
+| Hand-off views | built by `make handoff` | both levels and revisions: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, on the top layout of ac03836 | runs/handoff_1.rst | a686b64 |
 | Scan shift through every chain | no broken chain | partition 6 chains, top 52 chains intact | runs/top_signoff_3.rst | 48cb64e |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 99.8% lines, 98.8% branches, 96.7% mutants; top mutants check passes with 4 survivors, listed in the verification notes | runs/ci_function_checks.rst, runs/top_signoff_4.rst | a9caa50, b69ab0d |
 
